@@ -877,6 +877,9 @@ each domain alone does is given below.
                       supervisor starts in hold. link_ready, replay_ready, bus_ready
                       and the weight FIFO's write side are held off until the reset
                       ends, and sample words are read from the second cycle after it.
+                      On the weight link the weight FIFO and the framer are cleared,
+                      a frame under way ends early, and the line keeps sending
+                      K28.5 idles.
    rx (hold)          The rx logic, the delays and both sides of the bridge FIFO. An
                       abort word is presented if the capture writer has a frame open.
                       The link registers keep their totals. The rx clock divider is
@@ -884,7 +887,9 @@ each domain alone does is given below.
    tx                 The tx logic and both sides of the weight FIFO. weight_ready is
                       low, queued frames are lost and the rest of a frame under way is
                       discarded up to the next start of frame. The transmitter's frame
-                      and underrun counts restart from zero.
+                      and underrun counts restart from zero. The weight link's clock
+                      and lanes are held low during the reset, and the clock starts
+                      again with a K28.5 on every lane.
    =================  ================================================================
 
 11. HyperRAM slots

@@ -26,6 +26,7 @@ module lvds_tx (
     wire [3:0]  line_clock;
     wire [3:0]  line_frame;
     wire [15:0] line_data;
+    wire        line_running;
 
     // ---- tx reset ---------------------------------------------------------------
     // Asserted asynchronously, released on the tx clock.
@@ -51,12 +52,15 @@ module lvds_tx (
         .tx_reset_n   (tx_reset_sync_n),
         .line_clock   (line_clock),
         .line_frame   (line_frame),
-        .line_data    (line_data)
+        .line_data    (line_data),
+        .line_running (line_running)
     );
 
+    // The output gearing stays in reset until the serializer holds its first
+    // symbols, so the forwarded clock starts with a comma on every lane.
     lvds_tx_io io (
         .pll_clock  (pll_clock),
-        .tx_reset_n (tx_reset_sync_n),
+        .tx_reset_n (line_running),
         .tx_clock   (tx_clock),
         .line_clock (line_clock),
         .line_frame (line_frame),

@@ -24,14 +24,22 @@ module lvds_tx_core (
     input  wire        tx_reset_n,
     output reg  [3:0]  line_clock,
     output reg  [3:0]  line_frame,
-    output reg  [15:0] line_data
+    output reg  [15:0] line_data,
+    output reg         line_running
 );
 
     localparam [7:0] K28_1 = 8'h3C;
     localparam [7:0] K28_5 = 8'hBC;
 
-    // Either reset clears both FIFO sides and the frame bookkeeping.
+    // line bit 'a' in bit 0
+    localparam [9:0] K28_5_MINUS = 10'b0101111100;
+    localparam [9:0] K28_5_PLUS  = 10'b1010000011;
+
+    // Either reset clears both FIFO sides and the frame bookkeeping. Also
+    // synchronized to the tx clock below for the framer.
+    /* verilator lint_off SYNCASYNCNET */
     wire fifo_reset_n = reset_n && tx_reset_n;
+    /* verilator lint_on SYNCASYNCNET */
 
     // ---- core side -----------------------------------------------------------
 
@@ -88,12 +96,17 @@ module lvds_tx_core (
         .read_data     (fifo_read_data)
     );
 
-    // ---- tx reset and frame count crossing -----------------------------------
+    // ---- framer reset and frame count crossing ----------------------------------
+    // Only the tx reset clears the line timing, encoders and serializer, so a
+    // core reset leaves idle code on the line and ends a frame under way
+    // early. The core reset reaches the framer through this synchronizer as
+    // a synchronous clear, so the framer's outputs change on the tx clock and
+    // the encoders never sample them mid-change.
 
     reg [1:0] tx_reset_pipe;
-    always @(posedge tx_clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) tx_reset_pipe <= 2'b00;
-        else               tx_reset_pipe <= {tx_reset_pipe[0], 1'b1};
+    always @(posedge tx_clock or negedge tx_reset_n)
+        if (!tx_reset_n) tx_reset_pipe <= 2'b00;
+        else             tx_reset_pipe <= {tx_reset_pipe[0], fifo_reset_n};
     wire tx_run = tx_reset_pipe[1];
 
     reg [7:0] frames_written_meta;
@@ -117,11 +130,24 @@ module lvds_tx_core (
         end
     endfunction
 
-    // ---- framer --------------------------------------------------------------
+    // ---- line timing -----------------------------------------------------------
     // A 64-bit word takes one period of five tx cycles: two symbol times,
-    // bits [63:32] first, lane j carrying byte j of each half.
+    // bits [63:32] first, lane j carrying byte j of each half. The first
+    // cycle out of reset is phase 1, which loads the serializer with the
+    // reset symbols, and the output gearing leaves reset with it.
 
-    reg  [2:0]  phase;
+    reg [2:0] phase;
+    always @(posedge tx_clock or negedge tx_reset_n)
+        if (!tx_reset_n) begin
+            phase        <= 3'd1;
+            line_running <= 1'b0;
+        end else begin
+            phase        <= (phase == 3'd4) ? 3'd0 : phase + 1'b1;
+            line_running <= 1'b1;
+        end
+
+    // ---- framer --------------------------------------------------------------
+
     reg  [7:0]  frames_started;
     reg         in_frame;
     reg         sending;
@@ -135,8 +161,8 @@ module lvds_tx_core (
     // the copy to follow the FIFO.
     reg  [65:0] head_word;
     reg         head_valid;
-    always @(posedge tx_clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) begin
+    always @(posedge tx_clock or negedge tx_reset_n)
+        if (!tx_reset_n) begin
             head_word  <= 66'd0;
             head_valid <= 1'b0;
         end else begin
@@ -150,9 +176,8 @@ module lvds_tx_core (
     wire        frame_opens   = !in_frame && frame_waiting && head_valid && word_sof;
     wire        stray_word    = !in_frame && frame_waiting && head_valid && !word_sof;
 
-    always @(posedge tx_clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) begin
-            phase             <= 3'd0;
+    always @(posedge tx_clock or negedge tx_reset_n)
+        if (!tx_reset_n) begin
             frames_started    <= 8'd0;
             in_frame          <= 1'b0;
             sending           <= 1'b0;
@@ -161,8 +186,16 @@ module lvds_tx_core (
             fifo_read_ready   <= 1'b0;
             frames_sent_count <= 16'd0;
             underrun_count    <= 16'd0;
-        end else if (tx_run) begin
-            phase           <= (phase == 3'd4) ? 3'd0 : phase + 1'b1;
+        end else if (!tx_run) begin
+            frames_started    <= 8'd0;
+            in_frame          <= 1'b0;
+            sending           <= 1'b0;
+            first_symbol      <= 1'b0;
+            word              <= 64'd0;
+            fifo_read_ready   <= 1'b0;
+            frames_sent_count <= 16'd0;
+            underrun_count    <= 16'd0;
+        end else begin
             fifo_read_ready <= 1'b0;
 
             if (phase == 3'd0) begin
@@ -195,7 +228,8 @@ module lvds_tx_core (
     //   3  first encoded at both disparities   4  second
     //   4  running disparity picks the first   0  the second
     // The running disparity loop is a select, and the pair enters the
-    // shifter in phase 1.
+    // shifter in phase 1. The reset symbols are K28.5 at RD- and then RD+,
+    // which leaves the running disparity at its reset value.
 
     reg  [9:0]  symbol_0 [0:4];
     reg  [9:0]  symbol_1 [0:4];
@@ -241,8 +275,8 @@ module lvds_tx_core (
                 .disparity_out (encoded_disparity_plus)
             );
 
-            always @(posedge tx_clock or negedge fifo_reset_n)
-                if (!fifo_reset_n) begin
+            always @(posedge tx_clock or negedge tx_reset_n)
+                if (!tx_reset_n) begin
                     byte_first      <= K28_5;
                     byte_second     <= K28_5;
                     control_first   <= 1'b1;
@@ -253,9 +287,9 @@ module lvds_tx_core (
                     disparity_minus <= 1'b0;
                     disparity_plus  <= 1'b0;
                     disparity       <= 1'b0;
-                    symbol_0[lane]  <= 10'd0;
-                    symbol_1[lane]  <= 10'd0;
-                end else if (tx_run) begin
+                    symbol_0[lane]  <= K28_5_MINUS;
+                    symbol_1[lane]  <= K28_5_PLUS;
+                end else begin
                     if (phase == 3'd1) begin
                         if (lane < 4) begin
                             byte_first     <= sending ? word[32 + 8*(lane%4) +: 8] : K28_5;
@@ -297,8 +331,8 @@ module lvds_tx_core (
     reg [15:0] shift [0:4];
     integer    index;
 
-    always @(posedge tx_clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) begin
+    always @(posedge tx_clock or negedge tx_reset_n)
+        if (!tx_reset_n) begin
             for (index = 0; index < 5; index = index + 1)
                 shift[index] <= 16'd0;
             line_data  <= 16'd0;

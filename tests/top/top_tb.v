@@ -107,7 +107,7 @@ module top_tb;
     endtask
 
     // ---- USB FIFO chip -------------------------------------------------------
-    // 245 synchronous FIFO mode. The chip's outputs change 1 ns count_after the
+    // 245 synchronous FIFO mode. The chip's outputs change 1 ns after the
     // clock edge, and it samples RD_N, WR_N and OE_N at the edge. TXE_N goes
     // high for a few cycles now and then, so refused writes are exercised.
     reg  [31:0] to_device [0:4095];
@@ -204,24 +204,41 @@ module top_tb;
 
     // ---- weight link sink ------------------------------------------------------
     // The transmitter's clock has an edge at every bit boundary, so each lane
-    // is sampled 1 ns count_after every clock edge. Symbols are framed by the comma
+    // is sampled 1 ns after every clock edge. Symbols are framed by the comma
     // on the frame lane.
+    //
+    // The clock stops while the tx domain is in reset, and the framing starts
+    // afresh with it. A symbol time is decoded only when the next edge shows
+    // the clock still running, and one that ends at a stop is counted as cut.
+    // After every start of the clock the first symbol time must be a comma.
+    // Any other symbol time that does not decode is a line error.
+    localparam real SINK_STOP_PS = 5000.0;
+
     reg  [9:0] lane_shift [0:4];
+    reg  [9:0] symbol_held [0:4];
+    bit        symbol_waiting = 0;
     integer    sink_words = 0, sink_half = 0;
     reg [31:0] sink_high;
     bit        sink_open = 0;
     integer    sink_bad = 0, sink_line_errors = 0;
+    integer    sink_clock_starts = 0, sink_symbols_cut = 0, sink_expected_starts = 1;
+
+    task automatic sink_line_error(input string what);
+        sink_line_errors = sink_line_errors + 1;
+        $display("  weight link at %0.3f us: %s, frame lane %03x, data lanes %03x %03x %03x %03x", $realtime / US,
+                 what, symbol_held[4], symbol_held[3], symbol_held[2], symbol_held[1], symbol_held[0]);
+    endtask
 
     task automatic sink_symbol_time;
         integer frame_code, lane, codes [0:3];
         reg [31:0] half;
         bit idle, data;
         begin
-            frame_code = line_decode_any({22'd0, lane_shift[4]});
+            frame_code = line_decode_any({22'd0, symbol_held[4]});
             idle = 1;
             data = 1;
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                codes[lane] = line_decode_any({22'd0, lane_shift[lane]});
+                codes[lane] = line_decode_any({22'd0, symbol_held[lane]});
                 idle = idle && codes[lane] == 32'h1BC;
                 data = data && codes[lane] >= 0 && codes[lane] < 256;
             end
@@ -229,7 +246,7 @@ module top_tb;
 
             // A symbol that does not decode means the framing was lost.
             if (frame_code < 0 || (!idle && !data)) begin
-                sink_line_errors = sink_line_errors + 1;
+                sink_line_error("symbol time does not decode");
                 sink_aligned = 0;
             end
             if (sink_open && (idle || frame_code == 32'h13C)) begin
@@ -255,25 +272,52 @@ module top_tb;
         end
     endtask
 
-    bit sink_aligned = 0;
-    integer sink_count = 0;
+    bit      sink_aligned = 0;
+    bit      sink_first_comma = 0;
+    integer  sink_count = 0, sink_bits = 0;
+    realtime sink_edge_at = 0;
 
     always @(tx_clock) begin : sink
         integer lane;
         #1000;
+
+        // clock start after a stop
+        if (sink_clock_starts == 0 || $realtime - sink_edge_at > SINK_STOP_PS) begin
+            if (symbol_waiting || (sink_aligned && sink_count != 0))
+                sink_symbols_cut = sink_symbols_cut + 1;
+            symbol_waiting = 0;
+            sink_aligned = 0;
+            sink_first_comma = 1;
+            sink_bits = 0;
+            sink_clock_starts = sink_clock_starts + 1;
+        end
+        sink_edge_at = $realtime;
+        if (symbol_waiting) begin
+            symbol_waiting = 0;
+            sink_symbol_time;
+        end
+
         for (lane = 0; lane < 4; lane = lane + 1)
             lane_shift[lane] = {tx_data[lane], lane_shift[lane][9:1]};
         lane_shift[4] = {tx_frame, lane_shift[4][9:1]};
+        if (sink_first_comma)
+            sink_bits = sink_bits + 1;
+
         if (sink_aligned) begin
             sink_count = sink_count + 1;
-            if (sink_count == 10) begin
+            if (sink_count == 10)
                 sink_count = 0;
-                sink_symbol_time;
-            end
         end else if (lane_shift[4][6:0] == 7'b1111100 || lane_shift[4][6:0] == 7'b0000011) begin
             sink_aligned = 1;
             sink_count = 0;
-            sink_symbol_time;
+        end
+        if (sink_aligned && sink_count == 0) begin
+            for (lane = 0; lane < 5; lane = lane + 1)
+                symbol_held[lane] = lane_shift[lane];
+            symbol_waiting = 1;
+            if (sink_first_comma && sink_bits != 10)
+                sink_line_error($sformatf("%0d bits before the first comma after the clock started", sink_bits - 10));
+            sink_first_comma = 0;
         end
     end
 
@@ -490,6 +534,19 @@ module top_tb;
         end
     endtask
 
+    // ---- weight link line code ------------------------------------------------------
+    // Every clock start must come from the board reset or a tx reset of the
+    // scenario, and no symbol time outside the cut ones may fail to decode.
+    task automatic check_line_code;
+        string detail;
+        begin
+            $sformat(detail, "%0d line errors, %0d clock starts for %0d expected, %0d symbol times cut by a stop",
+                     sink_line_errors, sink_clock_starts, sink_expected_starts, sink_symbols_cut);
+            check(sink_line_errors == 0 && sink_clock_starts == sink_expected_starts &&
+                  sink_symbols_cut < sink_clock_starts, "weight link line code", detail);
+        end
+    endtask
+
     // ---- scenario ------------------------------------------------------------------
     reg [31:0] value, count_before, count_after;
     bit        ok, ok2, stopped;
@@ -557,6 +614,7 @@ module top_tb;
 
         if (full_size) begin
             run_full_size;
+            check_line_code;
             $display("%0d passed, %0d failed", passed, failed);
             test_exit(failed != 0);
         end
@@ -681,7 +739,10 @@ module top_tb;
         check(ok && ok2 && value < 10 && sink_bad - bad_before <= 1, "core domain reset alone", text);
 
         // ---- tx domain reset alone in mid-traffic ----
+        // The weight link's clock stops during the reset and starts again
+        // after it.
         bad_before = sink_bad;
+        sink_expected_starts = sink_expected_starts + 1;
         force dut.transmitter.tx_reset_n = 1'b0;
         #(2 * US);
         release dut.transmitter.tx_reset_n;
@@ -786,9 +847,9 @@ module top_tb;
         $sformat(text, "LOST_FRAMES %0d to %0d", count_before, frames_lost);
         check(ok && frames_lost - count_before == 1, "packer frame counted as lost", text);
 
-        $sformat(text, "%0d host transfers failed, %0d line errors on the weight link", host_errors,
-                 sink_line_errors);
+        $sformat(text, "%0d host transfers failed", host_errors);
         check(host_errors == 0, "host transfers", text);
+        check_line_code;
 
         $display("%0d passed, %0d failed", passed, failed);
         test_exit(failed != 0);

@@ -124,6 +124,4 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     top-level testbench uses its own PLL model. The core and tx domains have no reset
     of their own on the prototype, so the testbench forces them for the one-domain
     reset steps.
-13. The top-level testbench counts 2 or 3 symbol times on the weight link that do not
-    decode. The check does not fail on them and their cause has not been traced.
-14. The R store has no trace read port yet.
+13. The R store has no trace read port yet.

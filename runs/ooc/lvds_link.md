@@ -23,6 +23,22 @@ Synthesis: lvds_rx_core LUT4 2,347, CCU2C 120, TRELLIS_FF 3,733; lvds_tx_core
 LUT4 715, CCU2C 34, TRELLIS_FF 817, DP16KD 2. The bridge FIFO's eight block RAMs
 sit in async_fifo on the read side and are outside the receiver core run.
 
+## Transmitter after the reset change
+
+The transmitter's reset was changed so that a core reset alone no longer clears the
+encoders and the serializer, and the symbol registers reset to K28.5 (specification,
+section 10). `make ooc-lvds_tx_core` was run again at 167 MHz on the working tree
+before the commit that made the change. It meets 167 MHz on every seed. A first
+version, which also cleared the head word register on a core reset, missed on three
+seeds (165.4 to 169.4 MHz), so that register now follows the tx reset only.
+
+| Seed | tx_clock before (MHz) | tx_clock after (MHz) |
+|------|-----------------------|----------------------|
+| 1    | 174.00                | 172.2                |
+| 2    | 174.31                | 179.4                |
+| 3    | 177.24                | 176.3                |
+| 4    | 173.19                | 179.0                |
+
 ## Before and after
 
 The first runs missed at 113 MHz (receiver) and 108 MHz (transmitter). Both

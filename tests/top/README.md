@@ -9,7 +9,7 @@ expectation that the testbench forms itself.
 | Model                    | File                     | Behaviour                                          |
 |--------------------------|--------------------------|----------------------------------------------------|
 | LVDS sample source       | `tests/link/lvds_source.v` | 16 data lanes and a frame lane, 8b/10b at 500 Mb/s, forwarded clock with an edge at every bit boundary, per-lane skew, triangular clock drift, clock stop and restart |
-| Weight link sink         | `top_tb.v`               | samples the 4 data lanes and the frame lane 1 ns after every clock edge, frames symbols on the comma, rebuilds the 64-bit words of each weight frame |
+| Weight link sink         | `top_tb.v`               | samples the 4 data lanes and the frame lane 1 ns after every clock edge, frames symbols on the comma, checks the line code, rebuilds the 64-bit words of each weight frame |
 | USB FIFO chip            | `top_tb.v`               | 245 synchronous FIFO, outputs 1 ns after the clock edge, TXE_N busy for 3 cycles at random, clock with 0.3 percent drift that can stop |
 | Host                     | `top_tb.v`               | register writes and reads in the packet format of `usb_bus_master.v` |
 | Matrices and model       | `top_dpi.cpp`            | the antenna samples of link frame f, the reference sets, and the bit-exact solve of `model/` |
@@ -22,6 +22,14 @@ deficient mask and overflow mask equal the model bit for bit, so the check also 
 that matrices are solved in capture order. Frames differ in column scales from one to
 the next and every fourth frame has a duplicated column (DR-02). While an
 uncorrectable error is armed, a frame marked invalid is accepted without its weights.
+
+The sink also checks the line code of the weight link. The transmitter's clock stops
+while the tx domain is in reset, and the symbol framing starts afresh when the clock
+returns, so the sink drops its framing when no clock edge has come for 5 ns. After
+every start of the clock the first symbol time must be a comma, completed by the
+tenth edge. A symbol time is decoded only when the next edge shows the clock still
+running, and one that ends at a stop is counted as cut. Any other symbol time that does
+not decode on all five lanes is a line error and is printed with its 10-bit values.
 
 The CI run (`make test-top`) uses 16 x 4 matrices with 2 references, 12 from the
 change of size on, and three idle symbol times between frames. It runs the steps below
@@ -41,7 +49,7 @@ in order.
 | frame accounting after the clock loss | the rule below holds exactly                        |
 | USB domain reset alone               | a read queued during the reset is answered, no frame lost |
 | core domain reset alone              | set-up queued during the reset runs at its end, weights resume, at most one frame cut |
-| tx domain reset alone                | weights resume, at most one frame cut                |
+| tx domain reset alone                | weights resume, at most one frame cut, the weight link's clock starts again with a comma |
 | hram domain reset alone              | an ID read requested during the reset finishes after it (in its time-out, no HyperRAM attached), no frame lost |
 | rx domain retrain by register        | RETRAINS up by one, weights resume                   |
 | size changed to 12 references        | 2 frames bit exact at the new size                   |
@@ -49,6 +57,7 @@ in order.
 | frame accounting after that hold     | the rule below holds exactly, LOST_FRAMES up by the start words flushed |
 | hold with a start word in the packer | one start word flushed from the receiver's packer and none from the FIFO, 3 frames bit exact after the return |
 | frame accounting after that hold     | the rule below holds exactly, LOST_FRAMES up by one  |
+| weight link line code                | no line error, one clock start for the board reset and one for the tx reset, at most one symbol time cut per stop |
 
 Every start of frame that the receiver counts in FRAMES_SEEN must end up in exactly
 one of SOLVED, DROPPED, TORN and LOST_FRAMES, or still be in capture or solve. The
@@ -78,7 +87,8 @@ the start (symbol 32), middle or end of a frame in capture tears that frame and 
 it (DR-04), that the solves go on after the dropouts, and that the rule holds again
 after them. The capture writer trails the source by about ten symbol times, so each
 dropout waits until the writer's row is not ahead of the source's position, which
-places it in the frame that the source is sending rather than the one before.
+places it in the frame that the source is sending rather than the one before. The run
+ends with the line code check, in which the board reset gives the only clock start.
 
 ## 2. Link unit tests
 
