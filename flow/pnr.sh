@@ -2,28 +2,38 @@
 # ============================================================================
 # pnr.sh  place and route of one seed, with its summary
 # ============================================================================
-# pnr.sh NETLIST LPF SEED OUTPUT_DIR
+# pnr.sh NETLIST LPF SEED OUTPUT_DIR [ROUTER [THREADS]]
 set -uo pipefail
 
 netlist=$1
 lpf=$2
 seed=$3
 out=$4
+router=${5:-router1}
+threads=${6:-1}
 flow=$(dirname "$0")
 mkdir -p "$out"
-rm -f "$out/qrd_top.config" "$out/summary.txt"
+rm -f "$out/qrd_top.config" "$out/qrd_top.bit" "$out/summary.txt"
 
 # ---- place and route -------------------------------------------------------
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf "$lpf" --seed "$seed" --placer static \
+    --router "$router" --threads "$threads" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/qrd_top.config" \
     --log "$out/pnr.log" -q > /dev/null 2>&1
 echo "nextpnr exit status $?" > "$out/status.txt"
 
+# ---- bitstream -------------------------------------------------------------
+if [ -s "$out/qrd_top.config" ]; then
+    ecppack --compress "$out/qrd_top.config" "$out/qrd_top.bit.tmp" > "$out/ecppack.log" 2>&1 \
+        && mv "$out/qrd_top.bit.tmp" "$out/qrd_top.bit"
+fi
+
 # ---- reports ---------------------------------------------------------------
 python3 "$flow/report.py" --log "$out/pnr.log" --report "$out/report.json" \
-    --lpf "$lpf" --seed "$seed" --summary "$out/summary.txt" > /dev/null
+    --lpf "$lpf" --seed "$seed" --bitstream "$out/qrd_top.bit" \
+    --summary "$out/summary.txt" > /dev/null
 result=$?
 if [ -f "$out/routed.json" ]; then
     python3 "$flow/placement.py" "$out/routed.json" "$out/placement.png" > /dev/null

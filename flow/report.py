@@ -8,13 +8,14 @@ clock crossing delays and the resources against the device. Any missing
 section, unparsed line in a parsed section, error or unmet clock fails.
 
     report.py --log pnr.log --report report.json --lpf qrd_top.lpf \\
-              --summary summary.txt [--pack-only] [--seed N]
+              --summary summary.txt [--pack-only] [--seed N] [--bitstream FILE]
     report.py --combine SEED_DIR... --committed N --summary summary.txt
     report.py --self-test
 """
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -163,6 +164,48 @@ def hold_bounds(report):
     return worst
 
 
+def worst_paths(report):
+    """One line per critical path: ends, logic and route delay, span."""
+    paths = report.get("critical_paths")
+    if not paths:
+        raise Failure("report has no critical paths")
+    rows = []
+    for path in paths:
+        steps = path.get("path")
+        if not steps:
+            raise Failure("critical path with no steps")
+        logic = route = 0.0
+        nets = cells = span = 0
+        longest = (0.0, "", 0)
+        for step in steps:
+            kind, delay = step.get("type"), step.get("delay")
+            if kind not in ("clk-to-q", "source", "logic", "setup", "routing") \
+                    or not isinstance(delay, (int, float)):
+                raise Failure("unparsed critical path step %r" % kind)
+            if kind == "routing":
+                route += delay
+                nets += 1
+                (x0, y0), (x1, y1) = step["from"]["loc"], step["to"]["loc"]
+                distance = abs(x1 - x0) + abs(y1 - y0)
+                span += distance
+                if delay > longest[0]:
+                    longest = (delay, step.get("net", "?"), distance)
+            else:
+                logic += delay
+                cells += kind == "logic"
+        source = path.get("from", "?").split(" ", 1)[-1]
+        target = path.get("to", "?").split(" ", 1)[-1]
+        rows.append("  %s -> %s: %.2f ns, logic %.2f ns in %d cells, route %.2f ns "
+                    "in %d nets over %d tiles" % (clock_name(source), clock_name(target),
+                                                  logic + route, logic, cells, route,
+                                                  nets, span))
+        rows.append("    from %s" % steps[0]["from"]["cell"])
+        rows.append("    to   %s" % steps[-1]["to"]["cell"])
+        rows.append("    longest net %.2f ns over %d tiles: %s"
+                    % (longest[0], longest[2], longest[1]))
+    return rows
+
+
 def summarize(args):
     lines_out = []
     checks = []
@@ -182,6 +225,9 @@ def summarize(args):
     check("every constrained net exists", not missing, ", ".join(missing))
     check("edge clocks on dedicated routing",
           not any(GENERAL_ECLK in line for line in lines))
+    if args.bitstream:
+        check("bitstream packs", os.path.isfile(args.bitstream)
+              and os.path.getsize(args.bitstream) > 0, args.bitstream)
 
     title = "%s %s" % (args.design, "pack" if args.pack_only else
                        "place and route, seed %s" % args.seed)
@@ -277,6 +323,10 @@ def report_sections(args, lines, lines_out, check):
             lines_out.append("  %-30s -> %-30s %7.2f ns" % (source, target, delay))
         lines_out.append("")
 
+        lines_out.append("worst path of each clock and crossing")
+        lines_out += worst_paths(report)
+        lines_out.append("")
+
 
 # ---- seeds -------------------------------------------------------------------
 
@@ -327,11 +377,21 @@ SAMPLE_REPORT = {"fmax": {"$glbnet$core_clock": {"achieved": 81.81,
                  "detailed_net_timings": [
                      {"net": "a", "event": "posedge $glbnet$core_clock",
                       "endpoints": [{"event": "posedge $glbnet$core_clock",
-                                     "delay": [0.5, 0.6]}]}]}
+                                     "delay": [0.5, 0.6]}]}],
+                 "critical_paths": [
+                     {"from": "posedge $glbnet$core_clock", "to": "posedge $glbnet$core_clock",
+                      "path": [{"type": "clk-to-q", "delay": 0.4,
+                                "from": {"cell": "a", "loc": [2, 3]},
+                                "to": {"cell": "a", "loc": [2, 3]}},
+                               {"type": "routing", "delay": 0.9, "net": "b",
+                                "from": {"cell": "a", "loc": [2, 3]},
+                                "to": {"cell": "c", "loc": [5, 7]}},
+                               {"type": "setup", "delay": 0.1,
+                                "from": {"cell": "c", "loc": [5, 7]},
+                                "to": {"cell": "c", "loc": [5, 7]}}]}]}
 
 
 def self_test():
-    import os
     import tempfile
     cases = [
         ("good run", SAMPLE_LOG, True),
@@ -345,22 +405,31 @@ def self_test():
         ("hold violation", SAMPLE_LOG + "Info: 3 Hold/min time violations (showing 10 worst paths):\n", False),
         ("edge clock on general routing",
          SAMPLE_LOG + "Info:         no route found, general routing will be used.\n", False),
+        ("bitstream missing", SAMPLE_LOG, False),
+        ("missing critical paths", SAMPLE_LOG, False),
     ]
     results = []
     with tempfile.TemporaryDirectory() as folder:
         paths = {name: os.path.join(folder, name)
-                 for name in ("log", "report", "lpf", "summary")}
+                 for name in ("log", "report", "lpf", "summary", "bit")}
+        with open(paths["bit"], "wb") as handle:
+            handle.write(b"\xff\x00")
         with open(paths["lpf"], "w") as handle:
             handle.write(SAMPLE_LPF)
-        with open(paths["report"], "w") as handle:
-            json.dump(SAMPLE_REPORT, handle)
         for name, log, expected in cases:
+            report = dict(SAMPLE_REPORT)
+            if name == "missing critical paths":
+                del report["critical_paths"]
+            with open(paths["report"], "w") as handle:
+                json.dump(report, handle)
             with open(paths["log"], "w") as handle:
                 handle.write(log)
             args = argparse.Namespace(log=paths["log"], report=paths["report"],
                                       lpf=paths["lpf"], summary=paths["summary"],
                                       seed="0", pack_only=False,
-                                      design="sample")
+                                      design="sample",
+                                      bitstream=paths["bit"] if name != "bitstream missing"
+                                      else paths["bit"] + ".none")
             try:
                 _, ok = summarize(args)
             except Failure:
@@ -396,6 +465,7 @@ def main():
     parser.add_argument("--seed", default="-")
     parser.add_argument("--design", default="qrd_top")
     parser.add_argument("--pack-only", action="store_true")
+    parser.add_argument("--bitstream")
     args = parser.parse_args()
     if not args.pack_only and not (args.report and args.lpf):
         parser.error("--report and --lpf are needed after routing")

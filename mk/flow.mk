@@ -9,6 +9,8 @@ FLOW_SEEDS  := $(FLOW_SEED) 11 23 42
 FLOW_RTL    := $(sort $(wildcard rtl/cells/fpga/*.v rtl/subsystem/*.v rtl/platform/*.v))
 FLOW_DATA   := $(sort $(wildcard rtl/subsystem/*.hex rtl/subsystem/*.mem \
                                  rtl/platform/*.hex rtl/platform/*.mem))
+FLOW_ROUTER ?= router1
+FLOW_THREADS ?= 1
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 
 # Every stage folder is named by a hash of the names and contents of its
@@ -19,7 +21,7 @@ FLOW_SYNTH_KEY := $(call flow_hash,$(FLOW_RTL) $(FLOW_DATA) flow/synth.sh)
 FLOW_SYNTH     := $(FLOW_BUILD)/synth-$(FLOW_SYNTH_KEY)
 FLOW_NETLIST   := $(FLOW_SYNTH)/qrd_top.json
 FLOW_FIT       := $(FLOW_BUILD)/fit-$(call flow_hash,$(FLOW_LPF) flow/report.py)-$(FLOW_SYNTH_KEY)
-FLOW_PNR       := $(FLOW_BUILD)/pnr-$(call flow_hash,$(FLOW_LPF) flow/pnr.sh flow/report.py flow/placement.py)-$(FLOW_SYNTH_KEY)
+FLOW_PNR       := $(FLOW_BUILD)/pnr-$(FLOW_ROUTER)-$(call flow_hash,$(FLOW_LPF) flow/pnr.sh flow/report.py flow/placement.py)-$(FLOW_SYNTH_KEY)
 FLOW_RX        := $(FLOW_BUILD)/rx_io-$(call flow_hash,flow/rx_io_top.v rtl/platform/lvds_rx_io.v flow/pin_plan.py flow/report.py flow/synth.sh)
 
 # A summary is kept once written; the phony target reads its closing line,
@@ -86,20 +88,21 @@ pnr-flow: $(FLOW_PNR)/summary.txt
 $(FLOW_PNR)/summary.txt: $(FLOW_NETLIST)
 	mkdir -p $(@D)
 	for seed in $(FLOW_SEEDS); do \
-	    flow/pnr.sh $< $(FLOW_LPF) $$seed $(@D)/seed-$$seed & \
+	    flow/pnr.sh $< $(FLOW_LPF) $$seed $(@D)/seed-$$seed $(FLOW_ROUTER) $(FLOW_THREADS) & \
 	done; wait
 	-python3 flow/report.py --combine $(addprefix $(@D)/seed-,$(FLOW_SEEDS)) \
 	    --committed $(FLOW_SEED) --summary $@.tmp > /dev/null
 	mv $@.tmp $@
 
 # ---- bitstream, committed seed ----------------------------------------------
+# Every routed seed is packed by pnr.sh; the bitstream is handed out only
+# from the committed seed, and only when it closes.
 
 bitstream: $(FLOW_PNR)/qrd_top.bit
 
 $(FLOW_PNR)/qrd_top.bit: $(FLOW_PNR)/summary.txt
 	@$(call flow_verdict,$(FLOW_PNR)/seed-$(FLOW_SEED)/summary.txt) > /dev/null
-	ecppack --compress $(FLOW_PNR)/seed-$(FLOW_SEED)/qrd_top.config $@.tmp
-	mv $@.tmp $@
+	cp $(FLOW_PNR)/seed-$(FLOW_SEED)/qrd_top.bit $@
 
 # ---- receive I/O trial ---------------------------------------------------------
 
