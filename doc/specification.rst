@@ -744,11 +744,12 @@ engine, so the solve of one matrix never sees the next matrix's values.
 ==================
 
 The reference store holds two copies of 256 rows x 12 columns of 32-bit samples in
-twelve 512 x 32 block RAMs. Row k = 8t + L of reference j is kept in RAM
-(8j + L) mod 12, so the eight rows of one row group lie in eight different RAMs and
-the capture writer reads a whole group in one cycle. With p = j mod 3 and
-q = floor(j/3), the address in that RAM is {copy, slot, q, t}, where slot is p != 0
-for RAMs 0 to 7 and p = 2 for RAMs 8 to 11.
+twelve 512 x 32 block RAMs. Row k = 8t + L of reference j is kept in RAM L, except
+that lane L keeps references 8 to 11 (L even) or 4 to 7 (L odd) in RAM 8 + floor(L/2),
+which it shares with its neighbour. The eight rows of one row group therefore lie in
+eight different RAMs and the capture writer reads a whole group in one cycle. The
+address is {copy, j mod 8, t} in the RAM of an even lane and {copy, floor(j/8),
+j mod 4, t} in every other RAM.
 
 Host writes go to the inactive copy. A write of 1 to REF_COMMIT sets the swap
 pending flag. The copies swap, and the commit count increments, in the first cycle in

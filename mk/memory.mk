@@ -111,19 +111,44 @@ ooc-capture_writer:
 	$(MEMORY_OOC_FLOW) capture_writer $(MEMORY_BUILD)/ooc/capture_writer rtl/subsystem/capture_writer.v
 
 # ---- area ------------------------------------------------------------------
-# Cell counts of the memory side in context: the subsystem with the engine
-# read as a black box, flat, and again with the hierarchy kept for the count
-# of each module.
-MEMORY_AREA_RTL := $(filter-out rtl/subsystem/qrd_engine.v,$(MEMORY_SUBSYSTEM)) \
-                   $(sort $(wildcard rtl/cells/fpga/*.v))
+# Cell counts of the memory side, synthesized as the whole image is and packed
+# for the device. The subsystem is read with the engine as a black box, flat
+# (qrd_subsystem) and again with the hierarchy kept for the count of each
+# module. Every unit is also packed alone, with all of its ports free.
+MEMORY_NEXTPNR    ?= nextpnr-ecp5
+MEMORY_AREA_RTL   := $(filter-out rtl/subsystem/qrd_engine.v,$(MEMORY_SUBSYSTEM)) \
+                     $(sort $(wildcard rtl/cells/fpga/*.v)) rtl/platform/link_registers.v
+MEMORY_AREA_SYNTH := synth_ecp5 -nowidelut -cmp2softlogic
+MEMORY_AREA_UNITS := qrd_subsystem column_memory capture_writer reference_store register_block \
+                     buffer_control link_registers
+MEMORY_AREA_DIR   := $(MEMORY_BUILD)/area
 
-.PHONY: memory-area
-memory-area:
-	@mkdir -p $(MEMORY_BUILD)/area
-	$(MEMORY_YOSYS) -q -l $(MEMORY_BUILD)/area/flat.log -p "read_verilog $(MEMORY_AREA_RTL); \
-	    read_verilog -lib rtl/subsystem/qrd_engine.v; synth_ecp5 -nowidelut -top qrd_subsystem; \
-	    tee -q -o $(MEMORY_BUILD)/area/flat.txt stat" > /dev/null
-	$(MEMORY_YOSYS) -q -l $(MEMORY_BUILD)/area/modules.log -p "read_verilog $(MEMORY_AREA_RTL); \
-	    read_verilog -lib rtl/subsystem/qrd_engine.v; synth_ecp5 -nowidelut -noflatten -top qrd_subsystem; \
-	    tee -q -o $(MEMORY_BUILD)/area/modules.txt stat" > /dev/null
-	@grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$' $(MEMORY_BUILD)/area/flat.txt
+.PHONY: memory-area memory-area-modules $(addprefix memory-area-,$(MEMORY_AREA_UNITS))
+memory-area: $(addprefix memory-area-,$(MEMORY_AREA_UNITS)) memory-area-modules
+	@cat $(addprefix $(MEMORY_AREA_DIR)/,$(addsuffix .txt,$(MEMORY_AREA_UNITS)))
+
+$(addprefix memory-area-,$(MEMORY_AREA_UNITS)): memory-area-%:
+	@mkdir -p $(MEMORY_AREA_DIR)
+	@rm -f $(MEMORY_AREA_DIR)/$*.txt
+	@$(MEMORY_YOSYS) -q -l $(MEMORY_AREA_DIR)/$*.log -p "read_verilog $(MEMORY_AREA_RTL); \
+	    read_verilog -lib rtl/subsystem/qrd_engine.v; \
+	    $(MEMORY_AREA_SYNTH) -top $* -json $(MEMORY_AREA_DIR)/$*.json; \
+	    tee -q -o $(MEMORY_AREA_DIR)/$*.stat stat" > /dev/null 2>&1 \
+	    || { echo "FAIL $*: synthesis did not finish"; exit 1; }
+	@$(MEMORY_NEXTPNR) --85k --package CABGA381 --speed 8 --out-of-context --pack-only \
+	    --json $(MEMORY_AREA_DIR)/$*.json --log $(MEMORY_AREA_DIR)/$*.pack.log > /dev/null 2>&1 \
+	    || { echo "FAIL $*: packing did not finish"; exit 1; }
+	@comb=$$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' $(MEMORY_AREA_DIR)/$*.pack.log 2> /dev/null \
+	    | head -n 1) || comb=""; \
+	if [ -z "$$comb" ]; then echo "FAIL $*: no TRELLIS_COMB count in the pack log"; exit 1; fi; \
+	cells=$$(awk '$$2 ~ /^(LUT4|CCU2C|TRELLIS_FF|DP16KD)$$/ { printf " %s %s", $$1, $$2 }' \
+	    $(MEMORY_AREA_DIR)/$*.stat); \
+	echo "$*: $$comb TRELLIS_COMB,$$cells" > $(MEMORY_AREA_DIR)/$*.txt
+
+memory-area-modules:
+	@mkdir -p $(MEMORY_AREA_DIR)
+	@$(MEMORY_YOSYS) -q -l $(MEMORY_AREA_DIR)/modules.log -p "read_verilog $(MEMORY_AREA_RTL); \
+	    read_verilog -lib rtl/subsystem/qrd_engine.v; \
+	    $(MEMORY_AREA_SYNTH) -noflatten -top qrd_subsystem; \
+	    tee -q -o $(MEMORY_AREA_DIR)/modules.txt stat" > /dev/null 2>&1 \
+	    || { echo "FAIL modules: synthesis did not finish"; exit 1; }

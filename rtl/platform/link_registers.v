@@ -112,45 +112,49 @@ module link_registers (
         end
 
     // ---- read data -------------------------------------------------------------------
-    // Lane 16 is the frame lane.
+    // The low address nibble indexes each table directly, so the read
+    // multiplexer needs no comparator per register. Lane 16 is the frame lane
+    // and sits alone at 0x20.
 
-    wire [7:0] lane_index = offset - LANE_ALIGN;
-    wire       lane_valid = (offset >= LANE_ALIGN) && (lane_index <= 8'd16);
+    wire [31:0] register_table [0:15];
+    assign register_table[LINK_CONTROL[3:0]]    = {31'd0, link_enable};
+    assign register_table[LINK_STATUS[3:0]]     = {21'd0, tx_running, link_loss_seen, clock_loss_seen,
+                                                   rx_train_state, supervisor_state, rx_locked,
+                                                   clock_present};
+    assign register_table[CLOCK_LOSSES[3:0]]    = clock_losses;
+    assign register_table[LINK_LOSSES[3:0]]     = link_losses;
+    assign register_table[RETRAINS[3:0]]        = retrains;
+    assign register_table[LOCK_TIME[3:0]]       = lock_time;
+    assign register_table[CODE_VIOLATIONS[3:0]] = rx_violations;
+    assign register_table[OVERFLOWS[3:0]]       = rx_overflows;
+    assign register_table[TRAIN_ATTEMPTS[3:0]]  = rx_attempts;
+    assign register_table[FRAMES_SEEN[3:0]]     = rx_frames;
+    assign register_table[TX_FRAMES[3:0]]       = {tx_underruns, tx_frames_sent};
+    assign register_table[PLATFORM_STATUS[3:0]] = {30'd0, usb_locked_pipe[1], main_locked_pipe[1]};
+    assign register_table[LOST_FRAMES[3:0]]     = rx_lost;
+    assign register_table[13]                   = 32'd0;
+    assign register_table[14]                   = 32'd0;
+    assign register_table[15]                   = 32'd0;
 
-    reg [6:0] lane_tap_value;
-    reg [4:0] lane_offset_value;
-    integer   lane;
-    always @(*) begin
-        lane_tap_value    = 7'd0;
-        lane_offset_value = 5'd0;
-        for (lane = 0; lane < 17; lane = lane + 1)
-            if (lane_index == lane[7:0]) begin
-                lane_tap_value    = rx_lane_tap[7*lane +: 7];
-                lane_offset_value = rx_lane_offset[5*lane +: 5];
-            end
-    end
+    wire [11:0] lane_table [0:15];
+    genvar lane;
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : lanes
+            assign lane_table[lane] = {rx_lane_offset[5*lane +: 5], rx_lane_tap[7*lane +: 7]};
+        end
+    endgenerate
 
-    always @(*) begin
-        bus_read_data = 32'd0;
-        case (offset)
-            LINK_CONTROL:    bus_read_data = {31'd0, link_enable};
-            LINK_STATUS:     bus_read_data = {21'd0, tx_running, link_loss_seen, clock_loss_seen,
-                                              rx_train_state, supervisor_state, rx_locked, clock_present};
-            CLOCK_LOSSES:    bus_read_data = clock_losses;
-            LINK_LOSSES:     bus_read_data = link_losses;
-            RETRAINS:        bus_read_data = retrains;
-            LOCK_TIME:       bus_read_data = lock_time;
-            CODE_VIOLATIONS: bus_read_data = rx_violations;
-            OVERFLOWS:       bus_read_data = rx_overflows;
-            TRAIN_ATTEMPTS:  bus_read_data = rx_attempts;
-            FRAMES_SEEN:     bus_read_data = rx_frames;
-            TX_FRAMES:       bus_read_data = {tx_underruns, tx_frames_sent};
-            PLATFORM_STATUS: bus_read_data = {30'd0, usb_locked_pipe[1], main_locked_pipe[1]};
-            LOST_FRAMES:     bus_read_data = rx_lost;
-            default:
-                if (lane_valid)
-                    bus_read_data = {19'd0, lane_offset_value, 1'b0, lane_tap_value};
-        endcase
-    end
+    wire [11:0] lane_value     = offset[5] ? {rx_lane_offset[84:80], rx_lane_tap[118:112]}
+                                           : lane_table[offset[3:0]];
+    wire [31:0] register_value = register_table[offset[3:0]];
+    wire        lane_read      = offset[7:4] == LANE_ALIGN[7:4] || offset == LANE_ALIGN + 8'd16;
+
+    always @(*)
+        if (offset[7:4] == 4'h0)
+            bus_read_data = register_value;
+        else if (lane_read)
+            bus_read_data = {19'd0, lane_value[11:7], 1'b0, lane_value[6:0]};
+        else
+            bus_read_data = 32'd0;
 
 endmodule

@@ -70,20 +70,28 @@ module capture_writer (
 
     integer bank;
     integer slot;
+    integer group_slot;
     integer column;
 
     // ---- int16 to binary32 -------------------------------------------------
+    // A sample is split into sign and magnitude once, ahead of the rotator,
+    // and both the conversion and the column scale take the magnitude.
+    function [16:0] sign_magnitude;
+        input [15:0] value;
+        sign_magnitude = {value[15], value[15] ? 16'd0 - value : value};
+    endfunction
+
     function [7:0] exponent;
         input [3:0] shift;
         exponent = shift == 4'd15 ? 8'd127 : {4'b1000, 4'd14 - shift};
     endfunction
 
     function [31:0] to_binary32;
-        input [15:0] value;
+        input [16:0] value;
         reg   [15:0] normal;
         reg   [3:0]  shift;
         begin
-            normal   = value[15] ? 16'd0 - value : value;
+            normal   = value[15:0];
             shift[3] = normal[15:8] == 8'd0;
             if (shift[3])
                 normal = {normal[7:0], 8'd0};
@@ -97,7 +105,7 @@ module capture_writer (
             if (shift[0])
                 normal = {normal[14:0], 1'b0};
             if (normal[15])
-                to_binary32 = {value[15], exponent(shift), normal[14:0], 8'd0};
+                to_binary32 = {value[16], exponent(shift), normal[14:0], 8'd0};
             else
                 to_binary32 = 32'd0;
         end
@@ -105,18 +113,18 @@ module capture_writer (
 
     // ---- rotators ----------------------------------------------------------
     // Element i moves to position i + amount mod 8, in three shared stages.
-    function [255:0] rotate_samples;
-        input [255:0] lanes;
+    function [271:0] rotate_samples;
+        input [271:0] lanes;
         input [2:0]   amount;
-        reg   [255:0] stage;
+        reg   [271:0] stage;
         begin
             stage = lanes;
             if (amount[0])
-                stage = {stage[223:0], stage[255:224]};
+                stage = {stage[237:0], stage[271:238]};
             if (amount[1])
-                stage = {stage[191:0], stage[255:192]};
+                stage = {stage[203:0], stage[271:204]};
             if (amount[2])
-                stage = {stage[127:0], stage[255:128]};
+                stage = {stage[135:0], stage[271:136]};
             rotate_samples = stage;
         end
     endfunction
@@ -138,14 +146,9 @@ module capture_writer (
     endfunction
 
     function [16:0] sample_scale;
-        input [31:0] sample;
-        reg   [16:0] in_phase;
-        reg   [16:0] quadrature;
-        begin
-            in_phase     = sample[15] ? 17'd0 - {sample[15], sample[15:0]} : {1'b0, sample[15:0]};
-            quadrature   = sample[31] ? 17'd0 - {sample[31], sample[31:16]} : {1'b0, sample[31:16]};
-            sample_scale = in_phase > quadrature ? in_phase : quadrature;
-        end
+        input [15:0] in_phase;
+        input [15:0] quadrature;
+        sample_scale = {1'b0, in_phase > quadrature ? in_phase : quadrature};
     endfunction
 
     // ---- source selection --------------------------------------------------
@@ -351,13 +354,16 @@ module capture_writer (
     // bank b takes sample b - (k + c - offset) mod 8. A reference group
     // takes lane b - j mod 8 in the same way, so both share one rotator.
     // The rotated samples are registered before the conversion, because the
-    // reference RAM output and the conversion do not fit in one cycle.
+    // reference RAM output and the conversion do not fit in one cycle. The
+    // magnitudes are formed ahead of the rotator, so the column scales use
+    // them as well.
     reg [2:0]   element_offset;
     reg [5:0]   element_column;
     reg [7:0]   bank_enable;
     reg [87:0]  bank_address;
     reg [255:0] lane_sample;
-    reg [255:0] write_sample;
+    reg [271:0] lane_magnitude;
+    reg [271:0] write_sample;
 
     wire [2:0] segment_rotation = segment_row[2:0] + segment_column[2:0] - segment_offset;
     wire [2:0] rotation         = reference_valid ? reference_target[2:0] : segment_rotation;
@@ -378,9 +384,11 @@ module capture_writer (
                 bank_address[11*bank +: 11] = {element_column, segment_row[7:3]};
                 lane_sample[32*bank +: 32]  = segment_samples[32*bank +: 32];
             end
+            lane_magnitude[34*bank +: 34] = {sign_magnitude(lane_sample[32*bank + 16 +: 16]),
+                                             sign_magnitude(lane_sample[32*bank +: 16])};
         end
 
-    wire [255:0] bank_sample = rotate_samples(lane_sample, rotation);
+    wire [271:0] bank_sample = rotate_samples(lane_magnitude, rotation);
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
@@ -411,21 +419,24 @@ module capture_writer (
     genvar converter;
     generate
         for (converter = 0; converter < 8; converter = converter + 1) begin : conversion
-            wire [31:0] sample = write_sample[32*converter +: 32];
+            wire [33:0] sample = write_sample[34*converter +: 34];
 
-            assign write_data[64*converter +: 64] = {to_binary32(sample[15:0]),
-                                                     to_binary32(sample[31:16])};
+            assign write_data[64*converter +: 64] = {to_binary32(sample[16:0]),
+                                                     to_binary32(sample[33:17])};
         end
     endgenerate
 
     // ---- column scales -----------------------------------------------------
     // Slot z carries the segment's sample whose column is z mod 8, so the
-    // sample scales are rotated by c - offset. The slot scales are
-    // registered before the compare, which is one cycle behind the bank
-    // writes. Each slot compares against the one column of its own residue
+    // sample scales are rotated by c - offset. The lane magnitudes are the
+    // segment's own whenever a slot is valid. The lane scales are registered
+    // before the rotation and the compare, which is one cycle behind the
+    // bank writes, because the magnitudes already take most of the segment
+    // cycle. Each slot compares against the one column of its own residue
     // that it updates. A capture start in the same cycle wins, because the
     // update then belongs to a torn frame.
-    reg [16:0]  slot_scale  [0:7];
+    reg [135:0] lane_scale;
+    reg [2:0]   scale_rotation;
     reg [1:0]   slot_group  [0:7];
     reg [7:0]   slot_valid;
     reg [135:0] sample_scales;
@@ -435,15 +446,13 @@ module capture_writer (
 
     always @(*)
         for (slot = 0; slot < 8; slot = slot + 1) begin
-            sample_scales[17*slot +: 17] = sample_scale(segment_samples[32*slot +: 32]);
+            sample_scales[17*slot +: 17] = sample_scale(lane_magnitude[34*slot +: 16],
+                                                         lane_magnitude[34*slot + 17 +: 16]);
             slot_offset                  = slot[2:0] - segment_column[2:0];
             next_slot_valid[slot]        = segment_valid && {1'b0, slot_offset} < segment_length;
             next_slot_group[2*slot +: 2] = segment_column[4:3] +
                                            {1'b0, slot[2:0] < segment_column[2:0]};
         end
-
-    wire [135:0] next_slot_scales = rotate_scales(sample_scales,
-                                                  segment_column[2:0] - segment_offset);
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n)
@@ -451,11 +460,22 @@ module capture_writer (
         else
             slot_valid <= next_slot_valid;
 
-    always @(posedge clock)
-        for (slot = 0; slot < 8; slot = slot + 1) begin
-            slot_group[slot] <= next_slot_group[2*slot +: 2];
-            slot_scale[slot] <= next_slot_scales[17*slot +: 17];
+    always @(posedge clock) begin
+        lane_scale     <= sample_scales;
+        scale_rotation <= segment_column[2:0] - segment_offset;
+        for (group_slot = 0; group_slot < 8; group_slot = group_slot + 1)
+            slot_group[group_slot] <= next_slot_group[2*group_slot +: 2];
+    end
+
+    wire [135:0] slot_scales = rotate_scales(lane_scale, scale_rotation);
+    wire [16:0]  slot_scale [0:7];
+
+    genvar scale;
+    generate
+        for (scale = 0; scale < 8; scale = scale + 1) begin : slots
+            assign slot_scale[scale] = slot_scales[17*scale +: 17];
         end
+    endgenerate
 
     reg [16:0] column_scale;
     reg [7:0]  slot_larger;

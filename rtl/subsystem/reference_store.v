@@ -24,40 +24,17 @@ module reference_store (
 );
 
     // ---- placement ---------------------------------------------------------
-    // Row k = 8t + L of reference j sits in RAM (8j + L) mod 12, so the eight
-    // rows of one group are in eight different RAMs and every RAM holds
-    // exactly 256 words of each copy. With p = j mod 3 and q = j / 3 the
-    // address is {copy, slot, q, t}, where slot tells apart the two values
-    // of p that share a RAM.
-    function [3:0] ram_offset;
-        input [3:0] column;
-        case (column)
-            4'd1, 4'd4, 4'd7, 4'd10: ram_offset = 4'd8;
-            4'd2, 4'd5, 4'd8, 4'd11: ram_offset = 4'd4;
-            default:                 ram_offset = 4'd0;
-        endcase
-    endfunction
-
-    function [2:0] column_address;
-        input [3:0] ram;
-        input [3:0] column;
-        reg   [3:0] offset;
-        reg   [1:0] quotient;
-        begin
-            offset   = ram_offset(column);
-            quotient = column >= 4'd9 ? 2'd3 : column >= 4'd6 ? 2'd2 : column >= 4'd3 ? 2'd1 : 2'd0;
-            column_address = {ram >= 4'd8 ? offset == 4'd4 : offset != 4'd0, quotient};
-        end
-    endfunction
-
-    function [3:0] ram_of_lane;
-        input [3:0] offset;
-        input [2:0] lane;
-        reg   [3:0] sum;
-        begin
-            sum = offset + {1'b0, lane};
-            ram_of_lane = sum >= 4'd12 ? sum - 4'd12 : sum;
-        end
+    // Row k = 8t + L of reference j sits in RAM L, except that an even lane
+    // keeps references 8 to 11, and an odd lane references 4 to 7, in the
+    // RAM 8 + L / 2 that it shares with its neighbour. The eight rows of one
+    // group are then in eight different RAMs, every RAM holds exactly 256
+    // words of each copy, and each lane chooses between two RAMs only. An
+    // even lane's own RAM is addressed by j mod 8, every other RAM by
+    // {j / 8, j mod 4}, below the copy and above t.
+    function shared_column;
+        input [3:2] column;
+        input       odd_lane;
+        shared_column = odd_lane ? column[2] && !column[3] : column[3];
     endfunction
 
     // ---- copies, commit and swap -------------------------------------------
@@ -81,38 +58,49 @@ module reference_store (
         end
 
     // ---- RAMs --------------------------------------------------------------
-    wire [3:0] write_ram = ram_of_lane(ram_offset(host_column), host_row[2:0]);
-    wire [3:0] read_offset = ram_offset(read_column);
+    wire [2:0]  write_lane   = host_row[2:0];
+    wire        write_shared = shared_column(host_column[3:2], write_lane[0]);
     wire [31:0] ram_data [0:11];
 
     genvar ram;
     generate
         for (ram = 0; ram < 12; ram = ram + 1) begin : rams
+            localparam EVEN_LANE = ram < 8 && ram % 2 == 0;
+
+            wire selected = ram < 8 ? {1'b0, write_lane} == ram && !write_shared
+                                    : {2'b10, write_lane[2:1]} == ram && write_shared;
+
+            wire [2:0] write_column = EVEN_LANE ? host_column[2:0]
+                                                : {host_column[3], host_column[1:0]};
+            wire [2:0] read_column_address = EVEN_LANE ? read_column[2:0]
+                                                       : {read_column[3], read_column[1:0]};
+
             sram_1r1w #(
                 .DEPTH (512),
                 .WIDTH (32)
             ) copy_pair (
                 .clock         (clock),
-                .write_enable  (write_accepted && write_ram == ram),
-                .write_address ({!active, column_address(ram, host_column), host_row[7:3]}),
+                .write_enable  (write_accepted && selected),
+                .write_address ({!active, write_column, host_row[7:3]}),
                 .write_data    (host_data),
                 .read_enable   (read_enable),
-                .read_address  ({active, column_address(ram, read_column), read_group}),
+                .read_address  ({active, read_column_address, read_group}),
                 .read_data     (ram_data[ram])
             );
         end
     endgenerate
 
     // ---- lane order --------------------------------------------------------
-    reg [3:0] read_offset_held;
+    reg [1:0] read_shared;
     integer   lane;
 
     always @(posedge clock)
         if (read_enable)
-            read_offset_held <= read_offset;
+            read_shared <= {shared_column(read_column[3:2], 1'b1),
+                            shared_column(read_column[3:2], 1'b0)};
 
     always @(*)
         for (lane = 0; lane < 8; lane = lane + 1)
-            read_data[32*lane +: 32] = ram_data[ram_of_lane(read_offset_held, lane[2:0])];
+            read_data[32*lane +: 32] = read_shared[lane % 2] ? ram_data[8 + lane / 2] : ram_data[lane];
 
 endmodule

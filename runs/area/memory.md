@@ -150,3 +150,145 @@ buffer control for 2,000,000 cycles of random captures, aborts, copies and
 solves that follow the hand-off rules (793,487 cycles with both buffers
 waiting, 39,846 solves) with no mismatch, and a version that never moves the
 held descriptor failed it. These one-off benches are not kept in the tree.
+
+# Memory side area, second pass
+
+Tree: commit 766b2d8 with the files named below.
+Tools: Yosys 0.69, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus Verilog.
+Commands: `make memory-area`, which now synthesizes with `synth_ecp5 -nowidelut
+-cmp2softlogic` as the whole image will be and packs every unit alone and the
+subsystem with the engine as a black box (`nextpnr-ecp5 --out-of-context
+--pack-only`), `OOC_SEEDS="1 2" make ooc-column_memory ooc-capture_writer`,
+and after every change `make lint-subsystem lint-top memory-ram-map`,
+`make -j4 test-verify`, and for the link registers `make lint-link test-link
+test-top`.
+
+## Result
+
+Three units lose 861 TRELLIS_COMB between them, and the column memory,
+register block and buffer control are unchanged. The packed count of each
+unit alone is given below.
+
+| Unit            | TRELLIS_COMB before | after  | LUT4 before / after | CCU2C before / after | FF before / after |
+|-----------------|---------------------|--------|---------------------|----------------------|-------------------|
+| capture_writer  | 5,402               | 4,918  | 4,162 / 3,998       | 473 / 345            | 1,418 / 1,397     |
+| reference_store | 560                 | 293    | 546 / 279           | 4 / 4                | 12 / 12           |
+| link_registers  | 568                 | 458    | 566 / 456           | 0 / 0                | 9 / 9             |
+| column_memory   | 10,506              | 10,506 | 10,392 / 10,392     | 36 / 36              | 2,902 / 2,902     |
+| register_block  | 653                 | 653    | 475 / 475           | 74 / 74              | 227 / 227         |
+| buffer_control  | 57                  | 57     | 56 / 56             | 0 / 0                | 1,204 / 1,204     |
+
+Packed in context (qrd_subsystem, engine as a black box, trace port tied
+off by the subsystem) the memory side drops from 14,846 to 14,016
+TRELLIS_COMB. The whole image was synthesized with `-nowidelut
+-cmp2softlogic` and packed with constraints/qrd_top.lpf twice from one
+snapshot of the tree, with these files before and after, so the difference
+below is due to them alone. The snapshot held engine files not yet
+committed, the same in both runs, and the first form of the link register
+read multiplexer, which packs to the same 458 TRELLIS_COMB alone and was
+proven equivalent to the final one.
+
+| Whole image, packed | TRELLIS_COMB    | TRELLIS_FF | TRELLIS_RAMW | DP16KD     |
+|---------------------|-----------------|------------|--------------|------------|
+| Before              | 72,259 (86.4 %) | 40,447     | 518          | 166 of 208 |
+| After               | 71,392 (85.4 %) | 40,359     | 518          | 166 of 208 |
+
+Both units meet 67 MHz out of context on both seeds, and the capture writer
+is faster than before. The column memory files did not change, so one run
+stands for both columns.
+
+| Unit           | Seed | Fmax before (MHz) | Fmax after (MHz) |
+|----------------|------|-------------------|------------------|
+| capture_writer | 1    | 91.54             | 98.56            |
+| capture_writer | 2    | 83.49             | 97.49            |
+| column_memory  | 1    | 89.85             | 89.85            |
+| column_memory  | 2    | 90.43             | 90.43            |
+
+The worst path of the capture writer now ends at the registered lane
+scales:
+
+    from   descriptor_rows_TRELLIS_FF_Q
+    to     lane_scale_TRELLIS_FF_Q_71
+    logic  3.63 ns in 29 cells
+    route  6.62 ns in 28 nets
+
+## Changes
+
+**Capture writer.** Every sample was made positive twice, once by the
+int16 conversion after the rotator and once for the column scale before
+it, with 32 negations of 16 and 17 bits. The sample is now split into sign
+and magnitude once, ahead of the rotator, and the rotator carries 34 bits
+per lane instead of 32. The column scale is the larger of the two
+magnitudes, compared in 16 bits. A first version that rotated the scales in
+the same cycle slowed the unit to 80.96 and 80.19 MHz, because the
+magnitude, the compare and three rotator stages were then in series, so
+the lane scales are now registered before the rotation, which moves into the
+compare cycle. The descriptor scales change on the same cycles as before.
+The loop variable of the clocked slot loop is no longer shared with a
+combinational loop, which removes a conflicting-driver warning in synthesis.
+
+**Reference store.** Row k = 8t + L of reference j was kept in RAM
+(8j + L) mod 12, so every lane chose among three RAMs (256 bits of 3:1
+selection). Each lane now has a RAM of its own and shares one more with its
+neighbour. An even lane keeps references 8 to 11 in the shared RAM
+8 + L / 2, an odd lane references 4 to 7, and every RAM still holds 256
+words of each copy, so each lane chooses between two RAMs. The twelve
+block RAMs, the copies, the commit and the read timing are unchanged.
+
+**Link registers.** The read multiplexer compared the address with every
+register and the lane registers with all 17 lane numbers. The low address
+nibble now indexes a table of the registers below 0x10 and one of the lanes,
+and the frame lane at 0x20 is taken alone.
+
+## Tried and dropped
+
+Encoding after the buffer's engine or capture choice, which saves the
+multiplexer of the check bits, and giving an idle SRAM read port the engine
+address, which removes the read address multiplexer when the trace side is
+tied off, were measured with the column memory packed in context: 8,478
+TRELLIS_COMB before, 8,514 and 8,498 after. A table read for the register
+block gave 692 and 679 TRELLIS_COMB against 653. For the SECDED decoder the
+three-way split of the syndrome (8, 8 and 4 lines, one LUT per corrected
+bit), a four-way split and a plain compare per bit gave 203, 198 and 198
+LUT4 against 191 alone, because ABC restructures the match logic either
+way. Clearing only the exponent of a converted zero cost 91 TRELLIS_COMB
+more. None of these went in.
+
+## Not changed
+
+Removing one part at a time from the column memory packed in context shows
+where its 8,478 TRELLIS_COMB go: the read rotation 1,624, the write rotation
+1,563, the buffer select with the part OR 1,242 and the decoders' correction
+816. The rotations are three 2:1 stages per bit, and the buffer select is a
+five-input function per bit, so neither can shrink without a change of the
+SRAM cell or of the bank-to-lane order at the column memory ports. The
+decoders (191 LUT4 alone) and the encoders (59) are close to the XOR count
+of the code.
+
+The 928 TRELLIS_COMB credited to link_registers in the placed image are
+cells that nextpnr named after the net of main_locked_pipe. Their source
+attributes point to lvds_rx.v (the count steps of the status crossing) and to
+the HyperRAM reset logic, so link_registers itself takes 568 and now 458.
+
+## Checks
+
+In the tree, with the final files: `make lint-subsystem lint-top
+memory-ram-map lint-link` gave 7, 1, 3 and 13 passed, `make -j4 test-verify`
+gave 0 failed in all 27 logs (including wrapped_compare,
+engine_wrapped_compare, reference_swap and cases_silicon), and `make
+test-link test-top` gave 4 and 26 passed, 0 failed. Outside the tree
+the new link registers and capture writer were proven equivalent to the
+previous ones with Yosys (equiv_make, equiv_simple -seq 3, equiv_induct;
+2,696 equivalence cells for the capture writer with the internal scale
+registers left unmatched), and each proof failed on a copy with a planted
+fault. The reference store was compared with the previous one by Icarus on
+300,000 cycles of random host writes, commits, swaps and reads over
+references 0 to 11, with no mismatch, and the comparison failed on copies
+with a wrong shared-RAM choice or a wrong lane RAM. These one-off benches
+are not kept in the tree.
+
+The section of the specification on the reference store still gives the
+previous placement, (8j + L) mod 12 with the {copy, slot, q, t} address, and
+must follow the RTL. The whole image was not placed or routed in this pass,
+`make full` was not run, and the reference store and link registers have no
+OOC target.
