@@ -111,6 +111,32 @@ full-engine: engine-smoke engine-smoke-fpga engine-stall engine-poison engine-re
              engine-stress \
              engine-xcheck
 
+# ---- out-of-context timing -------------------------------------------------
+# Engine control units alone, and the whole engine with the static placer
+# (about an hour a seed). Runs are keyed by a hash of their inputs inside
+# ooc.sh.
+ENGINE_OOC_BUILD ?= $(ENGINE_BUILD)/ooc
+ENGINE_OOC_FLOW  := flow/ooc/ooc.sh
+
+.PHONY: ooc-engine-control ooc-qrd_sequencer ooc-weight_output ooc-r_store ooc-qrd_engine
+pnr: ooc-engine-control
+ooc-engine-control: ooc-qrd_sequencer ooc-weight_output ooc-r_store
+
+ooc-qrd_sequencer:
+	$(ENGINE_OOC_FLOW) qrd_sequencer $(ENGINE_OOC_BUILD)/qrd_sequencer rtl/subsystem/qrd_sequencer.v
+
+ooc-weight_output:
+	$(ENGINE_OOC_FLOW) weight_output $(ENGINE_OOC_BUILD)/weight_output rtl/subsystem/weight_output.v \
+	    $(ENGINE_CELLS_fpga)
+
+ooc-r_store:
+	$(ENGINE_OOC_FLOW) r_store $(ENGINE_OOC_BUILD)/r_store rtl/subsystem/r_store.v \
+	    rtl/subsystem/secded72_encode.v rtl/subsystem/secded72_decode.v $(ENGINE_CELLS_fpga)
+
+ooc-qrd_engine:
+	OOC_PLACER=static $(ENGINE_OOC_FLOW) qrd_engine $(ENGINE_OOC_BUILD)/qrd_engine \
+	    $(ENGINE_RTL) $(ENGINE_PIVOT) $(ENGINE_CELLS_fpga)
+
 # ---- lint ------------------------------------------------------------------
 # Warnings count only in the engine's own files; other files are linted by
 # their owners.

@@ -491,9 +491,22 @@ module qrd_engine (
     reg  [16:0] column_scale;
     wire [16:0] running_scale = (column_scale > pivot_scale) ? column_scale : pivot_scale;
 
+    // The one-hot pick is kept so that synthesis builds an AND-OR select
+    // rather than a shifter over all 544 scale bits.
+    (* keep *) wire [31:0] scale_pick = 32'd1 << result_pivot;
+    reg  [16:0] scale_select;
+    integer     scale_entry;
+
+    always @(*) begin
+        scale_select = 17'd0;
+        for (scale_entry = 0; scale_entry < 32; scale_entry = scale_entry + 1)
+            scale_select = scale_select |
+                (descriptor_scale[17*scale_entry +: 17] & {17{scale_pick[scale_entry]}});
+    end
+
     always @(posedge clock)
         if (result_next)
-            column_scale <= descriptor_scale[17*result_pivot +: 17];
+            column_scale <= scale_select;
     wire        pivot_start   = result_valid && result_norm;
 
     pivot_unit pivot (
@@ -510,6 +523,16 @@ module qrd_engine (
         .deficient  (pivot_deficient)
     );
 
+    // The pivot number is decoded in halves, so each flag's enable is a
+    // single LUT.
+    (* keep *) wire [3:0] deficient_high = {3'd0, pivot_done} << pivot_active[4:3];
+    (* keep *) wire [7:0] deficient_low  = 8'd1 << pivot_active[2:0];
+    wire [31:0] deficient_pick = {deficient_high[3] ? deficient_low : 8'd0,
+                                  deficient_high[2] ? deficient_low : 8'd0,
+                                  deficient_high[1] ? deficient_low : 8'd0,
+                                  deficient_high[0] ? deficient_low : 8'd0};
+    integer deficient_bit;
+
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
             pivot_scale  <= 17'd0;
@@ -525,10 +548,11 @@ module qrd_engine (
                 pivot_scale  <= running_scale;
                 pivot_active <= result_pivot;
             end
-            if (pivot_done) begin
-                pivots_done             <= pivots_done + 6'd1;
-                deficient[pivot_active] <= pivot_deficient;
-            end
+            if (pivot_done)
+                pivots_done <= pivots_done + 6'd1;
+            for (deficient_bit = 0; deficient_bit < 32; deficient_bit = deficient_bit + 1)
+                if (deficient_pick[deficient_bit])
+                    deficient[deficient_bit] <= pivot_deficient;
         end
 
     always @(posedge clock)

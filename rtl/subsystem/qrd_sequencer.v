@@ -87,11 +87,14 @@ module qrd_sequencer (
 
     reg [8:0] matrix_rows;
     reg [5:0] matrix_antennas;
-    reg [3:0] matrix_references;
 
-    wire [5:0] groups       = matrix_rows[8:3] + {5'd0, matrix_rows[2:0] != 3'd0};
-    wire [5:0] last_column  = matrix_antennas + {2'd0, matrix_references} - 6'd1;
-    wire       two_sets     = matrix_references > 4'd8;
+    // Sizes derived once at the start, so the issue logic compares with
+    // flops rather than with adders.
+    reg [5:0] last_group;
+    reg [5:0] last_column;
+    reg [5:0] last_pivot;
+    reg       two_sets;
+
     wire [5:0] next_pivot   = {1'b0, pivot} + 6'd1;
 
     // The next weight is solved once d of its row has been eliminated, which
@@ -133,13 +136,13 @@ module qrd_sequencer (
 
     wire memory_op = op_code == OP_NORM || op_code == OP_NORMALIZE ||
                      op_code == OP_DOT  || op_code == OP_UPDATE;
-    wire [5:0] elements = memory_op ? groups : (two_sets ? 6'd2 : 6'd1);
+    wire [5:0] last_element = memory_op ? last_group : {5'd0, two_sets};
 
     // ---- recent starts -----------------------------------------------------
     // Starts of updates (keyed by column) and eliminations (keyed by the row
     // of d) in the last cycles, so a reader of the same column or row waits
     // for the write.
-    reg        recent_valid [0:COLUMN_GUARD-2];
+    reg        recent_update    [0:COLUMN_GUARD-2];
     reg        recent_eliminate [0:COLUMN_GUARD-2];
     reg [5:0]  recent_key   [0:COLUMN_GUARD-2];
     reg [4:0]  q_age;
@@ -157,9 +160,9 @@ module qrd_sequencer (
         row_busy    = 1'b0;
         index_busy  = 1'b0;
         for (busy_entry = 0; busy_entry <= COLUMN_GUARD - 2; busy_entry = busy_entry + 1) begin
-            if (recent_valid[busy_entry] && !recent_eliminate[busy_entry] && recent_key[busy_entry] == op_column)
+            if (recent_update[busy_entry] && recent_key[busy_entry] == op_column)
                 column_busy = 1'b1;
-            if (busy_entry <= SOLVE_GUARD - 2 && recent_valid[busy_entry] && recent_eliminate[busy_entry]) begin
+            if (busy_entry <= SOLVE_GUARD - 2 && recent_eliminate[busy_entry]) begin
                 if (recent_key[busy_entry] == {1'b0, solve_row})
                     row_busy = 1'b1;
                 if (recent_key[busy_entry] == {1'b0, row})
@@ -173,7 +176,7 @@ module qrd_sequencer (
     // of two reductions must not be 1, 3 or 4 cycles apart. Only G < 5 can
     // break this.
     reg  [4:1] reduce_history;
-    wire [5:0] span = groups - 6'd1;
+    wire [5:0] span = last_group;
     wire       reduce_conflict =
         (reduce_history[1] && (span == 6'd0 || span == 6'd2 || span == 6'd3)) ||
         (reduce_history[2] && (span == 6'd1 || span == 6'd2)) ||
@@ -198,7 +201,7 @@ module qrd_sequencer (
 
     wire issue   = op_exists && (element != 6'd0 || ready);
     wire first   = element == 6'd0;
-    wire last    = element == elements - 6'd1;
+    wire last    = element == last_element;
     wire advance = issue && last;
 
     // ---- state machine -----------------------------------------------------
@@ -213,7 +216,10 @@ module qrd_sequencer (
             element           <= 6'd0;
             matrix_rows       <= 9'd1;
             matrix_antennas   <= 6'd1;
-            matrix_references <= 4'd1;
+            last_group        <= 6'd0;
+            last_column       <= 6'd1;
+            last_pivot        <= 6'd0;
+            two_sets          <= 1'b0;
             solve_start_pulse <= 1'b0;
             solve_row         <= 5'd0;
             solved_ahead      <= 1'b0;
@@ -227,7 +233,10 @@ module qrd_sequencer (
                     if (start) begin
                         matrix_rows       <= rows;
                         matrix_antennas   <= antennas;
-                        matrix_references <= references;
+                        last_group        <= rows[8:3] - {5'd0, rows[2:0] == 3'd0};
+                        last_column       <= antennas + {2'd0, references} - 6'd1;
+                        last_pivot        <= antennas - 6'd1;
+                        two_sets          <= references > 4'd8;
                         pivot             <= 5'd0;
                         state             <= FIRST_NORM;
                     end
@@ -270,7 +279,7 @@ module qrd_sequencer (
                 UPDATE_LAST:
                     if (advance) begin
                         pivot <= next_pivot[4:0];
-                        if (next_pivot == matrix_antennas - 6'd1) begin
+                        if (next_pivot == last_pivot) begin
                             column <= matrix_antennas;
                             state  <= DOT_FINAL;
                         end else
@@ -285,8 +294,8 @@ module qrd_sequencer (
                 SOLVE_WAIT:
                     if (reductions_idle && pivots_done == matrix_antennas) begin
                         solve_start_pulse <= 1'b1;
-                        pivot             <= matrix_antennas[4:0] - 5'd1;
-                        solve_row         <= matrix_antennas[4:0] - 5'd1;
+                        pivot             <= last_pivot[4:0];
+                        solve_row         <= last_pivot[4:0];
                         state             <= SOLVE;
                     end
                 SOLVE:
@@ -328,14 +337,14 @@ module qrd_sequencer (
     assign solve_start = solve_start_pulse;
 
     // ---- hazard bookkeeping ------------------------------------------------
-    wire start_write = issue && first && (op_code == OP_UPDATE || op_code == OP_ELIMINATE);
+    wire element_start = issue && first;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
             for (recent_entry = 0; recent_entry <= COLUMN_GUARD - 2; recent_entry = recent_entry + 1) begin
-                recent_valid[recent_entry] <= 1'b0;
+                recent_update[recent_entry]    <= 1'b0;
                 recent_eliminate[recent_entry] <= 1'b0;
-                recent_key[recent_entry]   <= 6'd0;
+                recent_key[recent_entry]       <= 6'd0;
             end
             reduce_history <= 4'd0;
             q_age      <= 5'd31;
@@ -343,13 +352,13 @@ module qrd_sequencer (
             weight_age <= 5'd31;
             weight_row <= 5'd0;
         end else begin
-            recent_valid[0] <= start_write;
-            recent_eliminate[0] <= op_code == OP_ELIMINATE;
-            recent_key[0]   <= op_code == OP_ELIMINATE ? {1'b0, row} : op_column;
+            recent_update[0]    <= element_start && op_code == OP_UPDATE;
+            recent_eliminate[0] <= element_start && op_code == OP_ELIMINATE;
+            recent_key[0]       <= op_code == OP_ELIMINATE ? {1'b0, row} : op_column;
             for (recent_entry = 1; recent_entry <= COLUMN_GUARD - 2; recent_entry = recent_entry + 1) begin
-                recent_valid[recent_entry] <= recent_valid[recent_entry-1];
+                recent_update[recent_entry]    <= recent_update[recent_entry-1];
                 recent_eliminate[recent_entry] <= recent_eliminate[recent_entry-1];
-                recent_key[recent_entry]   <= recent_key[recent_entry-1];
+                recent_key[recent_entry]       <= recent_key[recent_entry-1];
             end
 
             reduce_history <= {reduce_history[3:1],
@@ -390,12 +399,13 @@ module qrd_sequencer (
     // ---- issued element ----------------------------------------------------
     wire [4:0] group = element[4:0];
 
-    genvar lane;
-    generate
-        for (lane = 0; lane < 8; lane = lane + 1) begin : row_check
-            assign issue_rows_valid[lane] = {1'b0, group, lane[2:0]} < matrix_rows;
-        end
-    endgenerate
+    // Row group*8 + lane is below m when the group is below m's last group,
+    // or is that group and the lane is below m mod 8.
+    wire       group_full = {1'b0, group} < matrix_rows[8:3];
+    wire       group_tail = {1'b0, group} == matrix_rows[8:3];
+    wire [7:0] tail_lanes = ~(8'hFF << matrix_rows[2:0]);
+
+    assign issue_rows_valid = {8{group_full}} | ({8{group_tail}} & tail_lanes);
 
     assign issue_valid  = issue;
     assign issue_code   = op_code;

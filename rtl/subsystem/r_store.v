@@ -33,9 +33,24 @@ module r_store (
         .check (check)
     );
 
-    wire [71:0] flip_a = inject_flip_a ? (72'd1 << inject_bit_a) : 72'd0;
-    wire [71:0] flip_b = inject_flip_b ? (72'd1 << inject_bit_b) : 72'd0;
-    wire [71:0] flip   = (write_enable && inject_armed) ? (flip_a | flip_b) : 72'd0;
+    // Both bit numbers are decoded in halves, so a flip costs one LUT a bit
+    // to combine them and one to apply it.
+    wire inject_now = write_enable && inject_armed;
+
+    (* keep *) wire [4:0]  high_a = {4'd0, inject_now && inject_flip_a} << inject_bit_a[6:4];
+    (* keep *) wire [15:0] low_a  = 16'd1 << inject_bit_a[3:0];
+    (* keep *) wire [4:0]  high_b = {4'd0, inject_now && inject_flip_b} << inject_bit_b[6:4];
+    (* keep *) wire [15:0] low_b  = 16'd1 << inject_bit_b[3:0];
+
+    wire [71:0] flip;
+
+    genvar position;
+    generate
+        for (position = 0; position < 72; position = position + 1) begin : flip_decode
+            assign flip[position] = (high_a[position/16] && low_a[position%16]) ||
+                                    (high_b[position/16] && low_b[position%16]);
+        end
+    endgenerate
 
     assign inject_done = write_enable && inject_armed;
 

@@ -49,18 +49,44 @@ module weight_output (
 
     reg [2:0]  state;
     reg [3:0]  column;
+    reg [11:0] column_pick;
     reg [5:0]  rows_left;
     reg        buffer_write;
     reg [65:0] buffer_word;
+    reg [65:0] field_word;
 
     wire        last_column = column == references - 4'd1;
-    wire [63:0] weight      = weights[64*column +: 64];
     wire        eof_out;
+
+    // ---- word select -------------------------------------------------------
+    // The column pick is one-hot and clear outside the weight words, so the
+    // select packs as AND-OR terms of flops. The word register is loaded on
+    // every cycle because the buffer ignores it when no word is written.
+    reg  [63:0] weight;
+    integer     pick;
+
+    always @(*) begin
+        weight = 64'd0;
+        for (pick = 0; pick < 12; pick = pick + 1)
+            weight = weight | (weights[64*pick +: 64] & {64{column_pick[pick]}});
+    end
+
+    always @(*)
+        case (state)
+            IDLE:      field_word = frame_start ?
+                                    {2'b01, 15'd0, rows, 2'd0, antennas, 4'd0,
+                                     references, 7'd0, source, sequence_number} : 66'd0;
+            HEADER_1:  field_word = {2'b00, tear_count, drop_count, deficient_mask};
+            TRAILER_0: field_word = {2'b00, 31'd0, invalid, overflow_mask};
+            TRAILER_1: field_word = {2'b10, failed_count, corrected_count, solve_cycles};
+            default:   field_word = 66'd0;
+        endcase
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
             state         <= IDLE;
             column        <= 4'd0;
+            column_pick   <= 12'd0;
             rows_left     <= 6'd0;
             buffer_write  <= 1'b0;
             buffer_word   <= 66'd0;
@@ -70,31 +96,30 @@ module weight_output (
         end else begin
             buffer_write <= 1'b0;
             frame_done   <= 1'b0;
+            buffer_word  <= {2'b00, weight} | field_word;
+            column_pick  <= 12'd0;
             case (state)
                 IDLE:
                     if (frame_start) begin
                         overflow_mask <= 32'd0;
                         rows_left     <= antennas;
                         buffer_write  <= 1'b1;
-                        buffer_word   <= {2'b01, 15'd0, rows, 2'd0, antennas, 4'd0,
-                                          references, 7'd0, source, sequence_number};
                         state         <= HEADER_1;
                     end
                 HEADER_1: begin
                     buffer_write <= 1'b1;
-                    buffer_word  <= {2'b00, tear_count, drop_count, deficient_mask};
                     state        <= WAIT;
                 end
                 WAIT:
                     if (weights_ready) begin
-                        column <= 4'd0;
+                        column      <= 4'd0;
+                        column_pick <= 12'd1;
                         if (|(weights_overflow & ~(12'hFFF << references)))
                             overflow_mask[weights_row] <= 1'b1;
                         state <= WEIGHTS;
                     end
                 WEIGHTS: begin
                     buffer_write <= 1'b1;
-                    buffer_word  <= {2'b00, weight};
                     column       <= column + 4'd1;
                     if (last_column) begin
                         rows_left <= rows_left - 6'd1;
@@ -103,16 +128,15 @@ module weight_output (
                             state        <= TRAILER_0;
                         end else
                             state <= WAIT;
-                    end
+                    end else
+                        column_pick <= column_pick << 1;
                 end
                 TRAILER_0: begin
                     buffer_write <= 1'b1;
-                    buffer_word  <= {2'b00, 31'd0, invalid, overflow_mask};
                     state        <= TRAILER_1;
                 end
                 TRAILER_1: begin
                     buffer_write <= 1'b1;
-                    buffer_word  <= {2'b10, failed_count, corrected_count, solve_cycles};
                     state        <= DRAIN;
                 end
                 DRAIN:
