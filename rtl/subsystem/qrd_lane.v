@@ -123,12 +123,15 @@ module qrd_lane #(
     // Two columns of d per lane (set a and set b), filled from the
     // accumulator during the factorization and rewritten by eliminations.
     // Both lane memories go into block RAM on the FPGA, because distributed
-    // RAM and its read multiplexers cost about 1,700 LUTs per lane.
+    // RAM and its read multiplexers cost about 1,700 LUTs per lane. A read of
+    // either memory can meet a write of the same word, so both keep the
+    // bypass that returns the old word.
     (* ram_style = "block" *)
     reg [63:0] solve_store [0:63];
     reg [63:0] store_read;
 
     wire       eliminate_write = valid[LAST_STAGE] && code[LAST_STAGE] == OP_ELIMINATE;
+    wire       store_unused    = !(op_code == OP_ELIMINATE || op_code == OP_SOLVE);
     wire [63:0] eliminate_result;
 
     always @(posedge gated_clock)
@@ -137,34 +140,36 @@ module qrd_lane #(
                 solve_store[{set[LAST_STAGE], index[LAST_STAGE]}] <= eliminate_result;
             else if (capture_valid)
                 solve_store[{capture_set, capture_index}] <= capture_value;
-            store_read <= solve_store[{op_set, op_index}];
+            if (store_unused)
+                store_read <= 64'd0;
+            else
+                store_read <= solve_store[{op_set, op_index}];
         end
 
     // ---- broadcast operands ------------------------------------------------
+    // R and the d store output are reset to zero for the operations that do
+    // not use them, so the stage 0 selects reduce to an OR.
     reg [63:0] r_value;
-    reg [31:0] y_value;
 
     always @(posedge gated_clock)
         if (gated_enable) begin
-            r_value <= broadcast_r;
-            y_value <= broadcast_y;
+            if (op_code == OP_UPDATE || op_code == OP_ELIMINATE)
+                r_value <= broadcast_r;
+            else
+                r_value <= 64'd0;
         end
 
     // ---- stage 0: operand select -------------------------------------------
-    wire        reads_memory = code[0] == OP_NORM || code[0] == OP_NORMALIZE ||
-                               code[0] == OP_DOT  || code[0] == OP_UPDATE;
-    wire [63:0] element      = row_valid[0] ? memory_data : 64'd0;
+    wire reads_memory  = code[0] == OP_NORM || code[0] == OP_NORMALIZE ||
+                         code[0] == OP_DOT  || code[0] == OP_UPDATE;
+    wire store_operand = code[0] == OP_SOLVE;
+    wire row_operand   = row_valid[0] && !(code[0] == OP_UPDATE || code[0] == OP_ELIMINATE ||
+                                           code[0] == OP_SOLVE);
+    wire row_minuend   = row_valid[0] && !(code[0] == OP_ELIMINATE || code[0] == OP_SOLVE);
 
-    reg [63:0] operand_a;
-    reg [63:0] minuend;
-
-    always @(*)
-        case (code[0])
-            OP_UPDATE:    begin operand_a = r_value;     minuend = element;    end
-            OP_ELIMINATE: begin operand_a = r_value;     minuend = store_read; end
-            OP_SOLVE:     begin operand_a = store_read;  minuend = store_read; end
-            default:      begin operand_a = element;     minuend = element;    end
-        endcase
+    wire [63:0] operand_a = r_value | (store_operand ? store_read : 64'd0) |
+                            (row_operand ? memory_data : 64'd0);
+    wire [63:0] minuend   = store_read | (row_minuend ? memory_data : 64'd0);
 
     assign uncorrectable = valid[0] && reads_memory && row_valid[0] && memory_uncorrectable;
 
@@ -200,13 +205,24 @@ module qrd_lane #(
     reg [95:0] q_read;
 
     wire        normalize_write = valid[10] && code[10] == OP_NORMALIZE;
-    wire [95:0] normalize_result;
+    wire [95:0] q_write_data;
+
+    // A forced zero is kept as a flag per entry, which clears the block RAM
+    // output on the read instead of zeroing 96 bits of write data.
+    reg         q_zero [0:63];
+    wire        q_unused = !(code[2] == OP_DOT || code[2] == OP_UPDATE) ||
+                           q_zero[{slot[2], group[2]}];
 
     always @(posedge gated_clock)
         if (gated_enable) begin
-            if (normalize_write)
-                q_cache[{slot[10], group[10]}] <= normalize_result;
-            q_read <= q_cache[{slot[2], group[2]}];
+            if (normalize_write) begin
+                q_cache[{slot[10], group[10]}] <= q_write_data;
+                q_zero[{slot[10], group[10]}]  <= force_zero[10];
+            end
+            if (q_unused)
+                q_read <= 96'd0;
+            else
+                q_read <= q_cache[{slot[2], group[2]}];
         end
 
     wire [31:0] q_re = q_read[95:64];
@@ -216,51 +232,49 @@ module qrd_lane #(
     // ---- solved weight registers -------------------------------------------
     // w and its sums wi - wr and wr + wi, per set and per parity of the
     // pivot, because the next weight is solved while eliminations of the
-    // current one are still being issued.
+    // current one are still being issued. The weights for the outputs are
+    // kept in flops, and the eliminations read their own distributed RAM
+    // copy of the terms, which is cheaper than one RAM with three read ports.
+    (* ram_style = "logic" *)
     reg [63:0] weight_value    [0:3];
-    reg [63:0] weight_sums     [0:3];
+    reg [95:0] weight_terms    [0:3];
     reg        weight_overflow [0:3];
 
-    wire [31:0] terms_re    = weight_value[{set[3], slot[3]}][63:32];
-    wire [31:0] terms_minus = weight_sums[{set[3], slot[3]}][63:32];
-    wire [31:0] terms_plus  = weight_sums[{set[3], slot[3]}][31:0];
+    wire [31:0] terms_re    = weight_terms[{set[3], slot[3]}][95:64];
+    wire [31:0] terms_minus = weight_terms[{set[3], slot[3]}][63:32];
+    wire [31:0] terms_plus  = weight_terms[{set[3], slot[3]}][31:0];
+
+    // ---- stage 2: a or y ---------------------------------------------------
+    // The multiplier operands other than q and the weight terms are chosen
+    // one stage early and are zero for the other operations, as is the q
+    // cache output, so stage 3 only has to OR the sources together.
+    wire a_operand = code[2] == OP_NORM;
+    wire y_operand = !(code[2] == OP_NORM || code[2] == OP_DOT || code[2] == OP_UPDATE ||
+                       code[2] == OP_ELIMINATE);
+
+    reg [31:0] a_or_y_re;
+    reg [31:0] a_or_y_im;
+
+    always @(posedge gated_clock)
+        if (gated_enable) begin
+            a_or_y_re <= a_operand ? operand_delay[2][63:32] : y_operand ? broadcast_y : 32'd0;
+            a_or_y_im <= a_operand ? operand_delay[2][31:0]  : y_operand ? broadcast_y : 32'd0;
+        end
 
     // ---- stage 3: products -------------------------------------------------
     wire [31:0] a_re = operand_delay[3][63:32];
     wire [31:0] a_im = operand_delay[3][31:0];
 
-    reg [31:0] b_re;
-    reg [31:0] b_difference;
-    reg [31:0] b_sum;
+    wire select_q     = code[3] == OP_DOT || code[3] == OP_UPDATE;
+    wire select_terms = code[3] == OP_ELIMINATE;
+    wire swap_q       = code[3] == OP_UPDATE;
 
-    always @(*)
-        case (code[3])
-            OP_DOT: begin
-                b_re         = q_re;
-                b_difference = q_u ^ SIGN;
-                b_sum        = q_v;
-            end
-            OP_UPDATE: begin
-                b_re         = q_re;
-                b_difference = q_v ^ SIGN;
-                b_sum        = q_u;
-            end
-            OP_ELIMINATE: begin
-                b_re         = terms_re;
-                b_difference = terms_minus;
-                b_sum        = terms_plus;
-            end
-            OP_NORM: begin
-                b_re         = a_re;
-                b_difference = a_re;
-                b_sum        = a_im;
-            end
-            default: begin
-                b_re         = y_value;
-                b_difference = y_value;
-                b_sum        = y_value;
-            end
-        endcase
+    wire [31:0] q_first  = (swap_q ? q_v : q_u) ^ (select_q ? SIGN : 32'd0);
+    wire [31:0] q_second = swap_q ? q_u : q_v;
+
+    wire [31:0] b_re         = q_re | (select_terms ? terms_re : 32'd0) | a_or_y_re;
+    wire [31:0] b_difference = q_first | (select_terms ? terms_minus : 32'd0) | a_or_y_re;
+    wire [31:0] b_sum        = q_second | (select_terms ? terms_plus : 32'd0) | a_or_y_im;
 
     wire [31:0] t1;
     wire [31:0] t2;
@@ -293,19 +307,21 @@ module qrd_lane #(
     // ---- stage 7: combine --------------------------------------------------
     // A weight that is not finite is replaced by +0 before its sums are
     // formed, so the eliminations see the replaced value.
-    wire solve_7     = code[7] == OP_SOLVE;
-    wire scale_7     = code[7] == OP_SOLVE || code[7] == OP_NORMALIZE;
-    wire not_finite  = solve_7 && (t2[30:23] == 8'hFF || t3[30:23] == 8'hFF);
-    wire [31:0] w_re = not_finite ? 32'd0 : t2;
-    wire [31:0] w_im = not_finite ? 32'd0 : t3;
+    wire combine_norm      = code[7] == OP_NORM;
+    wire combine_normalize = code[7] == OP_NORMALIZE;
+    wire combine_solve     = code[7] == OP_SOLVE;
+
+    wire not_finite  = combine_solve && (t2[30:23] == 8'hFF || t3[30:23] == 8'hFF);
+    wire keep_weight = combine_solve && !not_finite;
+    wire take_square = combine_norm || keep_weight;
+    wire take_t1     = !(combine_norm || combine_normalize || combine_solve);
 
     // re is t1 - t3, qr - qi, wi - wr or the norm term
-    wire norm_7      = code[7] == OP_NORM;
-    wire [31:0] re_a = solve_7 ? w_im : scale_7 ? t2 : norm_7 ? t3 : t1;
-    wire [31:0] re_b = solve_7 ? w_re : norm_7 ? t2 ^ SIGN : t3;
+    wire [31:0] re_a = take_square ? t3 : combine_normalize ? t2 : take_t1 ? t1 : 32'd0;
+    wire [31:0] re_b = take_square ? t2 ^ (combine_norm ? SIGN : 32'd0) : not_finite ? 32'd0 : t3;
     // im is t1 + t2, qi + qr, wi + wr or +0 for the norm
-    wire [31:0] im_a = solve_7 ? w_im : scale_7 ? t3 : norm_7 ? 32'd0 : t1;
-    wire [31:0] im_b = solve_7 ? w_re : norm_7 ? 32'd0 : t2;
+    wire [31:0] im_a = (keep_weight || combine_normalize) ? t3 : take_t1 ? t1 : 32'd0;
+    wire [31:0] im_b = (combine_norm || not_finite) ? 32'd0 : t2;
 
     wire [31:0] re;
     wire [31:0] im;
@@ -326,12 +342,16 @@ module qrd_lane #(
         .sum    (im)
     );
 
+    // A weight that is not finite is zeroed by the flops' synchronous reset.
     reg [63:0] scaled_delay [8:10];
     reg        not_finite_delay [8:10];
 
     always @(posedge gated_clock)
         if (gated_enable) begin
-            scaled_delay[8]      <= {w_re, w_im};
+            if (not_finite)
+                scaled_delay[8] <= 64'd0;
+            else
+                scaled_delay[8] <= {t2, t3};
             scaled_delay[9]      <= scaled_delay[8];
             scaled_delay[10]     <= scaled_delay[9];
             not_finite_delay[8]  <= not_finite;
@@ -342,12 +362,12 @@ module qrd_lane #(
     // ---- stage 10: results -------------------------------------------------
     assign tree_data = {re, im};
 
-    assign normalize_result = force_zero[10] ? 96'd0 : {scaled_delay[10][63:32], im, re};
+    assign q_write_data = {scaled_delay[10][63:32], im, re};
 
     always @(posedge gated_clock)
         if (gated_enable && valid[10] && code[10] == OP_SOLVE) begin
             weight_value[{set[10], slot[10]}]    <= scaled_delay[10];
-            weight_sums[{set[10], slot[10]}]     <= {re, im};
+            weight_terms[{set[10], slot[10]}]    <= {scaled_delay[10][63:32], re, im};
             weight_overflow[{set[10], slot[10]}] <= not_finite_delay[10];
         end
 
@@ -368,8 +388,12 @@ module qrd_lane #(
         else if (gated_enable)
             pair_select <= PAIR_SUM != 0 && (code[9] == OP_NORM || code[9] == OP_DOT);
 
-    wire [63:0] subtract_a = pair_select ? {re, im} : minuend_delay[10];
-    wire [63:0] subtract_b = pair_select ? pair_data : {re ^ SIGN, im ^ SIGN};
+    // The subtraction is formed as -product + minuend. The adder is
+    // commutative, so only the product's sign is switched and the second
+    // operand takes the one 64-bit select.
+    wire [31:0] product_sign = pair_select ? 32'd0 : SIGN;
+    wire [63:0] subtract_a   = {re ^ product_sign, im ^ product_sign};
+    wire [63:0] subtract_b   = pair_select ? pair_data : minuend_delay[10];
 
     wire [31:0] result_re;
     wire [31:0] result_im;
