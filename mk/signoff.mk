@@ -219,7 +219,7 @@ signoff-coverage-top: $(SIGNOFF_TOP_COVER)/merged.info
 
 # ---- gate-level netlist ----------------------------------------------------
 # Same synthesis settings as the image flow, written out as Verilog.
-SIGNOFF_SYNTH       := synth_ecp5 -nowidelut -top qrd_subsystem
+SIGNOFF_SYNTH       := synth_ecp5 -nowidelut -cmp2softlogic -top qrd_subsystem
 SIGNOFF_NETLIST_DIR := $(SIGNOFF_BUILD)/netlist-$(shell (echo '$(SIGNOFF_SYNTH)'; yosys -V; \
                          cat $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA)) 2>/dev/null | sha1sum | cut -c1-12)
 SIGNOFF_NETLIST     := $(SIGNOFF_NETLIST_DIR)/qrd_subsystem.v

@@ -45,7 +45,7 @@ for file in "${sources[@]}"; do
     reads="$reads read_verilog $defines $(realpath "$file");"
 done
 yosys -q -l "$run/synth.log" -p "$reads
-    synth_ecp5 -nowidelut -top $module -json $run/synth.json
+    synth_ecp5 -nowidelut -cmp2softlogic -top $module -json $run/synth.json
     tee -q -o $run/stat.json stat -json"
 
 # ---- place and route, one process per seed ---------------------------------
