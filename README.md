@@ -18,7 +18,7 @@ short-frame test, synthesizes the whole image and checks that it fits the device
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review, pin plan, clock and reset plan |
+| doc/ | specification, interface, design review, pin plan, clock and reset plan, floorplan |
 | model/ | bit-exact C model, float32 reference, case generator, accuracy tools |
 | rtl/subsystem/ | solver subsystem (silicon RTL) |
 | rtl/cells/ | clock gate, register clock divider and SRAM cells, silicon and FPGA views |
@@ -49,9 +49,10 @@ The solver subsystem is built at full size (8 lanes, 8 column banks, 256 x 44
 columns) and matches the bit-exact model bit for bit. The platform, with every pin,
 both PLLs, the LVDS links, the USB bridge and the HyperRAM I/O, runs the main path end
 to end in the top-level testbench. The whole image synthesizes and packs into the
-device at 87.6 percent of the LUT sites after two area cuts, but it has not been
-routed yet, so no clock of the full image is closed. Every figure below names the commit and the
-record in runs/ that it comes from.
+device at 82.4 percent of the LUT sites after four area cuts (0fee698), but nextpnr
+has not finished routing it on any seed, so no clock of the full image is closed
+(runs/full_image/record.md). Every figure below names the commit and the record in
+runs/ that it comes from.
 
 ### Met
 
@@ -65,10 +66,11 @@ record in runs/ that it comes from.
 | Full-size solve, engine start to last trailer word | 50,807 cycles (r = 8), 59,274 (r = 12), limit 60,000 | 6172359, doc/specification.rst 3.6 |
 | Out of context at 67 MHz | adder 88.8-95.3, multiplier 106.8-114.9, pivot unit 117.3-136.7 MHz | 83ff50a, runs/ooc/ |
 | Lane and whole engine at 67 MHz | lane 83.6-85.9 MHz on four seeds; engine 69.3-72.2 MHz on four seeds | b717721, runs/area/engine.md |
+| Lane after the second area pass, at 67 MHz | 84.3 and 86.1 MHz on two seeds | 0fee698, runs/area/lane.md |
 | Receiver and transmitter logic at 167 MHz | 179.9-197.2 and 173.2-177.2 MHz on four seeds | 2986b92, runs/ooc/lvds_link.md |
 | Receive I/O on the real pins | places and routes, edge clock across banks 7 and 6 on dedicated routing | 6b115c8, runs/rx_io/record.md |
 | Link training and clock loss | lock 320 to 334 us after live data or the clock returns; loss flagged 0.17 us after the stop; a 48 ns stop retrains | 1a432ad, `make test-link` |
-| Top level, CI steps | 25 of 25: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone, holds that flush a start word with the frame accounting exact | f77ee0f, `make test-top` |
+| Top level, CI steps | 26 of 26: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone, holds that flush a start word with the frame accounting exact, weight link line code | c4a0363, `make test-top` |
 | Top level at full rate (`make full-top`) | 17 of 17 at r = 8 and at r = 12; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES exactly, none torn; nine DR-04 dropouts each torn, counted and relocked | f77ee0f, tests/top/README.md |
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
 | Four-state reset runs and gate-level smoke test | no unknown control output; netlist solves a 13 x 5 case bit for bit | c7028af, runs/signoff/record.md |
@@ -76,52 +78,72 @@ record in runs/ that it comes from.
 | Buffer hand-off models (`make model`) | 16 of 16: both models as built, with the rules of their findings, and every planted fault caught | c32e2b3, formal/README.md |
 | Capture-write steering | verify-stray 200 of 200 on both views (24 failures on the RTL before the fix) | 0cd0ac0 and c32e2b3 |
 | Area cuts | memory side 17,022 to 13,341 LUT4; tree level 1 in the lanes, engine 57,293 to 53,130 TRELLIS_COMB; packed image 98.9 to 87.6 percent | ef26d4f and b717721, runs/area/ |
+| Second area pass | constant compares in LUTs, capture writer, reference store, link registers, engine control, lane selects; packed image 87.6 to 82.4 percent (68,886 TRELLIS_COMB) | 766b2d8 to 0fee698, runs/area/, runs/full_image/record.md |
+| Weight link line code | no undecoded symbol time; the clock restarts on a comma after a tx reset | c4a0363, `make test-top` (26 of 26) |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. The full image is not routed. On ef26d4f it packs 77,236 of 83,640 LUT sites
-   (92 percent) and after placement nextpnr estimates the core clock at 43.6 to
-   46.1 MHz (50 required) and tx at 80.9 to 116.6 MHz (125) on four seeds. The
-   default router still had most of the arcs to route when the runs were stopped, and at
-   98 percent (first run) neither router converged in about 90 minutes
-   (runs/full_image/record.md). Routed timing of every clock, hold, the routed delay
-   of each crossing and the bitstream of the full image are therefore open. The
-   image of b717721 packs at 87.6 percent; placed, its core clock estimate is 45.0
-   to 50.2 MHz and tx 87.1 to 113.4 MHz, and its routing had just started when the
-   runs were stopped.
-2. LUT counts above the requirements' estimates. Before the cuts of ef26d4f and
+1. The full image is not routed, which three attempts have not changed. Each area cut
+   lowered the packed share (98 percent, then 92.6 at ef26d4f, 87.6 at b717721 and
+   82.4 at 0fee698), but at 87.6 and 82.4 percent the second router stops improving
+   after five passes at about 40,000 overused wires, and the default router slows
+   until it hardly moves: the best seed of the 87.6 percent image still had 39,727
+   of about 307,000 arcs to route after 4.0 hours, and the best of the 82.4 percent
+   image 78,027 after 1.6 hours. Spreading the placement (HeAP placer,
+   maximum density 0.85 and 0.9) did not help. The congestion lies over the centre
+   of the die, where the lanes' buses meet the banks, the pivot unit and the R store
+   (runs/full_image/record.md). Placed, the 82.4 percent image estimates the core
+   clock at 44.3 to 48.7 MHz (50 required), rx at 81.4 to 100.8 MHz and tx at 103.1
+   to 127.7 MHz (125) on four seeds. Routed timing of every clock, hold, the routed
+   delay of each crossing and the bitstream of the full image are therefore open.
+   The next steps are the lane clock enables on the global network, hard blocks
+   placed by BEL attribute so that the lanes lie in bands beside their multipliers,
+   and a pipelined crossbar that does not converge on the centre.
+2. No region constraint is used: with nextpnr 0.11.1 the static placer's legaliser
+   did not finish with regions, and the HeAP placer found no legal site for a carry
+   chain. The platform blocks spread far from their pins (transmitter over 105
+   tiles), which sets the rx and tx estimates of item 1 (doc/floorplan.rst).
+3. The constant nets are routed from one driver each across the die:
+   `$PACKER_GND_NET` has 6,060 sinks (carry-cell inputs, distributed RAM inputs,
+   multiplier mode pins) and `$PACKER_VCC_NET` 1,005.
+4. LUT counts above the requirements' estimates. Before the cuts of ef26d4f and
    b717721 the subsystem took about 76,900 LUT sites against about 40,900 in the
    requirements table: eight lanes 37,816 (24,000), reduction tree and accumulator
    10,292 (6,500), column memory 14,476 (5,600), capture writer 7,290. Each binary32
    adder takes about 532 to 577 sites; the adder was reworked once from 797 to 577
-   (runs/ooc/fp_add.md). Per-unit counts after the cuts are in runs/area/.
-3. Block RAMs: 166 to 168 against 142 planned, because each lane keeps its q cache
+   (runs/ooc/fp_add.md). After the second pass one lane takes 4,848 sites out of
+   context (3,000 planned). Per-unit counts after the cuts are in runs/area/.
+5. Block RAMs: 166 to 168 against 142 planned, because each lane keeps its q cache
    and d store in five block RAMs (40 in all) instead of about 1,700 LUTs each.
-4. The whole subsystem out of context at 67 MHz was placed (92 percent, before the
+6. The whole subsystem out of context at 67 MHz was placed (92 percent, before the
    area cuts) but not routed (runs/ooc/qrd_subsystem.md), so its figure is open.
-5. Line coverage misses 90 percent: 64.7 percent for the subsystem testbench and
+7. Line coverage misses 90 percent: 64.7 percent for the subsystem testbench and
    58.4 percent for the top level. The generated reciprocal square root seed table
    is 60 percent of the counted lines; without it the figures are 98.8 and 94.4.
-6. The HyperRAM controller, trace copier, replay path and host DMA are not built.
+8. The HyperRAM controller, trace copier, replay path and host DMA are not built.
    The trace copier is a one-cycle stand-in, replay is not connected in the top
    level, and the DMA opcodes answer "unsupported". DR-07 at the top level, DR-13,
    DR-14 and the slot rule (SR-6) have no test yet.
-7. The clock loss is flagged 170 ns after the last edge, inside the 10 us limit but
+9. The clock loss is flagged 170 ns after the last edge, inside the 10 us limit but
    above the plan's 80 ns, because of the counter's synchronizer and sampling.
-8. The accuracy bar cannot tell the model from the float32 reference on int16 data:
-   both gave identical bits on every case, since no subnormal appeared. The ill6
-   class reaches a quantized condition number of about 9e3, not 1e6.
-9. With the default T = 32, 12 of 12,309 exactly dependent pivots escape at m < 32
-   (pivots beyond m); they give large but finite weights.
-10. The release-2 cycle margin is 726 cycles (1.2 percent); lanes 4 to 7 are idle in
+10. The accuracy bar cannot tell the model from the float32 reference on int16 data:
+    both gave identical bits on every case, since no subnormal appeared. The ill6
+    class reaches a quantized condition number of about 9e3, not 1e6.
+11. With the default T = 32, 12 of 12,309 exactly dependent pivots escape at m < 32
+    (pivots beyond m); they give large but finite weights.
+12. The release-2 cycle margin is 726 cycles (1.2 percent); lanes 4 to 7 are idle in
     the second back-substitution cycle at r = 12.
-11. nextpnr does not time the IDDRX2F capture, the edge clock to fabric transfer or
+13. nextpnr does not time the IDDRX2F capture, the edge clock to fabric transfer or
     the HyperRAM gearing clock skew. The USB and HyperRAM budgets use assumed figures
     (doc/clock_reset_plan.rst), and the HyperRAM budget is open.
-12. The EHXPLLL simulation model gives no clocks under Verilator 5.046, so the
+14. The EHXPLLL simulation model gives no clocks under Verilator 5.046, so the
     top-level testbench uses its own PLL model. The core and tx domains have no reset
     of their own on the prototype, so the testbench forces them for the one-domain
     reset steps.
-13. The R store has no trace read port yet.
+15. The R store has no trace read port yet.
+16. The choice of each pivot's column scale is weakly tested in CI: a planted fault
+    that takes the neighbouring pivot's scale, or column 0's for every pivot, passes
+    `make test-verify` and `make engine-smoke` and is caught only by
+    `make engine-stress`, which runs outside CI (runs/area/engine_control.md).

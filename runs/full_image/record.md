@@ -160,3 +160,165 @@ Routing had just started when the runs were stopped (seed 42 with 281,698 arcs l
 misses on every seed of every run although its logic meets 167 MHz out of context
 (runs/ooc/lvds_link.md), so its placement against the bank 2 pins is the first path
 to read in the routed report.
+
+## Fourth run: routing the 87.6 percent image to the end
+
+Commit: 8bf3701 (netlist of b717721, the same as the third run), flow of 04aa93e
+(router chosen by `FLOW_ROUTER`). `make pnr-flow` placed seeds 7, 11, 23 and 42
+again with the default router, and `make pnr-flow FLOW_ROUTER=router2
+FLOW_THREADS=3 FLOW_SEEDS="42 11"` ran the second router on two of them. The
+placements are the same as in the third run (seed 42 again estimates the core
+clock at 50.18 MHz).
+
+The second router stopped improving after five passes, as it did at 98 percent.
+The overused wires of seed 42 over its eight passes were:
+
+| Pass | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|------|---|---|---|---|---|---|---|---|
+| Overused wires (seed 42) | 111,928 | 76,734 | 57,551 | 47,890 | 44,000 | 42,338 | 42,650 | 43,903 |
+
+Seed 11 had 59,396 after four passes. Both runs were stopped.
+
+To find where the congestion lies, the seed 42 placement (written by a
+`--no-route` run) was routed again with `--no-pack --no-place` and
+`--router2-heatmap`. The congestion is spread over the centre of the die (X 40
+to 90, Y 40 to 72), where the lanes' operand buses, the column banks, the pivot
+unit and the R store meet, and not on a few nets. After six passes the overused
+wires were general routing (V02 9,520, H02 7,480, H06 7,780, local wires 7,060,
+H01 3,660, V06 2,550) and no single net held more than 380 of them. The largest
+were the eight lane clock enables (each about 3,100 flip-flop enables), the
+column buffer select, and the constant nets: `$PACKER_GND_NET` has 6,060 sinks
+(4,583 of them carry-cell inputs, 937 distributed RAM inputs, 416 multiplier
+mode pins) and `$PACKER_VCC_NET` 1,005, each driven from one cell. The cause is
+the fill of the device, so the fix is area.
+
+The default router kept going but slowed down as the free wires ran out:
+
+| Elapsed (s) | 1,245 | 2,476 | 4,006 | 5,241 | 6,620 | 7,774 | 8,992 | 10,042 | 10,920 | 11,322 |
+|-------------|-------|-------|-------|-------|-------|-------|-------|--------|--------|--------|
+| Arcs left, seed 7 | 219,063 | 170,737 | 141,857 | 115,406 | 94,180 | 78,027 | 65,509 | 54,411 | 49,535 | 49,205 |
+
+Seeds 11 and 23, which lagged by about 100,000 arcs, were stopped at about
+4,000 s to free the machine.
+
+## Floorplan trial
+
+The placement picture shows the platform blocks spread along the top of the
+die: the transmitter's 833 logic cells span X 19 to 124, although its pins are
+on the right side (X126, Y14 to Y44), the receiver spans X 2 to 87 and the
+HyperRAM PHY X 2 to 124. A `--pre-place` script (run by hand and not kept)
+created one region per block with `ctx.createRectangularRegion` and constrained
+the block's slices to it with `ctx.constrainCellToRegion`: transmitter X 104 to
+125, Y 12 to 48; receiver and supervisor X 1 to 28, Y 16 to 88; HyperRAM PHY
+X 108 to 125, Y 40 to 66. With the static placer the strict legaliser did not finish in 25 minutes
+(twice, with and without the carry cells in the regions); with the HeAP placer
+a carry chain found no legal place. No region constraint is in the flow.
+
+## Synthesis options
+
+Three options of `synth_ecp5` were tried on one snapshot (tx change of c4a0363)
+and packed:
+
+| Option added to -nowidelut | TRELLIS_COMB | Taken |
+|---------------------------|--------------|-------|
+| none                      | 73,302       |       |
+| -cmp2softlogic            | 72,497       | yes (766b2d8) |
+| -dff                      | 73,171       | no    |
+| -cmp2softlogic -dff       | 72,305       | no    |
+| without -nowidelut, with -cmp2softlogic | 74,408 | no |
+
+## Fifth run: the 86.7 percent image
+
+Commit: 766b2d8 (`-cmp2softlogic`, transmitter reset change). Seeds 42 and 7 with
+the default router. Placement estimates: core clock 50.84 and 47.00 MHz, tx
+83.93 and 93.66 MHz. Routing went at the same pace as the fourth run (seed 42
+with 125,915 arcs left after 4,266 s), and both seeds were stopped for the
+next image.
+
+## Area pass
+
+Three cuts followed, each keeping every port, latency and register of its
+block, with the subsystem tests, both engine smoke runs and the four-state reset
+runs passing (runs/area/memory.md, runs/area/engine_control.md,
+runs/area/lane.md). The memory side and the engine control were measured on
+snapshots of the tree in their own records (867 and 238 TRELLIS_COMB fewer in the
+image); the packed image at each commit that was placed is given below.
+
+| Commit | Change | TRELLIS_COMB | Share |
+|--------|--------|--------------|-------|
+| b717721 | tree level 1 in the lanes (third run) | 73,246 | 87.6 % |
+| 766b2d8 | -cmp2softlogic | 72,497 | 86.7 % |
+| 0fee698 | memory side, engine control and lane selects | 68,886 | 82.4 % |
+
+## Sixth run: the 82.4 percent image
+
+Commit: 0fee698, run from a clean clone with `make pnr-flow` (seeds 7, 11, 23 and
+42, static placer, default router). The estimates after placement are given
+below.
+
+| Clock (target) | Seed 7 | Seed 11 | Seed 23 | Seed 42 |
+|---|---|---|---|---|
+| core_clock (50 MHz) | 45.91 | 48.73 | 48.68 | 44.28 |
+| receiver.rx_clock (125 MHz) | 81.39 | 100.76 | 86.35 | 95.49 |
+| transmitter.tx_clock (125 MHz) | 108.68 | 127.70 | 114.06 | 103.12 |
+| usb_core_clock (100 MHz) | 108.12 | 106.27 | 100.26 | 109.29 |
+| hram_clock (50 MHz) | 169.98 | 145.43 | 168.18 | 112.87 |
+
+The smaller image did not raise the core estimate, and the receiver's estimate
+fell, so the worst paths are set by distance across the die rather than by the
+fill alone. Seeds 7 and 23 lagged and were stopped to free the machine.
+
+The same netlist was placed on seed 42 and routed with the second router (four
+threads). It went only a little further than at 87.6 percent and stopped at the
+same level:
+
+| Pass | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|------|---|---|---|---|---|---|---|
+| Overused wires, 87.6 percent (fourth run) | 111,928 | 76,734 | 57,551 | 47,890 | 44,000 | 42,338 | 42,650 |
+| Overused wires, 82.4 percent | 108,718 | 74,467 | 55,831 | 45,443 | 41,542 | 40,327 | 40,048 |
+
+Spreading the cells was tried with the HeAP placer at a maximum density of 0.85
+(seed 42) and 0.9 (seed 11). Its placement has about 40 percent more wire
+(1.0 million against 0.7 million) and routed worse (seed 42: 133,207, 107,402
+and 97,789 overused wires after three passes), so both runs were stopped.
+
+A trial that put the lane clock enables on the global network (a DCCA in a copy
+of the FPGA clock gate, not committed) gave seed 42 109,270 and 74,916 overused
+wires after two passes, the same as without it, and only three of the nine
+enables found a global that reaches the fabric, so it was stopped.
+
+`placement_b717721.png` and `placement_0fee698.png` show seed 42 of the 87.6 and
+82.4 percent images (from `--no-route` runs of the same netlists and seed, drawn
+by `flow/placement.py`); `placement.png` is the first, 98 percent image. In both
+new pictures the subsystem covers the die and the receiver (blue) and transmitter
+(green) logic lie along the top rows, far from their pins on the left and right
+edges.
+
+## State when the runs were stopped
+
+The default router had not finished any seed when the runs were last read
+(23:58 UTC). The arcs left on each seed still running are given below.
+
+| Image | Seed | Elapsed (s) | Arcs left |
+|-------|------|-------------|-----------|
+| 87.6 % (fourth run) | 7 | 14,570 | 39,727 |
+| 87.6 % (fourth run) | 42 | 14,750 | 43,221 |
+| 82.4 % (sixth run) | 11 | 6,017 | 173,945 |
+| 82.4 % (sixth run) | 42 | 5,764 | 78,027 |
+
+The 82.4 percent image routes faster than the 87.6 percent one at the same
+elapsed time (seed 42: 78,027 arcs left after 5,764 s against about 145,000),
+but no seed has finished, so no routed timing, hold figure, routed crossing
+delay or bitstream exists for the full image, and the summaries of `make
+pnr-flow` fail as they must.
+
+## Next steps
+
+The congestion sits where the lanes' operand and result buses, the column
+crossbar, the pivot unit and the R store meet in the centre of the die, and
+neither a smaller image, a spread placement nor global enables moved the second
+router's floor of about 40,000 overused wires. The next attempts are placing
+the lanes' multipliers and block RAMs by BEL attribute in bands across the die,
+so that each lane's logic stays beside its hard blocks, a pipelined crossbar
+split between the banks and the lanes, and register stages on the broadcast and
+tree buses that cross the centre.
