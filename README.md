@@ -89,9 +89,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    lowered the packed share (98 percent, then 92.6 at ef26d4f, 87.6 at b717721 and
    82.4 at 0fee698), but at 87.6 and 82.4 percent the second router stops improving
    after five passes at about 40,000 overused wires, and the default router slows
-   until it hardly moves: the best seed of the 87.6 percent image still had 39,727
-   of about 307,000 arcs to route after 4.0 hours, and the best of the 82.4 percent
-   image 78,027 after 1.6 hours. Spreading the placement (HeAP placer,
+   until it hardly moves: the best seed of the 87.6 percent image still had 36,784
+   of about 307,000 arcs to route after 4.5 hours, and the best of the 82.4 percent
+   image 63,201 after 2.0 hours. Spreading the placement (HeAP placer,
    maximum density 0.85 and 0.9) did not help. The congestion lies over the centre
    of the die, where the lanes' buses meet the banks, the pivot unit and the R store
    (runs/full_image/record.md). Placed, the 82.4 percent image estimates the core

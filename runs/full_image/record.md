@@ -194,9 +194,9 @@ the fill of the device, so the fix is area.
 
 The default router kept going but slowed down as the free wires ran out:
 
-| Elapsed (s) | 1,245 | 2,476 | 4,006 | 5,241 | 6,620 | 7,774 | 8,992 | 10,042 | 10,920 | 11,322 |
-|-------------|-------|-------|-------|-------|-------|-------|-------|--------|--------|--------|
-| Arcs left, seed 7 | 219,063 | 170,737 | 141,857 | 115,406 | 94,180 | 78,027 | 65,509 | 54,411 | 49,535 | 49,205 |
+| Elapsed (s) | 1,245 | 2,476 | 4,006 | 5,241 | 6,620 | 7,774 | 8,992 | 10,042 | 11,322 | 13,623 | 16,035 |
+|-------------|-------|-------|-------|-------|-------|-------|-------|--------|--------|--------|--------|
+| Arcs left, seed 7 | 219,063 | 170,737 | 141,857 | 115,406 | 94,180 | 78,027 | 65,509 | 54,411 | 49,205 | 40,893 | 36,784 |
 
 Seeds 11 and 23, which lagged by about 100,000 arcs, were stopped at about
 4,000 s to free the machine.
@@ -297,17 +297,18 @@ edges.
 ## State when the runs were stopped
 
 The default router had not finished any seed when the runs were last read
-(23:58 UTC). The arcs left on each seed still running are given below.
+(00:22 UTC), and the remaining runs were then stopped. The arcs left on each seed
+still running are given below.
 
 | Image | Seed | Elapsed (s) | Arcs left |
 |-------|------|-------------|-----------|
-| 87.6 % (fourth run) | 7 | 14,570 | 39,727 |
-| 87.6 % (fourth run) | 42 | 14,750 | 43,221 |
-| 82.4 % (sixth run) | 11 | 6,017 | 173,945 |
-| 82.4 % (sixth run) | 42 | 5,764 | 78,027 |
+| 87.6 % (fourth run) | 7 | 16,035 | 36,784 |
+| 87.6 % (fourth run) | 42 | 16,196 | 40,260 |
+| 82.4 % (sixth run) | 11 | 7,478 | 158,776 |
+| 82.4 % (sixth run) | 42 | 7,226 | 63,201 |
 
 The 82.4 percent image routes faster than the 87.6 percent one at the same
-elapsed time (seed 42: 78,027 arcs left after 5,764 s against about 145,000),
+elapsed time (seed 42: 78,027 arcs left after 5,764 s against about 131,000),
 but no seed has finished, so no routed timing, hold figure, routed crossing
 delay or bitstream exists for the full image, and the summaries of `make
 pnr-flow` fail as they must.
@@ -315,9 +316,9 @@ pnr-flow` fail as they must.
 ## Next steps
 
 The congestion sits where the lanes' operand and result buses, the column
-crossbar, the pivot unit and the R store meet in the centre of the die, and
-neither a smaller image, a spread placement nor global enables moved the second
-router's floor of about 40,000 overused wires. The next attempts are placing
+crossbar, the pivot unit and the R store meet in the centre of the die. The
+smaller image lowered the second router's floor only from about 42,000 to about
+40,000 overused wires, and a spread placement or global enables did not lower it. The next attempts are placing
 the lanes' multipliers and block RAMs by BEL attribute in bands across the die,
 so that each lane's logic stays beside its hard blocks, a pipelined crossbar
 split between the banks and the lanes, and register stages on the broadcast and
