@@ -54,10 +54,12 @@ lint-subsystem:
 # ---- block RAM mapping -----------------------------------------------------
 # The FPGA SRAM cell must map to block RAM alone, with no LUT RAM and no
 # collision bypass flops. Each line is depth, width, the expected number of
-# 18 Kb blocks and the most LUT4s allowed, about one per bit to join the two
-# depth parts, so a three-way depth multiplexer fails the check. The result
-# folder is named by a hash of its inputs.
-MEMORY_RAM_CASES := 1536:72:6:80 1408:72:6:80 512:32:1:0
+# 18 Kb blocks and the most LUT4s allowed. The 1,536 and 1,408 word memories
+# take one 2,048 x 9 block per 9 bits and no LUT, so a depth multiplexer or an
+# OR of two depth parts fails the check. The 1,100 x 64 case keeps the two
+# depth parts and allows one LUT4 per bit to join them. The result folder is
+# named by a hash of its inputs.
+MEMORY_RAM_CASES := 1536:72:8:0 1408:72:8:0 1100:64:6:70 512:32:1:0
 MEMORY_RAM_HASH  := $(shell cat rtl/cells/fpga/sram_1r1w.v mk/memory.mk | sha1sum | cut -c1-12)
 MEMORY_RAM_DIR   := $(MEMORY_BUILD)/ram-map-$(MEMORY_RAM_HASH)
 

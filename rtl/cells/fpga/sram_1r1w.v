@@ -15,7 +15,30 @@ module sram_1r1w #(
 );
 
     generate
-        if (DEPTH <= 1024 || DEPTH > 2048) begin : single
+        if (DEPTH > 1024 && DEPTH <= 2048 && WIDTH % 9 == 0) begin : slices
+
+            // ---- one 9-bit block RAM per slice of the word -----------------
+            // Each slice maps to one block in its 2,048 x 9 mode, so every
+            // data bit enters and leaves exactly one block RAM, and no depth
+            // multiplexer or OR joins two parts. Its logic can then sit
+            // beside the block that holds it.
+            genvar slice;
+            for (slice = 0; slice < WIDTH / 9; slice = slice + 1) begin : slice_ram
+                (* ram_style = "block", no_rw_check *)
+                reg [8:0] storage [0:DEPTH-1];
+                reg [8:0] data;
+
+                always @(posedge clock) begin
+                    if (write_enable)
+                        storage[write_address] <= write_data[9*slice +: 9];
+                    if (read_enable)
+                        data <= storage[read_address];
+                end
+
+                assign read_data[9*slice +: 9] = data;
+            end
+
+        end else if (DEPTH <= 1024 || DEPTH > 2048) begin : single
 
             (* ram_style = "block", no_rw_check *)
             reg [WIDTH-1:0] storage [0:DEPTH-1];
