@@ -75,6 +75,7 @@ runs/ that it comes from.
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
 | Four-state reset runs and gate-level smoke test | no unknown control output; netlist solves a 13 x 5 case bit for bit | c7028af, runs/signoff/record.md |
 | Planted faults | 3 of 3 caught | d62b5bd, runs/faults/record.md |
+| Column scale of each pivot in CI (`make engine-scale`) | 9 cases, 90 of 90 checks; planted neighbour and column-0 scale faults fail 27 and 15 checks | the commit that adds it, runs/area/engine_control.md |
 | Buffer hand-off models (`make model`) | 16 of 16: both models as built, with the rules of their findings, and every planted fault caught | c32e2b3, formal/README.md |
 | Capture-write steering | verify-stray 200 of 200 on both views (24 failures on the RTL before the fix) | 0cd0ac0 and c32e2b3 |
 | Area cuts | memory side 17,022 to 13,341 LUT4; tree level 1 in the lanes, engine 57,293 to 53,130 TRELLIS_COMB; packed image 98.9 to 87.6 percent | ef26d4f and b717721, runs/area/ |
@@ -143,7 +144,3 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     of their own on the prototype, so the testbench forces them for the one-domain
     reset steps.
 15. The R store has no trace read port yet.
-16. The choice of each pivot's column scale is weakly tested in CI: a planted fault
-    that takes the neighbouring pivot's scale, or column 0's for every pivot, passes
-    `make test-verify` and `make engine-smoke` and is caught only by
-    `make engine-stress`, which runs outside CI (runs/area/engine_control.md).

@@ -173,3 +173,25 @@ each pivot's column scale is weakly tested in CI. The unit runs out of
 context do not time paths from their ports. The out-of-context flow
 synthesizes without -cmp2softlogic. No place and route of the whole image
 was run.
+
+## CI test of the column scale
+
+The last two faults of the table are now caught in CI. `make engine-scale`
+(mk/scale_tests.mk, part of `make test`) runs the silicon-view engine
+testbench on nine cases written by tests/engine/scale_cases.py into
+tests/cases/scale/. Their columns have scales that differ by large factors,
+so a pivot is decided one way under its own running maximum and the other
+way under its neighbour's or column 0's, with every decision at least a
+factor of two from the threshold. The generator also checks each case
+against the model. Planted in copies of the tree, the faults gave:
+
+| Fault                                   | Failing checks of 90 | Cases failing |
+|-----------------------------------------|----------------------|---------------|
+| scale of the neighbouring pivot         | 27                   | 9 of 9        |
+| scale of column 0 for every pivot       | 15                   | 5 of 9        |
+| scale of the previous pivot (extra)     | 6                    | 2 of 9        |
+
+The clean tree passes 90 of 90 in about 1.5 s once the testbench is built.
+Most cases use orthogonal columns on rows of their own, and only two
+exercise the projections, so a wrong choice that changes the running
+maximum rarely (the previous pivot's scale) is caught by two cases only.
