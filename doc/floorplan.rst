@@ -5,11 +5,13 @@ nepheline-qrd Floorplan
 1. Design
 =========
 
-The image has no placement constraints beyond its pins and the I/O cells that the
-pins fix. Every logic cell, block RAM and multiplier is placed by nextpnr's static
-placer from the netlist alone, so the floorplan below is that of the placer, read from
-the placed and routed netlists of the runs in ``runs/full_image/record.md``. The die
-is 127 tiles wide (X 0 at the left edge) and 96 tiles high (Y 0 at the top edge).
+Besides its pins and the I/O cells that the pins fix, the image fixes only twelve
+platform block RAMs, which ``flow/anchors.py`` places beside their pins before
+placement (section 5). Every other logic cell, block RAM and multiplier is placed by
+nextpnr's static placer from the netlist, so the floorplan below is that of the
+placer, read from the placed netlists of the runs in ``runs/full_image/record.md``.
+The die is 127 tiles wide (X 0 at the left edge) and 96 tiles high (Y 0 at the top
+edge).
 
 2. Fixed sites
 ==============
@@ -42,24 +44,30 @@ The core, USB and HyperRAM clocks enter the global network at the top centre
 3. Hard block rows
 ==================
 
-Block RAMs and multipliers sit in rows across the die. The subsystem's 156 block
-RAMs and the platform's 10 fill them as given below, on seed 42 of the fourth run in
-``runs/full_image/record.md``.
+Block RAMs and multipliers sit in rows across the die. Each column bank buffer
+and the R store keep one 2,048 x 9 block per 9 bits of their 72-bit word, so every
+data bit enters and leaves exactly one block, and the banks take 128 of the 202
+block RAMs in use. The rows are filled as given below, on seed 42 of the seventh
+run in ``runs/full_image/record.md``.
 
 .. table:: Hard block rows
 
    ===========  ====  ==========  ==============================================
    Block        Row   Used        Users
    ===========  ====  ==========  ==============================================
-   MULT18X18D   Y10   35          lanes
-   MULT18X18D   Y34   35          lanes, pivot unit
-   MULT18X18D   Y58   34          lanes, pivot unit
-   DP16KD       Y22   41          lanes, rx bridge, reference store, weight FIFO,
-                                  weight output, pivot unit, R store
-   DP16KD       Y46   52 of 52    column banks, reference store, R store
-   DP16KD       Y70   45          column banks
-   DP16KD       Y82   28          lanes, column banks
+   MULT18X18D   Y10   40          lanes
+   MULT18X18D   Y34   33          lanes, pivot unit
+   MULT18X18D   Y58   31          lanes, pivot unit
+   DP16KD       Y22   52 of 52    column banks, lanes, reference store, rx
+                                  bridge, weight FIFO, weight output
+   DP16KD       Y46   52 of 52    column banks, lanes, reference store, rx bridge
+   DP16KD       Y70   52 of 52    column banks, lanes, reference store
+   DP16KD       Y82   46          lanes, column banks, R store, pivot unit
    ===========  ====  ==========  ==============================================
+
+With 202 of 208 block RAMs in use the placer has almost no choice of block RAM
+site, so a lane's q cache and d store can land several rows away from its
+multipliers.
 
 4. Placement of the blocks
 ==========================
@@ -72,11 +80,28 @@ along the top edge and the upper left, and they spread far from their pins: the
 transmitter's logic spans X 19 to 124 and the receiver's X 2 to 87 on seed 42. That
 spread sets the worst paths of the rx and tx clocks.
 
-5. Region constraints
-=====================
+5. Anchored block RAMs and region constraints
+==============================================
+
+The block RAMs of three platform blocks are fixed by BEL attribute, which the static
+placer honours, so that the logic connected to them is drawn toward their pins. The
+sites are given below.
+
+.. table:: Anchored block RAMs
+
+   ==========================  ==========  ===================================
+   Memory                      Blocks      Sites
+   ==========================  ==========  ===================================
+   rx bridge                   8           row Y46, X4 to X19
+   weight FIFO                 2           row Y22, X118 and X120
+   weight output buffer        2           row Y22, X114 and X116
+   ==========================  ==========  ===================================
+
+On seeds 42 and 11 of the seventh run the anchors raised the core clock's estimate
+after placement from 40.5 and 44.8 MHz to 52.6 and 51.3 MHz and lowered the peak
+routing demand estimate, while the tx estimate fell (seventh run in ``runs/full_image/record.md``).
 
 Keeping each platform block in a rectangle beside its pins was tried with a
 ``--pre-place`` script that calls nextpnr's region functions. With the static placer
 the strict legaliser did not finish in 25 minutes, and with the HeAP placer a carry
-chain found no legal site, so no region constraint is used. The trial is recorded in
-``runs/full_image/record.md``.
+chain found no legal site, so no region constraint is used.

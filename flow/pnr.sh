@@ -18,6 +18,7 @@ rm -f "$out/qrd_top.config" "$out/qrd_top.bit" "$out/summary.txt"
 # ---- place and route -------------------------------------------------------
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf "$lpf" --seed "$seed" --placer static \
+    --pre-place "$flow/anchors.py" \
     --router "$router" --threads "$threads" \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" --textcfg "$out/qrd_top.config" \

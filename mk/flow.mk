@@ -21,7 +21,7 @@ FLOW_SYNTH_KEY := $(call flow_hash,$(FLOW_RTL) $(FLOW_DATA) flow/synth.sh)
 FLOW_SYNTH     := $(FLOW_BUILD)/synth-$(FLOW_SYNTH_KEY)
 FLOW_NETLIST   := $(FLOW_SYNTH)/qrd_top.json
 FLOW_FIT       := $(FLOW_BUILD)/fit-$(call flow_hash,$(FLOW_LPF) flow/report.py)-$(FLOW_SYNTH_KEY)
-FLOW_PNR       := $(FLOW_BUILD)/pnr-$(FLOW_ROUTER)-$(call flow_hash,$(FLOW_LPF) flow/pnr.sh flow/report.py flow/placement.py)-$(FLOW_SYNTH_KEY)
+FLOW_PNR       := $(FLOW_BUILD)/pnr-$(FLOW_ROUTER)-$(call flow_hash,$(FLOW_LPF) flow/pnr.sh flow/anchors.py flow/report.py flow/placement.py)-$(FLOW_SYNTH_KEY)
 FLOW_RX        := $(FLOW_BUILD)/rx_io-$(call flow_hash,flow/rx_io_top.v rtl/platform/lvds_rx_io.v flow/pin_plan.py flow/report.py flow/synth.sh)
 
 # A summary is kept once written; the phony target reads its closing line,
