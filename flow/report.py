@@ -281,12 +281,18 @@ def report_sections(args, lines, lines_out, check):
             target = constrained[name]
             hold = "%9.3f" % holds[name][0] if name in holds else "%9s" % "-"
             if name in fmax:
-                achieved, _, state = fmax[name]
+                # The verdict is taken against the LPF, because a run routed
+                # from a placed netlist without the LPF reports against
+                # nextpnr's default target.
+                achieved, router_target, state = fmax[name]
                 slack = 1000.0 / target - 1000.0 / achieved
-                lines_out.append("%-28s %10.2f %10.2f %9.3f %s  %s"
+                met = achieved >= target and (state == "PASS" or router_target != target)
+                note = "" if abs(router_target - target) < 0.01 else \
+                    " (routed for %.2f MHz)" % router_target
+                lines_out.append("%-28s %10.2f %10.2f %9.3f %s  %s%s"
                                  % (name, target, achieved, slack, hold,
-                                    "met" if state == "PASS" else "FAILED"))
-                check("%s setup" % name, state == "PASS")
+                                    "met" if met else "FAILED", note))
+                check("%s setup" % name, met)
             elif name in UNTIMED:
                 lines_out.append("%-28s %10.2f %10s %9s %s  %s"
                                  % (name, target, "-", "-", hold,
@@ -401,6 +407,10 @@ def self_test():
         ("missing Fmax", SAMPLE_LOG.replace("Max frequency", "Frequency"), False),
         ("failing clock", SAMPLE_LOG.replace("81.81 MHz (PASS", "41.81 MHz (FAIL")
          .replace("Info: Max frequency", "ERROR: Max frequency"), False),
+        ("clock below the LPF, routed for 12 MHz",
+         SAMPLE_LOG.replace("81.81 MHz (PASS at 50.00", "41.81 MHz (PASS at 12.00"), False),
+        ("clock above the LPF, routed for 12 MHz",
+         SAMPLE_LOG.replace("(PASS at 50.00", "(PASS at 12.00"), True),
         ("unfinished run", SAMPLE_LOG.replace("Program finished normally.", ""), False),
         ("hold violation", SAMPLE_LOG + "Info: 3 Hold/min time violations (showing 10 worst paths):\n", False),
         ("edge clock on general routing",
@@ -420,6 +430,8 @@ def self_test():
             report = dict(SAMPLE_REPORT)
             if name == "missing critical paths":
                 del report["critical_paths"]
+            if name.startswith("clock below the LPF"):
+                report["fmax"] = {"$glbnet$core_clock": {"achieved": 41.81, "constraint": 12}}
             with open(paths["report"], "w") as handle:
                 json.dump(report, handle)
             with open(paths["log"], "w") as handle:

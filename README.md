@@ -48,10 +48,13 @@ build/ holds every output and is never committed.
 The solver subsystem is built at full size (8 lanes, 8 column banks, 256 x 44
 columns) and matches the bit-exact model bit for bit. The platform, with every pin,
 both PLLs, the LVDS links, the USB bridge and the HyperRAM I/O, runs the main path end
-to end in the top-level testbench. The whole image synthesizes and packs into the
-device at 82.4 percent of the LUT sites after four area cuts (0fee698), but nextpnr
-has not finished routing it on any seed, so no clock of the full image is closed
-(runs/full_image/record.md). Every figure below names the commit and the record in
+to end in the top-level testbench. The whole image packs into 81.6 percent of the LUT sites and 202 of 208 block RAMs
+(776a735), and it has been placed and routed once (seed 42 with the anchored platform
+block RAMs of c1dee36, bitstream packed): the core, rx, USB and HyperRAM clocks meet
+their targets and the transmitter's clock misses 125 MHz at 102.6 MHz. That route was
+made from the placed netlist without the clock constraints, and the one-shot `make
+pnr-flow` runs had not finished a seed when it was recorded (runs/full_image/record.md,
+seventh run). Every figure below names the commit and the record in
 runs/ that it comes from.
 
 ### Met
@@ -72,10 +75,12 @@ runs/ that it comes from.
 | Link training and clock loss | lock 320 to 334 us after live data or the clock returns; loss flagged 0.17 us after the stop; a 48 ns stop retrains | 1a432ad, `make test-link` |
 | Top level, CI steps | 26 of 26: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone, holds that flush a start word with the frame accounting exact, weight link line code | c4a0363, `make test-top` |
 | Top level at full rate (`make full-top`) | 17 of 17 at r = 8 and at r = 12; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES exactly, none torn; nine DR-04 dropouts each torn, counted and relocked | f77ee0f, tests/top/README.md |
+| Whole image placed and routed | seed 42: core 59.73 MHz (50), rx 145.26 (125), USB 146.46 (100), HyperRAM 177.40 (50), tx 102.59 (125, missed); hold bound 0.483 ns, no hold violation; bitstream packs | 776a735 netlist, c1dee36 anchors, runs/full_image/record.md (seventh run) |
+| Routing demand after the bank slices and anchors | peak tile demand 442 to 219, default router 134,879 to 75,502 arcs left at about the same time | 776a735 and c1dee36, runs/full_image/record.md |
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
 | Four-state reset runs and gate-level smoke test | no unknown control output; netlist solves a 13 x 5 case bit for bit | c7028af, runs/signoff/record.md |
 | Planted faults | 3 of 3 caught | d62b5bd, runs/faults/record.md |
-| Column scale of each pivot in CI (`make engine-scale`) | 9 cases, 90 of 90 checks; planted neighbour and column-0 scale faults fail 27 and 15 checks | the commit that adds it, runs/area/engine_control.md |
+| Column scale of each pivot in CI (`make engine-scale`) | 9 cases, 90 of 90 checks; planted neighbour and column-0 scale faults fail 27 and 15 checks | 1887827, runs/area/engine_control.md |
 | Buffer hand-off models (`make model`) | 16 of 16: both models as built, with the rules of their findings, and every planted fault caught | c32e2b3, formal/README.md |
 | Capture-write steering | verify-stray 200 of 200 on both views (24 failures on the RTL before the fix) | 0cd0ac0 and c32e2b3 |
 | Area cuts | memory side 17,022 to 13,341 LUT4; tree level 1 in the lanes, engine 57,293 to 53,130 TRELLIS_COMB; packed image 98.9 to 87.6 percent | ef26d4f and b717721, runs/area/ |
@@ -86,26 +91,23 @@ runs/ that it comes from.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. The full image is not routed, which three attempts have not changed. Each area cut
-   lowered the packed share (98 percent, then 92.6 at ef26d4f, 87.6 at b717721 and
-   82.4 at 0fee698), but at 87.6 and 82.4 percent the second router stops improving
-   after five passes at about 40,000 overused wires, and the default router slows
-   until it hardly moves: the best seed of the 87.6 percent image still had 36,784
-   of about 307,000 arcs to route after 4.5 hours, and the best of the 82.4 percent
-   image 63,201 after 2.0 hours. Spreading the placement (HeAP placer,
-   maximum density 0.85 and 0.9) did not help. The congestion lies over the centre
-   of the die, where the lanes' buses meet the banks, the pivot unit and the R store
-   (runs/full_image/record.md). Placed, the 82.4 percent image estimates the core
-   clock at 44.3 to 48.7 MHz (50 required), rx at 81.4 to 100.8 MHz and tx at 103.1
-   to 127.7 MHz (125) on four seeds. Routed timing of every clock, hold, the routed
-   delay of each crossing and the bitstream of the full image are therefore open.
-   The next steps are the lane clock enables on the global network, hard blocks
-   placed by BEL attribute so that the lanes lie in bands beside their multipliers,
-   and a pipelined crossbar that does not converge on the centre.
+1. The transmitter's clock misses 125 MHz in the routed image: 102.59 MHz, setup slack
+   -1.748 ns (seed 42, 776a735 netlist with the c1dee36 anchors). Its worst path runs
+   from the 8b/10b encoder of data lane 4 into the frame counter with 7.19 ns of route
+   over 52 tiles, while the same logic meets 173 MHz out of context, so its spread
+   over the upper right of the die is the cause. The routed image was routed from its
+   placed netlist without the clock constraints (nextpnr's 12 MHz default), and `make
+   pnr-flow`, which routes against the LPF, had not finished a seed after 4.2 hours
+   (seed 11 of 776a735 had 2,861 arcs left), so the summary of the committed make
+   target is still missing. The route took 2.7 hours on one core. Before the bank
+   slices and the anchors, four images from 98 to 82.4 percent were not routed
+   (runs/full_image/record.md).
 2. No region constraint is used: with nextpnr 0.11.1 the static placer's legaliser
    did not finish with regions, and the HeAP placer found no legal site for a carry
-   chain. The platform blocks spread far from their pins (transmitter over 105
-   tiles), which sets the rx and tx estimates of item 1 (doc/floorplan.rst).
+   chain. Only the block RAMs of the rx bridge, the weight FIFO and the weight output
+   are fixed beside their pins (flow/anchors.py, c1dee36). The rest of the platform
+   logic is placed freely and spreads far from its pins, which sets the rx and tx
+   estimates of item 1 (doc/floorplan.rst).
 3. The constant nets are routed from one driver each across the die:
    `$PACKER_GND_NET` has 6,060 sinks (carry-cell inputs, distributed RAM inputs,
    multiplier mode pins) and `$PACKER_VCC_NET` 1,005.
@@ -116,8 +118,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    adder takes about 532 to 577 sites; the adder was reworked once from 797 to 577
    (runs/ooc/fp_add.md). After the second pass one lane takes 4,848 sites out of
    context (3,000 planned). Per-unit counts after the cuts are in runs/area/.
-5. Block RAMs: 166 to 168 against 142 planned, because each lane keeps its q cache
-   and d store in five block RAMs (40 in all) instead of about 1,700 LUTs each.
+5. Block RAMs: 202 of 208 against 142 planned (776a735). Each lane keeps its q cache
+   and d store in five block RAMs (40 in all) instead of about 1,700 LUTs each, and
+   each column bank buffer and the R store take one 2,048 x 9 block per 9 bits
+   (136 in all) so that their nets stay short. Six blocks are left for the HyperRAM
+   trace and replay path, which is not built (item 8).
 6. The whole subsystem out of context at 67 MHz was placed (92 percent, before the
    area cuts) but not routed (runs/ooc/qrd_subsystem.md), so its figure is open.
 7. Line coverage misses 90 percent: 64.7 percent for the subsystem testbench and

@@ -323,3 +323,138 @@ the lanes' multipliers and block RAMs by BEL attribute in bands across the die,
 so that each lane's logic stays beside its hard blocks, a pipelined crossbar
 split between the banks and the lanes, and register stages on the broadcast and
 tree buses that cross the centre.
+
+## Seventh run: block RAM slices and anchored platform memories
+
+Commits: 776a735 (one 2,048 x 9 block RAM per 9 bits of each column bank buffer and
+of the R store) and c1dee36 (twelve platform block RAMs fixed beside their pins by
+`flow/anchors.py`). Both keep every port, latency and result of the RTL.
+
+### Cause
+
+A routing demand estimate (`flow/congestion.py`, which spreads each net's
+half-perimeter length over its bounding box) of the 87.6 percent placement of seed 42
+correlates at 0.70 with the second router's congestion map after six passes, so it
+was used to rank placements without routing them. In the hottest window of that
+placement (X 40 to 64, Y 62 to 74) the nets of the column bank buffers carried 21.7
+percent of the demand, the lanes' write data 7.6 percent and the lanes' read data
+4.3 percent. Each bank buffer kept the lower 1,024 words in four 1,024 x 18 blocks
+and the rest in two 512 x 36 blocks, so every data bit went to two blocks in
+different places and came back through an OR. With one 2,048 x 9 block per 9 bits
+every bit enters and leaves one block only.
+
+### Area and demand
+
+The packed image and the demand estimate on seed 42 are given below.
+
+| Netlist | TRELLIS_COMB | DP16KD | Peak demand | 99th percentile |
+|---|---|---|---|---|
+| 0fee698 | 68,886 (82.4 %) | 166 of 208 | 442 | 316 |
+| 776a735 | 68,290 (81.6 %) | 202 of 208 | 295 | 219 |
+| 776a735 with anchors (c1dee36 flow) | 68,290 | 202 | 219 | 183 |
+
+The slices leave 6 of 208 block RAMs free, which the HyperRAM trace and replay path
+(not built) has to live with.
+
+### Router trials
+
+The 82.4 percent placement of seed 42 was routed again with the second router in
+two variants. Neither reached the floor needed to finish:
+
+| Pass | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|
+| default weights (sixth run) | 108,718 | 74,467 | 55,831 | 45,443 | 41,542 | 40,327 | 40,048 |
+| `--no-tmdriv` | 106,161 | 67,953 | 49,752 | 41,929 | 39,189 | | |
+| `--router2-alt-weights` | 68,737 | 58,856 | 53,254 | 49,121 | 46,442 | 44,013 | 42,197 |
+| alt weights, 776a735 netlist | 65,764 | 57,335 | 50,889 | 46,539 | 43,891 | | |
+| default, c1dee36 anchors, seed 42 | 109,491 | 69,250 | 49,752 | 38,408 | 33,058 | 30,417 | 28,745 |
+| bounding box margin 8, same placement | 111,464 | 69,037 | 48,832 | 37,549 | 30,749 | 27,640 | 26,365 |
+
+The second router confines each arc to its net's bounding box plus three tiles
+(setting `router2/bbMargin`), so a margin of eight was tried where the arcs need
+detours. It lowered the floor only a little (25,801 after eight passes). Its
+congestion map after six passes is spread over the middle of the die without a
+peak, and the largest share (9 percent) is still the bank nets.
+
+The default router gains far more from the two changes. Arcs left at about the same
+elapsed time, on the same machine load, are given below.
+
+| Netlist, seed | 600 s | 1,200 s | 1,800 s | 2,400 s | 3,600 s |
+|---|---|---|---|---|---|
+| 0fee698, seed 42 | 254,880 | 217,095 | 185,894 | 167,241 | 134,879 |
+| 776a735, seed 42 | 203,103 | 165,658 | 139,509 | 114,097 | 79,955 |
+| 776a735, seed 11 | 203,875 | 161,556 | 128,588 | 104,689 | 68,130 |
+| c1dee36 anchors, seed 42 | 205,374 | 151,676 | 111,813 | 75,502 | |
+| c1dee36 anchors, seed 11 | 204,314 | 152,030 | 116,910 | 89,072 | |
+
+The seed 42 runs of 776a735 and of c1dee36 were placed with `--no-route` and routed
+from the written netlist, with the options of `flow/pnr.sh`; the seed 11 run of
+776a735 is `make pnr-flow` on a clean clone.
+
+### The first routed image
+
+The anchored placement of seed 42 (776a735 netlist, static placer, the anchors of
+`flow/anchors.py` at c1dee36, placed with the LPF and written with `--no-route`) was
+routed by the default router from the placed netlist (`--no-pack --no-place`, the
+other options of `flow/pnr.sh`). That run was given no LPF, so the router worked to
+nextpnr's default 12 MHz target rather than to the clock constraints, and the clocks
+below are the routed analysis compared with the LPF by `flow/report.py`. Routing
+finished after 9,780 s, `ecppack` packed the bitstream (1,881,407 bytes), and the
+summary reads:
+
+    clock                        target MHz   Fmax MHz  setup ns   hold ns  result
+    core_clock                        50.00      59.73     3.258     0.483  met (routed for 12.00 MHz)
+    hram_clock                        50.00     177.40    14.363     0.709  met (routed for 12.00 MHz)
+    receiver.rx_clock                125.00     145.26     1.116     0.670  met (routed for 12.00 MHz)
+    transmitter.tx_clock             125.00     102.59    -1.748     0.710  FAILED (routed for 12.00 MHz)
+    usb_core_clock                   100.00     146.46     3.172     0.709  met (routed for 12.00 MHz)
+
+    hold violations reported by nextpnr   0
+    worst hold slack bound                0.483 ns (subsystem.engine.output_frame.read_pointer[6], core_clock)
+
+The clocks without register paths of their own (PLL outputs, edge clocks, the HyperRAM
+edge clock) are listed by the summary as such. The utilization is that of the pack:
+68,290 of 83,640 LUT4 sites (81.6 %), 42,711 flip-flops (51.1 %), 202 of 208 block
+RAMs, 104 of 156 multipliers, 2 of 4 PLLs and 83 of 365 I/O.
+
+The worst paths of each clock were:
+
+    core_clock: 16.74 ns, logic 7.67 ns in 19 cells, route 9.07 ns in 20 nets over 92 tiles
+      from receiver.bridge.memory.0.7
+      to   subsystem.control.copy_next_LUT4_C_Z_TRELLIS_FF_CE_1
+    transmitter.tx_clock: 9.75 ns, logic 2.56 ns in 12 cells, route 7.19 ns in 13 nets over 52 tiles
+      from transmitter.core.encode[4].byte_first_..._TRELLIS_FF_Q_1
+      to   transmitter.core.frames_sent_count_LUT4_D_Z_LUT4_Z_D_TRELLIS_FF_Q
+    receiver.rx_clock: 6.88 ns, logic 1.30 ns in 5 cells, route 5.59 ns in 6 nets over 76 tiles
+      from receiver.core.frame.is_start_TRELLIS_FF_Q
+      to   receiver.core.frame.overflows_..._TRELLIS_FF_Q
+
+The largest routed delays of the clock crossings were 6.18 ns (core to rx), 5.03 ns
+(core to tx) and 4.87 ns (tx to core), all reset and Gray-code synchronizer paths.
+
+The transmitter misses 125 MHz by 1.75 ns. Its worst path runs from the 8b/10b
+encoder of data lane 4 through twelve cells into the frame counter, with 7.19 ns of
+route over 52 tiles, while the same logic met 173 MHz out of context, so the cause is
+its spread across the top right of the die (`placement_c1dee36.png`, transmitter in
+green). The core clock's worst path is the rx bridge's block RAM output into the
+buffer control's copy logic. Neither was routed with its real target, so a run
+routed against the LPF may land either way.
+
+When routing finished, the one-shot runs of `make pnr-flow` on 776a735 (routed with
+the LPF) had not finished: seed 11 had 2,861 arcs left after 14,989 s, seed 7 13,495
+and seed 42 18,422; the anchored seed 11 had 15,348 left after 9,997 s.
+
+`placement_c1dee36.png` shows the routed seed 42. The receiver (blue) now lies along
+the left edge beside its pins and the transmitter (green) at the upper right.
+
+### What failed or was not checked
+
+- The transmitter's clock misses 125 MHz (102.59 MHz).
+- The routed image was not routed against the clock constraints, and `make pnr-flow`
+  has not finished a seed of this netlist or of the anchored flow of c1dee36, so no
+  summary of the committed make target exists yet.
+- `flow/report.py` first marked the transmitter as met, because it took the verdict
+  from nextpnr's PASS against the 12 MHz default. It now compares with the LPF, notes
+  the router's target when it differs, and its self-test has two cases for it.
+- nextpnr still does not time the IDDRX2F capture, the edge clock to fabric transfer
+  or the HyperRAM gearing (README, known issues).
