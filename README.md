@@ -49,12 +49,11 @@ The solver subsystem is built at full size (8 lanes, 8 column banks, 256 x 44
 columns) and matches the bit-exact model bit for bit. The platform, with every pin,
 both PLLs, the LVDS links, the USB bridge and the HyperRAM I/O, runs the main path end
 to end in the top-level testbench. The whole image packs into 81.6 percent of the LUT sites and 202 of 208 block RAMs
-(776a735), and it has been placed and routed once (seed 42 with the anchored platform
-block RAMs of c1dee36, bitstream packed): the core, rx, USB and HyperRAM clocks meet
-their targets and the transmitter's clock misses 125 MHz at 102.6 MHz. That route was
-made from the placed netlist without the clock constraints, and the one-shot `make
-pnr-flow` runs had not finished a seed when it was recorded (runs/full_image/record.md,
-seventh run). Every figure below names the commit and the record in
+(776a735), and it has been placed and routed on two seeds, each with a packed bitstream. Seed 11
+of `make pnr-flow` (776a735) meets the core, tx, USB and HyperRAM clocks and misses
+rx at 110.7 MHz; seed 42 with the anchored platform block RAMs of c1dee36, routed from
+its placed netlist without the clock constraints, meets core, rx, USB and HyperRAM and
+misses tx at 102.6 MHz (runs/full_image/record.md, seventh run). Every figure below names the commit and the record in
 runs/ that it comes from.
 
 ### Met
@@ -75,7 +74,8 @@ runs/ that it comes from.
 | Link training and clock loss | lock 320 to 334 us after live data or the clock returns; loss flagged 0.17 us after the stop; a 48 ns stop retrains | 1a432ad, `make test-link` |
 | Top level, CI steps | 26 of 26: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone, holds that flush a start word with the frame accounting exact, weight link line code | c4a0363, `make test-top` |
 | Top level at full rate (`make full-top`) | 17 of 17 at r = 8 and at r = 12; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES exactly, none torn; nine DR-04 dropouts each torn, counted and relocked | f77ee0f, tests/top/README.md |
-| Whole image placed and routed | seed 42: core 59.73 MHz (50), rx 145.26 (125), USB 146.46 (100), HyperRAM 177.40 (50), tx 102.59 (125, missed); hold bound 0.483 ns, no hold violation; bitstream packs | 776a735 netlist, c1dee36 anchors, runs/full_image/record.md (seventh run) |
+| Whole image placed and routed by `make pnr-flow` | seed 11: core 54.43 MHz (50), tx 130.12 (125), USB 130.72 (100), HyperRAM 212.09 (50), rx 110.71 (125, missed); hold bound 0.670 ns, no hold violation; bitstream packs | 776a735, runs/full_image/record.md (seventh run) |
+| Whole image placed and routed, anchored | seed 42: core 59.73 MHz (50), rx 145.26 (125), USB 146.46 (100), HyperRAM 177.40 (50), tx 102.59 (125, missed); hold bound 0.483 ns, no hold violation; bitstream packs | 776a735 netlist, c1dee36 anchors, runs/full_image/record.md (seventh run) |
 | Routing demand after the bank slices and anchors | peak tile demand 442 to 219, default router 134,879 to 75,502 arcs left at about the same time | 776a735 and c1dee36, runs/full_image/record.md |
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
 | Four-state reset runs and gate-level smoke test | no unknown control output; netlist solves a 13 x 5 case bit for bit | c7028af, runs/signoff/record.md |
@@ -91,17 +91,18 @@ runs/ that it comes from.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. The transmitter's clock misses 125 MHz in the routed image: 102.59 MHz, setup slack
-   -1.748 ns (seed 42, 776a735 netlist with the c1dee36 anchors). Its worst path runs
-   from the 8b/10b encoder of data lane 4 into the frame counter with 7.19 ns of route
-   over 52 tiles, while the same logic meets 173 MHz out of context, so its spread
-   over the upper right of the die is the cause. The routed image was routed from its
-   placed netlist without the clock constraints (nextpnr's 12 MHz default), and `make
-   pnr-flow`, which routes against the LPF, had not finished a seed after 4.2 hours
-   (seed 11 of 776a735 had 2,861 arcs left), so the summary of the committed make
-   target is still missing. The route took 2.7 hours on one core. Before the bank
-   slices and the anchors, four images from 98 to 82.4 percent were not routed
-   (runs/full_image/record.md).
+1. No routed image meets every clock yet. Seed 11 of `make pnr-flow` (776a735, routed
+   against the LPF) misses the rx clock: 110.71 MHz, slack -1.033 ns, on a path in
+   the link training logic with 7.74 ns of route over 124 tiles. Seed 42 with the
+   c1dee36 anchors, which keep the receiver at the left edge, meets rx at 145.26 MHz
+   but misses tx: 102.59 MHz, slack -1.748 ns, from the 8b/10b encoder of data lane 4
+   into the frame counter with 7.19 ns of route over 52 tiles. Both units meet 167 MHz
+   out of context, so their spread over the die is the cause. The anchored seed was
+   routed from its placed netlist without the clock constraints (nextpnr's 12 MHz
+   default), the anchored flow of c1dee36 has not been run by `make pnr-flow`, and of
+   the 776a735 make run only seed 11 finished (4.3 hours), so the make target's
+   combined summary is still missing. Before the bank slices and the anchors, four
+   images from 98 to 82.4 percent were not routed (runs/full_image/record.md).
 2. No region constraint is used: with nextpnr 0.11.1 the static placer's legaliser
    did not finish with regions, and the HeAP placer found no legal site for a carry
    chain. Only the block RAMs of the rx bridge, the weight FIFO and the weight output

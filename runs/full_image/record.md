@@ -440,19 +440,45 @@ green). The core clock's worst path is the rx bridge's block RAM output into the
 buffer control's copy logic. Neither was routed with its real target, so a run
 routed against the LPF may land either way.
 
-When routing finished, the one-shot runs of `make pnr-flow` on 776a735 (routed with
-the LPF) had not finished: seed 11 had 2,861 arcs left after 14,989 s, seed 7 13,495
-and seed 42 18,422; the anchored seed 11 had 15,348 left after 9,997 s.
+Ten minutes later seed 11 of `make pnr-flow` on a clean clone of 776a735 (one-shot
+place and route against the LPF, no anchors) finished routing after 15,386 s, and its
+bitstream packed (1,886,763 bytes). Its summary (`flow/pnr.sh`, report of 776a735)
+reads:
+
+    clock                        target MHz   Fmax MHz  setup ns   hold ns  result
+    core_clock                        50.00      54.43     1.628     0.702  met
+    hram_clock                        50.00     212.09    15.285     0.712  met
+    receiver.rx_clock                125.00     110.71    -1.033     0.670  FAILED
+    transmitter.tx_clock             125.00     130.12     0.315     0.709  met
+    usb_core_clock                   100.00     130.72     2.350     0.710  met
+
+    hold violations reported by nextpnr   0
+    worst hold slack bound                0.670 ns (rx_data[9]$TRELLIS_IO_IN, receiver.rx_clock)
+
+    receiver.rx_clock: 9.03 ns, logic 1.30 ns in 5 cells, route 7.74 ns in 6 nets over 124 tiles
+      from receiver.core.train.scan_tap_..._TRELLIS_FF_CE_1
+      to   receiver.core.train.step_..._TRELLIS_FF_CE
+    core_clock: 18.37 ns, logic 7.14 ns in 17 cells, route 11.23 ns in 18 nets over 135 tiles
+      from receiver.bridge.memory.0.7
+      to   link_registers.main_locked_pipe_..._TRELLIS_FF_Q
+
+Without the anchors the receiver's training logic spreads over 124 tiles and misses
+125 MHz, while the transmitter, whose logic lies within 26 tiles here, meets it. The
+two routed images between them meet every clock, but neither meets all of them. The
+largest crossing delay was 7.10 ns (core to rx, a reset path). Seeds 7 and 42 of
+that run had 13,495 and 18,422 arcs left when the work was recorded, so the make
+target's combined summary was not written. `placement_776a735.png` shows seed 11.
 
 `placement_c1dee36.png` shows the routed seed 42. The receiver (blue) now lies along
 the left edge beside its pins and the transmitter (green) at the upper right.
 
 ### What failed or was not checked
 
-- The transmitter's clock misses 125 MHz (102.59 MHz).
-- The routed image was not routed against the clock constraints, and `make pnr-flow`
-  has not finished a seed of this netlist or of the anchored flow of c1dee36, so no
-  summary of the committed make target exists yet.
+- The transmitter's clock misses 125 MHz on the anchored seed 42 (102.59 MHz), and the
+  receiver's misses it on seed 11 without anchors (110.71 MHz).
+- The anchored seed 42 was not routed against the clock constraints, and the anchored
+  flow of c1dee36 has not been run by `make pnr-flow`. Of the 776a735 make run only
+  seed 11 finished, so the make target's combined summary was not written.
 - `flow/report.py` first marked the transmitter as met, because it took the verdict
   from nextpnr's PASS against the 12 MHz default. It now compares with the LPF, notes
   the router's target when it differs, and its self-test has two cases for it.
