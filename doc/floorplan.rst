@@ -75,10 +75,14 @@ multipliers.
 The subsystem covers the whole die. Its centre (X 40 to 90, Y 40 to 72) holds the
 pivot unit, the R store and the sequencer among parts of the lanes and the column
 banks, where the lanes' operand and result buses meet, and it is the most congested
-part of the routing. The platform blocks are placed in the rows that the subsystem leaves free,
-along the top edge and the upper left, and they spread far from their pins: the
-transmitter's logic spans X 19 to 124 and the receiver's X 2 to 87 on seed 42. That
-spread sets the worst paths of the rx and tx clocks.
+part of the routing. Without anchors the platform blocks are placed in the rows that the subsystem
+leaves free, along the top edge and the upper left, and they spread far from their
+pins (on seed 42 of the fourth run the transmitter's logic spans X 19 to 124 and the
+receiver's X 2 to 87), which sets the worst paths of the rx and tx clocks. With the
+anchors of section 5 (seed 42 of the seventh run), the receiver lies in X 3 to 27 and
+Y 4 to 50 beside its pins, the capture writer next to it in X 11 to 30, and the
+transmitter in X 115 to 124 and Y 6 to 27 (the central 80 percent of each block's
+cells).
 
 5. Anchored block RAMs and region constraints
 ==============================================

@@ -96,10 +96,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the link training logic with 7.74 ns of route over 124 tiles. Seed 42 with the
    c1dee36 anchors, which keep the receiver at the left edge, meets rx at 145.26 MHz
    but misses tx: 102.59 MHz, slack -1.748 ns, from the 8b/10b encoder of data lane 4
-   into the frame counter with 7.19 ns of route over 52 tiles. Both units meet 167 MHz
-   out of context, so their spread over the die is the cause. The anchored seed was
-   routed from its placed netlist without the clock constraints (nextpnr's 12 MHz
-   default), the anchored flow of c1dee36 has not been run by `make pnr-flow`, and of
+   into the frame counter with 7.19 ns of route over 52 tiles, although the
+   transmitter's logic lies within X 115 to 124 and Y 6 to 27 there. Both units meet
+   167 MHz out of context. The rx miss comes from the receiver's spread, and the tx
+   miss most likely from the route, because the anchored seed was routed from its
+   placed netlist without the clock constraints (nextpnr's 12 MHz default), so the
+   router did not weigh the tx paths. The anchored flow of c1dee36 has not been run by `make pnr-flow`, and of
    the 776a735 make run only seed 11 finished (4.3 hours), so the make target's
    combined summary is still missing. Before the bank slices and the anchors, four
    images from 98 to 82.4 percent were not routed (runs/full_image/record.md).

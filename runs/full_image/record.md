@@ -434,9 +434,10 @@ The largest routed delays of the clock crossings were 6.18 ns (core to rx), 5.03
 
 The transmitter misses 125 MHz by 1.75 ns. Its worst path runs from the 8b/10b
 encoder of data lane 4 through twelve cells into the frame counter, with 7.19 ns of
-route over 52 tiles, while the same logic met 173 MHz out of context, so the cause is
-its spread across the top right of the die (`placement_c1dee36.png`, transmitter in
-green). The core clock's worst path is the rx bridge's block RAM output into the
+route over 52 tiles, while the same logic met 173 MHz out of context. Its cells lie
+within X 115 to 124 and Y 6 to 27 on this placement, so the long route most likely
+comes from a router that was not working to 125 MHz (the same path took 5.13 ns of
+route over 26 tiles on seed 11 below, routed against the LPF). The core clock's worst path is the rx bridge's block RAM output into the
 buffer control's copy logic. Neither was routed with its real target, so a run
 routed against the LPF may land either way.
 
