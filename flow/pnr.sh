@@ -60,7 +60,8 @@ fi
 # ---- reports ---------------------------------------------------------------
 python3 "$flow/report.py" --log "$out/pnr.log" --report "$out/report.json" \
     --lpf "$lpf" --seed "$seed" --bitstream "$out/qrd_top.bit" \
-    --times "$out/times.txt" --summary "$out/summary.txt" > /dev/null
+    --times "$out/times.txt" --routed "$out/routed.json" \
+    --summary "$out/summary.txt" > /dev/null
 result=$?
 if [ -f "$out/routed.json" ]; then
     python3 "$flow/placement.py" "$out/routed.json" "$out/placement.png" > /dev/null

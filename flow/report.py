@@ -4,12 +4,14 @@
 # ============================================================================
 """Reads one nextpnr run (log, JSON report, the LPF it was given) and writes
 a short summary: Fmax of every constrained clock, the hold bound, the
-clock crossing delays and the resources against the device. Any missing
-section, unparsed line in a parsed section, error or unmet clock fails.
+clock crossing delays, the resources against the device and, given the
+routed image, the I/O cell and clock routing checks of io_check.py. Any
+missing section, unparsed line in a parsed section, error or unmet clock
+fails.
 
     report.py --log pnr.log --report report.json --lpf qrd_top.lpf \\
               --summary summary.txt [--pack-only] [--seed N] [--bitstream FILE]
-              [--times FILE]
+              [--times FILE] [--routed routed.json]
     report.py --combine SEED_DIR... --committed N --summary summary.txt
     report.py --self-test
 """
@@ -19,6 +21,8 @@ import json
 import os
 import re
 import sys
+
+import io_check
 
 # ---- device and library figures --------------------------------------------
 
@@ -378,6 +382,28 @@ def report_sections(args, lines, lines_out, check):
         lines_out += worst_paths(report)
         lines_out.append("")
 
+        if getattr(args, "routed", None):
+            io_cells(args, lines_out, check)
+
+
+def io_cells(args, lines_out, check):
+    """I/O cell use and clock routing of the routed image (io_check.py)."""
+    lines_out.append("I/O cells and clock routing")
+    try:
+        lines, checks = io_check.run(args.routed, args.lpf)
+    except (io_check.Failure, OSError, ValueError, KeyError) as error:
+        check("I/O cell check ran", False, str(error))
+        lines_out.append("")
+        return
+    lines_out += ["  " + line if line else "" for line in lines]
+    failed = [c for c in checks if not c[1]]
+    lines_out.append("  %d of %d I/O checks passed" % (len(checks) - len(failed), len(checks)))
+    lines_out.append("")
+    for name, ok, detail in checks:
+        if not ok:
+            check("I/O %s" % name, False, detail)
+    check("I/O cells and clock routing", not failed)
+
 
 # ---- seeds -------------------------------------------------------------------
 
@@ -468,16 +494,31 @@ def self_test():
         ("crossing between unknown clocks",
          SAMPLE_LOG.replace("posedge $glbnet$core_clock -> posedge", "posedge $glbnet$other_clock -> posedge"),
          False),
+        ("routed image with its I/O cells", SAMPLE_LOG, True),
+        ("routed image with a fabric register", SAMPLE_LOG, False),
+        ("routed image missing", SAMPLE_LOG, False),
     ]
     results = []
     with tempfile.TemporaryDirectory() as folder:
         paths = {name: os.path.join(folder, name)
-                 for name in ("log", "report", "lpf", "summary", "bit", "times")}
+                 for name in ("log", "report", "lpf", "summary", "bit", "times",
+                              "routed")}
         with open(paths["bit"], "wb") as handle:
             handle.write(b"\xff\x00")
-        with open(paths["lpf"], "w") as handle:
-            handle.write(SAMPLE_LPF)
         for name, log, expected in cases:
+            with open(paths["lpf"], "w") as handle:
+                handle.write(SAMPLE_LPF)
+                if name.startswith("routed image"):
+                    for port, site in io_check.SAMPLE_SITES.items():
+                        handle.write('LOCATE COMP "%s" SITE "%s";\n' % (port, site))
+            routed = io_check.sample_design()
+            if name == "routed image with a fabric register":
+                top = routed["modules"]["top"]
+                del top["cells"]["usb_rxf_n$tr_io$IOL"]
+                top["cells"]["consumer"]["connections"]["DI"] = \
+                    top["cells"]["usb_rxf_n$tr_io"]["connections"]["O"]
+            with open(paths["routed"], "w") as handle:
+                json.dump(routed, handle)
             report = dict(SAMPLE_REPORT)
             if name == "missing critical paths":
                 del report["critical_paths"]
@@ -495,6 +536,9 @@ def self_test():
                                       lpf=paths["lpf"], summary=paths["summary"],
                                       seed="0", pack_only=False,
                                       design="sample", times=paths["times"],
+                                      routed=None if not name.startswith("routed image")
+                                      else paths["routed"] + (".none" if name.endswith("missing")
+                                                              else ""),
                                       bitstream=paths["bit"] if name != "bitstream missing"
                                       else paths["bit"] + ".none")
             try:
@@ -534,6 +578,7 @@ def main():
     parser.add_argument("--pack-only", action="store_true")
     parser.add_argument("--bitstream")
     parser.add_argument("--times")
+    parser.add_argument("--routed")
     args = parser.parse_args()
     if not args.pack_only and not (args.report and args.lpf):
         parser.error("--report and --lpf are needed after routing")

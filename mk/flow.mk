@@ -20,9 +20,9 @@ flow_hash = $(shell (echo $(1); cat $(1)) 2>/dev/null | sha1sum | cut -c1-12)
 FLOW_SYNTH_KEY := $(call flow_hash,$(FLOW_RTL) $(FLOW_DATA) flow/synth.sh)
 FLOW_SYNTH     := $(FLOW_BUILD)/synth-$(FLOW_SYNTH_KEY)
 FLOW_NETLIST   := $(FLOW_SYNTH)/qrd_top.json
-FLOW_FIT       := $(FLOW_BUILD)/fit-$(call flow_hash,$(FLOW_LPF) flow/report.py)-$(FLOW_SYNTH_KEY)
-FLOW_PNR       := $(FLOW_BUILD)/pnr-$(FLOW_ROUTER)-$(call flow_hash,$(FLOW_LPF) flow/pnr.sh flow/anchors.py flow/report.py flow/placement.py)-$(FLOW_SYNTH_KEY)
-FLOW_RX        := $(FLOW_BUILD)/rx_io-$(call flow_hash,flow/rx_io_top.v rtl/platform/lvds_rx_io.v flow/pin_plan.py flow/report.py flow/synth.sh)
+FLOW_FIT       := $(FLOW_BUILD)/fit-$(call flow_hash,$(FLOW_LPF) flow/report.py flow/io_check.py)-$(FLOW_SYNTH_KEY)
+FLOW_PNR       := $(FLOW_BUILD)/pnr-$(FLOW_ROUTER)-$(call flow_hash,$(FLOW_LPF) flow/pnr.sh flow/anchors.py flow/report.py flow/io_check.py flow/placement.py)-$(FLOW_SYNTH_KEY)
+FLOW_RX        := $(FLOW_BUILD)/rx_io-$(call flow_hash,flow/rx_io_top.v rtl/platform/lvds_rx_io.v flow/pin_plan.py flow/report.py flow/io_check.py flow/synth.sh)
 
 # A summary is kept once written; the phony target reads its closing line,
 # so a failed stage fails every time without being rerun.
@@ -43,6 +43,7 @@ pin-plan:
 test-flow:
 	python3 flow/pin_plan.py check $(FLOW_LPF) doc/pin_plan.rst
 	python3 flow/report.py --self-test
+	python3 flow/io_check.py --self-test
 
 # ---- lint --------------------------------------------------------------------
 # Only the top level's own files are checked here; the vlt file waives the
@@ -115,9 +116,10 @@ $(FLOW_RX)/summary.txt:
 	flow/synth.sh $(@D) rx_io_top flow/rx_io_top.v rtl/platform/lvds_rx_io.v
 	-$(NEXTPNR) --json $(@D)/rx_io_top.json --lpf $(@D)/rx_io.lpf --seed $(FLOW_SEED) \
 	    --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/rx_io.config \
-	    --log $(@D)/pnr.log -q > /dev/null 2>&1
+	    --write $(@D)/routed.json --log $(@D)/pnr.log -q > /dev/null 2>&1
 	-python3 flow/report.py --log $(@D)/pnr.log --report $(@D)/report.json \
-	    --lpf $(@D)/rx_io.lpf --seed $(FLOW_SEED) --design rx_io_top --summary $@.tmp > /dev/null
+	    --lpf $(@D)/rx_io.lpf --seed $(FLOW_SEED) --design rx_io_top \
+	    --routed $(@D)/routed.json --summary $@.tmp > /dev/null
 	mv $@.tmp $@
 
 # ---- every result from committed files -------------------------------------------

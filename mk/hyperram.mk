@@ -5,7 +5,7 @@
 HRAM_RTL := rtl/platform/hyperram_port.v rtl/platform/hyperram_controller.v \
             rtl/platform/hyperram_phy.v rtl/platform/async_fifo.v rtl/platform/clocks_reset.v
 HRAM_IO  := $(FLOW_BUILD)/hram_io-$(call flow_hash,flow/hram_io_top.v $(HRAM_RTL) flow/pin_plan.py \
-                                               flow/report.py flow/synth.sh)
+                                               flow/report.py flow/io_check.py flow/synth.sh)
 
 .PHONY: hram-io ooc-hyperram
 pnr: hram-io
@@ -24,11 +24,11 @@ $(HRAM_IO)/summary.txt:
 	flow/synth.sh $(@D) hram_io_top flow/hram_io_top.v $(HRAM_RTL)
 	-$(NEXTPNR) --json $(@D)/hram_io_top.json --lpf $(@D)/hram_io.lpf --seed $(FLOW_SEED) \
 	    --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/hram_io.config \
-	    --log $(@D)/pnr.log -q > /dev/null 2>&1
+	    --write $(@D)/routed.json --log $(@D)/pnr.log -q > /dev/null 2>&1
 	-ecppack $(@D)/hram_io.config $(@D)/hram_io.bit > $(@D)/ecppack.log 2>&1
 	-python3 flow/report.py --log $(@D)/pnr.log --report $(@D)/report.json \
 	    --lpf $(@D)/hram_io.lpf --seed $(FLOW_SEED) --design hram_io_top \
-	    --bitstream $(@D)/hram_io.bit --summary $@.tmp > /dev/null
+	    --bitstream $(@D)/hram_io.bit --routed $(@D)/routed.json --summary $@.tmp > /dev/null
 	mv $@.tmp $@
 
 # ---- out-of-context timing ---------------------------------------------------------
