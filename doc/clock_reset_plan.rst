@@ -215,51 +215,208 @@ only.
 5. External interface timing
 ============================
 
-The USB and HyperRAM interfaces are synchronous to clocks that cross the board,
-so their margins are set by figures that no tool here checks. Assumed figures
-are marked (A) and must be replaced by data sheet values of the parts fitted.
+nextpnr times the fabric side of the I/O logic, from the gearing and I/O
+registers to the fabric flip-flops on the divided or primary clock. It does not
+time a pad against its board clock, the capture by IDDRX2F on the edge clock,
+the handover inside a gearing cell from the edge clock to its primary clock, the
+DQS path of the HyperRAM or the board side of the USB bridge. Each interface
+therefore has a budget below. A figure marked (A) is assumed. It must be replaced
+by the data sheet value of the part fitted, or of the FPGA where no value was
+found, and the margin recomputed. Every margin is worst case, and a negative one
+is a known issue (section 5.6).
 
-.. table:: USB FIFO bridge budget, 10 ns cycle
+The FPGA figures that are not assumed are the data sheet figures quoted in
+ECP5 and ECP5-5G High-Speed I/O Interface, section 5.13, for the x2 gearing
+at its maximum rate (edge clock 400 MHz). They are used unchanged at 250 MHz
+and 100 MHz. The project names no HyperRAM part and no USB bridge part, so
+every figure of those devices is assumed. The values taken are usual for a
+64 Mb 1.8 V HyperRAM rated above 100 MHz and for a 32-bit bridge in 245
+synchronous FIFO mode at 100 MHz.
 
-   ===============================================  ========
-   Item                                             ns
-   ===============================================  ========
-   Chip clock to output, maximum (A)                7.0
-   Board trace, each direction (A)                  0.5
-   USB PLL phase error at the registers (A)         0.5
-   Pad to I/O register and setup (A)                1.2
-   Input margin                                     0.8
-   I/O register clock to pad, maximum (A)           4.0
-   Chip input setup (A)                             1.0
-   Output margin                                    4.0
-   ===============================================  ========
+5.1 Sample capture
+------------------
 
-Every USB pin register is placed in its I/O cell (``syn_useioff``), so the
-fabric adds nothing to either path.
+The sender forwards a 250 MHz clock with the data, and every edge carries a
+bit, so the unit interval (UI) is 2.000 ns. The clock enters on PCLKT7_0 and
+reaches the edge clocks of banks 7 and 6 through ECLKBRIDGECS and one
+ECLKSYNCB. Each data lane and the frame lane pass a DELAYF and an IDDRX2F on
+that edge clock, and CLKDIVF of the left side gives receiver.rx_clock at
+125 MHz. Training sets every lane's delay to the centre of the clean window that
+it measures, so the static skew of each lane against the clock is taken out and
+only what changes after training, or differs between the two clock edges, has
+to fit in the eye.
 
-The HyperRAM runs CK at 100 MHz, so each DQ byte lasts 5 ns. CK leaves the
-ODDRX2DQSB on the 90 degree write strobe and DQ the ODDRX2DQA on the 270 degree
-one, so every CK edge falls in the middle of a written byte, as DQS does for DDR
-memory. Read bytes come edge-aligned with RWDS, which the DQSBUFM of the group
-delays by 90 degrees before the IDDRX2DQA cells take DQ on it. Both eyes are
-therefore centred by the I/O cells, and the budget below gives the setup side,
-which the hold side equals. The device figures are those of a 64 Mb 1.8 V
-HyperRAM and are all assumed.
+The DELAYF figures are given below. No data sheet value of the step was found.
+The value taken is that of the DELAYF simulation model of the FPGA vendor.
 
-.. table:: HyperRAM data eye budget, 5 ns byte
+.. table:: Input delay
 
-   ================================================  ========  ========
-   Item                                              Write ns  Read ns
-   ================================================  ========  ========
-   Half byte time, edge to sampling point            2.5       2.5
-   Strobe phase error, DQSW or DQSR90 (A)            0.3       0.3
-   Skew between the pads of the group (A)            0.2       ..
-   Device RWDS to DQ skew, tDSS and tDSH (A)         ..        0.8
-   Board trace mismatch within the group (A)         0.1       0.1
-   Device input setup tIS (A)                        1.0       ..
-   IDDRX2DQA setup at the pad (A)                    ..        0.3
-   Margin                                            0.9       1.0
-   ================================================  ========  ========
+   ========================================  ==================
+   Item                                      Value
+   ========================================  ==================
+   Steps                                     128 (tap 0 to 127)
+   Step (A)                                  25 ps
+   Range, 127 x 25 ps                        3.175 ns, 1.59 UI
+   Fine scan step (every second tap)         50 ps
+   Smallest clean run that training accepts  8 taps, 0.200 ns
+   ========================================  ==================
+
+The eye of one lane is budgeted below. The setup and hold figures are those of
+the centred x2 receive interface.
+
+.. table:: Sample capture eye, one lane
+
+   ========================================================================  =====  ==============================
+   Item                                                                      ns     Source
+   ========================================================================  =====  ==============================
+   Unit interval at 500 Mb/s                                                 2.000
+   Sender jitter and channel ISI, peak to peak (A)                           0.300
+   Duty-cycle error of the forwarded clock at the IDDRX2F, peak to peak (A)  0.100  both clock edges sample
+   IDDRX2F setup 0.32 plus hold 0.32                                         0.640  High-Speed I/O Interface, 5.13
+   Clean window that training finds, 2.000 - 0.300 - 0.100 - 0.640           0.960  38 taps
+   Centre error of the fine scan, one scan step                              0.050
+   Window left each side of the chosen tap, (0.960 - 0.050) / 2              0.455
+   Drift of data against the edge clock after training, each side (A)        0.200  temperature and supply
+   Margin each side, 0.455 - 0.200                                           0.255
+   ========================================================================  =====  ==============================
+
+The delay line has to cover one UI, because a lane whose eye lies beyond the
+last tap is taken one bit later instead. Training does this itself: the fine pass
+tests every second tap at the lane's bit offset and at the next one, and takes
+the longer clean run (specification, section 5.4). Skew of whole bits is taken up by
+the bit offsets, which may differ from the frame lane's by less than five bits,
+that is less than 10 ns. The static skew that the link may carry is given below
+against both.
+
+.. table:: Static skew against the deskew range
+
+   =================================================  =====
+   Item                                               ns
+   =================================================  =====
+   Sender lane-to-lane and lane-to-clock skew (A)     0.300
+   Board pair length mismatch, lane to clock (A)      0.200
+   Edge clock skew, bank 7 to bank 6 (A)              0.300
+   LVDS input buffer and pad skew, lane to lane (A)   0.200
+   Total static skew                                  1.000
+   Delay range less one UI, 3.175 - 2.000             1.175
+   Whole-bit range of the bit offsets                 8.000
+   Margin against the whole-bit range, 8.000 - 1.000  7.000
+   =================================================  =====
+
+Any phase of the eye is reached, because the delay range exceeds one UI by
+1.175 ns, more than one clean window of 0.960 ns. The edge clock skew between
+the banks is static, so each lane's own tap absorbs it. Its change with
+temperature is part of the 0.200 ns drift. Training runs only when the receiver
+locks, so drift beyond 0.255 ns on either side is not followed. Such drift shows
+as code violations, which tear the frame in progress. Violations in 4 of any 64
+symbol times are a link fault, after which the supervisor retrains the link
+(specification, section 5.5).
+
+The handover inside each IDDRX2F from the edge clock to receiver.rx_clock is
+fixed by the cell when both clocks come from the same ECLKSYNCB and its CLKDIVF,
+as they do here. The CLKDIVF takes the edge clock of bank 6, so the IDDRX2F
+cells of bank 7 see the bank-to-bank skew in the handover as well. No figure for
+the handover window was found. With the window taken as half an edge clock
+period (2.000 ns, A), the margin is 2.000 - 0.300 = 1.700 ns. The CLKDIVF is
+never reset and never realigned, so the word boundary of the four bits that each
+IDDRX2F delivers is fixed at start-up. The bit offsets of training take up
+whatever boundary it is. The path from the IDDRX2F outputs to the fabric runs
+on receiver.rx_clock and is timed by nextpnr.
+
+5.2 Weight transmit
+-------------------
+
+The clock, frame and four data pairs leave from ODDRX2F cells on edge clock 0
+of bank 2, all driven by one ECLKSYNCB from CLKOP of the main PLL and one
+CLKDIVF. The forwarded clock is a lane that sends 1010, so its edges line up
+with the bit edges, and the receiving side must place its sampling point. The
+output skew is budgeted below.
+
+.. table:: Weight transmit output skew
+
+   ==================================================================================  =====  ==============================
+   Item                                                                                ns     Source
+   ==================================================================================  =====  ==============================
+   Unit interval at 500 Mb/s                                                           2.000
+   Data or frame edge against clock edge at the pins, each side (aligned x2 transmit)  0.160  High-Speed I/O Interface, 5.13
+   Window at the FPGA pins, 2.000 - 2 x 0.160                                          1.680
+   Board pair length mismatch, each side (A)                                           0.100
+   PLL output jitter, peak to peak (A)                                                 0.100
+   Window at the receiving pins, 1.680 - 2 x 0.100 - 0.100                             1.380
+   ==================================================================================  =====  ==============================
+
+The receiving side needs its setup plus hold and its own skew inside 1.380 ns,
+with the sampling point a quarter clock period (1.000 ns) after each clock
+edge. No receiver is named, so that margin is open. Every lane uses the same
+cell, edge clock and divider, so the skew between lanes is the pin skew of one
+bank. The fabric side of the ODDRX2F runs on transmitter.tx_clock and is timed
+by nextpnr.
+
+5.3 HyperRAM
+------------
+
+CK runs at 100 MHz, so a DQ byte lasts 5 ns. The DQ cells are ODDRX2DQA,
+TSHX2DQA and IDDRX2DQA in the DQS group RDQ53 of bank 3, with a DQSBUFM and
+the DDRDLLA of the right side. CK leaves an ODDRX2DQSB on the 90 degree write
+strobe (DQSW) and DQ leaves on the 270 degree strobe (DQSW270), so each CK edge
+falls in the middle of a written byte. Read bytes come edge-aligned with RWDS,
+which the DQSBUFM delays by 90 degrees (DQSR90, 2.5 ns) before the IDDRX2DQA
+cells take DQ on it. Both eyes are centred by the I/O logic, and the hold side of
+each budget equals its setup side. The write budget is given below.
+
+.. table:: HyperRAM write, setup at the device
+
+   =====================================================  =====
+   Item                                                   ns
+   =====================================================  =====
+   DQ edge to CK edge, a quarter CK period                2.500
+   DQSW to DQSW270 phase error (A)                        0.300
+   Output skew between DQ and CK pads of the group (A)    0.200
+   CK duty-cycle error at the device (A)                  0.200
+   Board mismatch, DQ to CK (A)                           0.100
+   Device input setup tIS (A)                             1.000
+   Margin, 2.500 - 0.300 - 0.200 - 0.200 - 0.100 - 1.000  0.700
+   =====================================================  =====
+
+The device hold tIH (A) is 1.000 ns, and the hold margin is also 0.700 ns. RWDS is
+the write mask and is driven low from fabric, not from the DQS group. It goes low
+one hram cycle (20 ns) ahead of the first data byte and stays low through the
+burst, so its untimed fabric and pad delay must stay under 20.000 - 1.000 =
+19.000 ns.
+
+The read budget is given below. tDSS and tDSH are the skew of DQ against RWDS
+at the device pins.
+
+.. table:: HyperRAM read, setup at the IDDRX2DQA
+
+   =================================================  =====
+   Item                                               ns
+   =================================================  =====
+   RWDS edge to sampling point, DQSR90                2.500
+   Device RWDS to DQ skew, tDSS (A)                   0.800
+   DQSR90 phase error of the DLL (A)                  0.300
+   Board mismatch, DQ to RWDS (A)                     0.100
+   IDDRX2DQA setup at the pad, DQS path included (A)  0.300
+   Margin, 2.500 - 0.800 - 0.300 - 0.100 - 0.300      1.000
+   =================================================  =====
+
+tDSH (A) is 0.800 ns, and with an IDDRX2DQA hold of 0.300 ns (A) the hold margin
+is also 1.000 ns. The read data delay from CK (tCKD, A) does not enter the eye,
+because the capture follows RWDS. It sets only when the first strobe edge
+arrives, which is given below against the read window that the controller opens.
+
+.. table:: HyperRAM read strobe arrival
+
+   ==============================================================  ======
+   Item                                                            ns
+   ==============================================================  ======
+   CK pad output delay from DQSW (A)                               2.000
+   Board, CK out and RWDS back, 2 x 0.5 (A)                        1.000
+   CK edge to RWDS and DQ valid, tCKDS and tCKD, maximum (A)       7.000
+   Latest first strobe after the CK edge, 2.000 + 1.000 + 7.000    10.000
+   Read window opened ahead of the nominal first strobe, at least  20.000
+   Margin, 20.000 - 10.000                                         10.000
+   ==============================================================  ======
 
 The control timing does not depend on the eye. It follows from the controller's
 sequence in hram cycles of 20 ns (specification, section 11.7) and is given below
@@ -267,20 +424,26 @@ against the device's limits.
 
 .. table:: HyperRAM control timing
 
-   ==========================================  ============  ==================
-   Item                                        Device        Controller
-   ==========================================  ============  ==================
-   CS# low to first CK edge, tCSS              3 ns (A)      80 ns
-   last CK edge to CS# high, tCSH              0 ns (A)      at least 20 ns
-   CS# high between transactions, tCSHI        10 ns (A)     at least 60 ns
-   read-write recovery, tRWR                   40 ns (A)     at least 60 ns
-   CS# low, tCSM (maximum)                     4 us (A)      at most 3.14 us
-   RWDS level valid after CS# low, tDSV        12 ns (A)     sampled at 40 ns
-   RESET# low, tRP                             200 ns (A)    at least 320 ns
-   RESET# high to CS# low, tRPH                200 ns (A)    640 ns
-   initial latency at 100 MHz                  4 clocks (A)  4 or 6 clocks
-   DDRDLLA lock after its reset (FPGA)         10 us (A)     waits for LOCK
-   ==========================================  ============  ==================
+   ====================================  ============  ================
+   Item                                  Device        Controller
+   ====================================  ============  ================
+   CS# low to first CK edge, tCSS        3 ns (A)      80 ns
+   last CK edge to CS# high, tCSH        0 ns (A)      at least 20 ns
+   CS# high between transactions, tCSHI  10 ns (A)     at least 60 ns
+   read-write recovery, tRWR             40 ns (A)     at least 60 ns
+   CS# low, tCSM (maximum)               4 us (A)      at most 3.14 us
+   RWDS level valid after CS# low, tDSV  12 ns (A)     sampled at 40 ns
+   RESET# low, tRP                       200 ns (A)    at least 320 ns
+   RESET# high to CS# low, tRPH          200 ns (A)    640 ns
+   initial latency at 100 MHz            4 clocks (A)  4 or 6 clocks
+   DDRDLLA lock after its reset (FPGA)   10 us (A)     waits for LOCK
+   ====================================  ============  ================
+
+CS#, RESET# and the RWDS sense pin are fabric signals with untimed pad delays.
+Each changes or is sampled on hram cycle boundaries, so a routed delay of up to
+5 ns (A) on each leaves the smallest margin, tDSV, at 40 - 12 - 5 - 5 = 18 ns.
+The sense level stays valid to the end of command-address at 60 ns, 20 ns after
+the sample.
 
 The DDRDLLA restarts with every reset of the hram domain, and the controller starts
 no transaction until its LOCK output is high (specification, section 11.7). The
@@ -288,18 +451,182 @@ lock time therefore only delays the first access after such a reset, and 10 us i
 far inside the 328 us after which a DMA request that is not accepted fails.
 
 tCSM is the limit of the industrial temperature grade, and a grade rated to 105
-degrees C allows 1 us, which the 128-word segments would break. The read window opens
-about 10 ns after RWDS has turned low at the end of command-address (tCKDS, 7 ns
-(A)), and at least 20 ns before the first read strobe. The RWDS level during
-command-address is read by a fabric register on the second RWDS pin (pin plan,
-section 3.3). The controller drives RWDS low for writes from one word before the
-first data byte, at least 10 ns after the device releases it at the end of
-command-address (tDSZ, 7 ns (A)).
+degrees C allows 1 us, which the 128-word segments would break. The read window
+opens about 10 ns after RWDS has turned low at the end of command-address (tCKDS,
+7 ns (A)). The RWDS level during command-address is read by a fabric register on
+the second RWDS pin (pin plan, section 3.3). The controller drives RWDS low for
+writes from one word before the first data byte, at least 10 ns after the device
+releases it at the end of command-address (tDSZ, 7 ns (A)).
 
-Three points are not covered by these figures. nextpnr does not time the I/O
-cells, so the DQSBUFM delay and the skew between the edge clock and the primary
-clock at the gearing cells are taken as assumed. The IDDRX2DQA cells must deliver
-the four bytes of each read word in one hram cycle, and the simulation models
-count strobe edges rather than model the read pointers, so the word alignment of
-the read gearing in the device is unverified. The DQSBUFM read enable is driven
-from the first latency word rather than from a calibrated preamble position.
+The gearing cells move data between hram_eclk (100 MHz, CLKOS through
+ECLKSYNCB and the bank 3 edge clock) and hram_clock (50 MHz, CLKOS3 on the
+primary clock network). The two come from one VCO with zero phase settings, but
+they reach the cells through different trees. With a primary clock insertion of
+2.500 ns (A) and an edge clock insertion of 1.000 ns (A), the skew is 1.500 ns.
+Against a handover window of half an edge clock period (5.000 ns, A) the margin
+is 5.000 - 1.500 = 3.500 ns. No data sheet figure covers either number.
+
+5.4 USB FIFO bridge
+-------------------
+
+The bridge chip drives its 100 MHz clock to A6, and the USB PLL, fed from that
+pin on its dedicated reference input, clocks every bridge pin register. Each
+data, byte enable, RXF_N and TXE_N pin has its input register in the I/O
+logic, and each data, RD_N, WR_N and OE_N pin has its output register there.
+The output enable of the 32 data pins is driven from a fabric register through
+a LUT to each pad.
+
+The budget depends on where the USB PLL takes its feedback. When CLKFB comes from
+the primary clock net that clocks the pin registers, the PLL cancels that tree's
+insertion and the registers see the pin clock within the PLL's phase error.
+The routed images of e54b8cb take CLKFB from CLKOP before its primary clock
+buffer, through two general routing wires (``flow/io_check.py`` on seeds 42 and
+11, runs/io_budget/record.md), so the insertion is not cancelled. Both cases are
+budgeted below. Times are from the clock edge at the bridge's CLK pin.
+
+.. table:: USB bridge figures
+
+   ================================================================  ===============
+   Item                                                              ns
+   ================================================================  ===============
+   Clock period                                                      10.000
+   Bridge output valid after CLK, minimum and maximum (A)            1.000, 7.000
+   Bridge input setup and hold (A)                                   1.000, 0.000
+   Board trace, each direction (A)                                   0.500
+   Pad to input register, minimum and maximum (A)                    0.800, 1.100
+   I/O register setup and hold (A)                                   0.100, 0.100
+   Output register clock to pad, minimum and maximum (A)             3.000, 4.000
+   Output enable, pad turn-on (A)                                    1.500
+   Register clock to the data pins' T inputs, e54b8cb seed 42        4.670
+   Register clock to the data pins' T inputs, e54b8cb seed 11        5.940
+   PLL phase error at the registers (A)                              -0.500 to 0.500
+   Clock tree insertion not cancelled by the PLL feedback (A)        2.000 to 3.500
+   ================================================================  ===============
+
+The clock reaches the pin registers at 0.500 + 0.500 = 1.000 ns at the latest
+and 0.500 - 0.500 = 0.000 ns at the earliest when the insertion is cancelled,
+and at 0.500 + 3.500 + 0.500 = 4.500 ns and 0.500 + 2.000 - 0.500 = 2.000 ns when
+it is not. The margins follow.
+
+.. table:: USB bridge margins
+
+   =========================  =====================================================  ========  =========
+   Path                       Arithmetic                                             Fed back  As routed
+                                                                                     from the
+                                                                                     register
+                                                                                     clock
+   =========================  =====================================================  ========  =========
+   Input setup                10 + earliest clock - (7.000 + 0.500 + 1.100) - 0.100  1.300     3.300
+   Input hold                 (1.000 + 0.500 + 0.800) - latest clock - 0.100         1.200     -2.300
+   Output setup               10 - 1.000 - (latest clock + 4.000 + 0.500)            3.500     0.000
+   Output hold                earliest clock + 3.000 + 0.500 - 0.000                 3.500     5.500
+   First write word, seed 42  10 - 1.000 - (latest clock + 4.670 + 1.500 + 0.500)    1.330     -2.170
+   First write word, seed 11  10 - 1.000 - (latest clock + 5.940 + 1.500 + 0.500)    0.060     -3.440
+   =========================  =====================================================  ========  =========
+
+With the feedback taken from the register clock net every path has a positive
+margin, the smallest 0.060 ns on the first write word of seed 11, which is set by
+the routed delay of the output enable. As routed, the input hold is -2.300 ns, the
+output setup has no margin and the first write word has -2.170 and -3.440 ns, so
+reads can take a word in transition and the first word of a write can reach the
+chip late. These are known issues (section 5.6).
+
+At the turnaround from a write to a read, OE_N leaves its pin register one cycle
+after the register that releases the data drivers. As routed, OE_N reaches the
+chip at least 10 + 2.000 + 3.000 + 0.500 = 15.500 ns after the releasing edge,
+and the drivers are off by 4.500 + 5.940 + 1.500 = 11.940 ns (turn-off taken as
+the turn-on time), a margin of 3.560 ns.
+
+5.5 Checks on the routed image
+------------------------------
+
+``flow/io_check.py`` reads the routed nextpnr JSON of an image and the LPF it was
+placed with, and checks what a routed image can show of the budgets above. Every
+port of the LPF must match exactly one rule of the I/O logic use below, its pad
+must sit on its LPF site (from the Trellis I/O database), and its cells must be
+in the I/O logic of that pad with no fabric user of the pad input and no fabric
+driver of the pad output.
+
+.. table:: I/O logic use checked per port
+
+   ========================================  =================================================
+   Ports                                     Cell in the pad's I/O logic
+   ========================================  =================================================
+   rx_frame, rx_data                         IDDRX2F (IDDRXN, IDDRX2) behind the DELAYF
+   tx_clock, tx_frame, tx_data               ODDRX2F (ODDRXN, ODDRX2)
+   hram_dq                                   MIDDRX2, MODDRX2 and MTSHX2, driving the tristate
+   hram_ck                                   MODDRX2 on DQSW
+   hram_rwds                                 pad input to DQSBUFM DQSI only, same tile
+   usb_data                                  input and output register
+   usb_be, usb_rxf_n, usb_txe_n              input register
+   usb_rd_n, usb_wr_n, usb_oe_n              output register
+   rx_clock                                  pad input to ECLKBRIDGECS only, dedicated wires
+   osc_clock, usb_clock                      pad input to a PLL CLKI only, dedicated wires
+   usb_siwu_n, usb_wakeup_n, usb_reset_n     none (static levels)
+   board_reset_n                             none (asynchronous reset)
+   hram_cs_n, hram_reset_n, hram_rwds_sense  none (changed or sampled on 20 ns hram steps)
+   ========================================  =================================================
+
+The clock checks are listed below. A clock fails when any wire of its route to
+the I/O logic is a general routing segment (H00, H01, H02, H06, V00, V01, V02 or
+V06). The feedback branch of a PLL output net is left out of the edge clock
+check, because the edge clock does not pass it.
+
+.. table:: Clock checks
+
+   ======================================  =================================================================
+   Check                                   Source required
+   ======================================  =================================================================
+   rx edge clock                           rx_clock pad through ECLKBRIDGECS, ECLKSYNCB and the bank buffers
+   tx edge clock                           main PLL CLKOP through ECLKSYNCB
+   hram edge clock (DQ cells and DQSBUFM)  main PLL CLKOS through ECLKSYNCB
+   rx and tx primary clock of the gearing  CLKDIVF on the gearing's own edge clock, through a DCCA
+   hram primary clock of the gearing       main PLL CLKOS3 through a DCCA
+   usb primary clock of the pin registers  USB PLL CLKOP through a DCCA
+   USB PLL feedback                        the pin registers' primary clock net
+   ======================================  =================================================================
+
+``flow/pnr.sh`` runs the check on every seed through ``flow/report.py --routed``,
+and ``make rx-io`` and ``make hram-io`` run it on their trials. The self-test,
+``python3 flow/io_check.py --self-test``, builds a small image on the real sites
+and must pass it and fail ten altered copies, among them an input register moved
+into the fabric, gearing in another I/O cell, an edge clock on a general wire and
+a USB PLL fed back before its buffer.
+
+The results on the routed images of e54b8cb are given below (runs/io_budget/record.md).
+
+.. table:: Check results, e54b8cb
+
+   ====  ==========  ======================================================
+   Seed  Checks      Failed
+   ====  ==========  ======================================================
+   42    173 of 174  USB PLL feedback taken before the primary clock buffer
+   11    173 of 174  USB PLL feedback taken before the primary clock buffer
+   ====  ==========  ======================================================
+
+5.6 Known issues
+----------------
+
+The issues below stand until the fix or the figure named is in place.
+
+1. The USB PLL takes its feedback from CLKOP before the primary clock buffer, so
+   the pin registers are clocked 2.000 to 3.500 ns (A) after the pin clock. The
+   input hold margin is -2.300 ns, the output setup margin 0.000 ns and the first
+   write word's margin -2.170 and -3.440 ns. A trial with a DCCA instantiated after the PLL and CLKFB on its
+   output routed the feedback from the primary clock network on dedicated wires
+   (runs/io_budget/record.md), which gives the first column of the USB margins.
+   ``clocks.v`` has not been changed.
+2. With the feedback fixed, the first write word still has only 0.060 ns on
+   seed 11, because the output enable of the data pins comes from a fabric
+   register over 5.940 ns of routed delay. Driving the data pins one cycle before
+   WR_N falls, or registering the enable in the I/O logic, would remove it.
+3. Every HyperRAM and USB bridge figure and the DELAYF step are assumed. The
+   edge clock skew between banks 7 and 6, the handover windows of the gearing
+   cells and the HyperRAM skew between hram_eclk and hram_clock have no data
+   sheet figure, so their margins rest on assumed values.
+4. The sample capture trains only at lock. Drift beyond 0.255 ns each side after
+   training is not followed and shows as torn frames and retrains.
+5. The DQSBUFM read enable is driven from the first latency word rather than from
+   a calibrated preamble position, and the simulation models count strobe edges
+   rather than model the read pointers, so the word alignment of the read gearing
+   in the device is unverified.
