@@ -84,6 +84,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 3 of 3 replayed matrices bit for bit, 5 trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, 23 of 23 steps at each size; trace with host DMA at 104.6 and 101.2 MB/s of the device's 200 MB/s; 0 protocol errors in 3,696 and 4,116 transactions | 4c9e101, `make full-hram-top`, runs/hram/record.md |
 | Replay and trace in the whole image (short frames) | matrices loaded by DMA and replayed give weights bit for bit, link frames dropped and counted; trace records read back by DMA equal the samples and the model's R, Q^H B and weights, also past three wraps of the ring with host DMA running (79.6 MB/s of data); slot 190, a range past the slot end, a write into the ring and a write to a slot held by replay rejected; no HyperRAM protocol error in 208 transactions | 7391b38, `make test-top` |
 | HyperRAM controller against the device model | 8 of 8 runs (8cfc847; 7 of 7 on 7391b38), a slow DDRDLLA lock with no transaction before it among them: bursts of 1 to 256 words at latency 6 and 4, segments within tCSM (CS# low at most 2.9 us), latency doubled by RWDS, identification and CR0, an hram reset in mid-burst with an access right after it, on Verilator and Icarus; four planted device faults caught | 7391b38, `make test-hram` |
+| I/O cell use and clock routing (`flow/io_check.py`) | rx trial 42 of 42 and HyperRAM trial 34 of 34 checks; on e54b8cb seeds 42 and 11 every port's gearing or I/O register sits in its pad's I/O logic and every edge clock is on dedicated wires (173 of 174, the USB PLL feedback fails, known issue 11) | 189931b, runs/io_budget/record.md |
 | HyperRAM PHY and controller on the bank 3 pins | places and routes alone, core 162.97 MHz, hram 166.03 MHz, no hold violation, bitstream packs; out of context at 67 MHz: core 137.3 and 158.1, hram 155.9 and 155.1 MHz | 329416c, runs/hram_io/record.md, runs/ooc/hyperram.md |
 | Subsystem trace port | 291 checks (5936bfc; 258 on 7391b38) of every copied sample and streamed R word against the model, and of replay reads and record bursts that fail (SR-8, SR-10, SR-11); a held trace port delays the next solve (86 to 2,362 cycles) and never the current one; wrapped and unwrapped identical over 194,854 cycles with the trace port in use | 7391b38, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
 | Top level at full rate (`make full-top`) | 17 of 17 at r = 8 and at r = 12; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES exactly, none torn; nine DR-04 dropouts each torn, counted and relocked | f77ee0f, tests/top/README.md |
@@ -188,8 +189,16 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     both gave identical bits on every case, since no subnormal appeared.
 10. The release-2 cycle margin is 726 cycles (1.2 percent); lanes 4 to 7 are idle in
     the second back-substitution cycle at r = 12.
-11. nextpnr does not time the IDDRX2F capture, the edge clock to fabric transfer or
-    the HyperRAM gearing clock skew. The USB and HyperRAM budgets use assumed figures
-    (doc/clock_reset_plan.rst).
+11. nextpnr does not time the IDDRX2F capture, the handover inside the gearing cells,
+    the HyperRAM DQS path or the board side of the USB bridge. Each external interface
+    has a budget in doc/clock_reset_plan.rst section 5, and every HyperRAM and USB
+    bridge figure, the DELAYF step and the gearing handover windows in it are
+    assumed. The USB PLL takes its feedback before its primary clock buffer on the
+    routed images of e54b8cb, so the pin registers are clocked late; with the assumed
+    figures the USB input hold margin is -2.3 ns and the first write word -2.2 and
+    -3.4 ns (seeds 42 and 11). A trial routed the feedback from the buffered clock
+    net when a DCCA is instantiated in `clocks.v`'s place, but `clocks.v` is not
+    changed (runs/io_budget/record.md). `flow/io_check.py` finds this on both seeds,
+    so every seed summary of `make pnr-flow` fails it until the fix is made.
 12. The EHXPLLL simulation model gives no clocks under Verilator 5.046, so the
     top-level testbench uses its own PLL model.
