@@ -93,8 +93,12 @@ module clocks (
     );
 
     // ---- USB PLL, upper left ---------------------------------------------
-    // Feedback through the global net takes out the clock tree delay, so the
-    // registered USB pins see a clock in phase with the pin.
+    // The feedback is taken after the global buffer, so the PLL takes out the
+    // clock tree delay and the registered USB pins see a clock in phase with
+    // the pin. Fed from CLKOP itself, nextpnr routes the feedback over fabric
+    // wires ahead of the buffer and the pins see the tree delay.
+
+    wire usb_pll_clock;
 
     (* FREQUENCY_PIN_CLKI  = "100.000000" *)
     (* FREQUENCY_PIN_CLKOP = "100.000000" *)
@@ -119,7 +123,7 @@ module clocks (
     ) usb_pll (
         .CLKI         (usb_pin_clock),
         .CLKFB        (usb_clock),
-        .CLKOP        (usb_clock),
+        .CLKOP        (usb_pll_clock),
         .CLKOS        (),
         .CLKOS2       (),
         .CLKOS3       (),
@@ -139,6 +143,12 @@ module clocks (
         .ENCLKOS      (1'b0),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0)
+    );
+
+    DCCA usb_buffer (
+        .CLKI (usb_pll_clock),
+        .CE   (1'b1),
+        .CLKO (usb_clock)
     );
 
     // ---- resets --------------------------------------------------------------

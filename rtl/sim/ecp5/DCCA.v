@@ -1,0 +1,14 @@
+// ============================================================================
+// DCCA.v  simulation model, global clock buffer with enable
+// ============================================================================
+`timescale 1ps/1ps
+
+module DCCA (
+    input  wire CLKI,
+    input  wire CE,
+    output wire CLKO
+);
+
+    assign CLKO = CLKI & CE;
+
+endmodule
