@@ -98,8 +98,10 @@ set. The replay reader paces its frames on it.
 ===============
 
 The register bus carries 32-bit registers at word addresses. The ranges are listed
-below. A port answers only its own range, and outside it keeps bus_ready and
-bus_read_data low, so the bus master ORs the ports.
+below. The subsystem answers only its own two ranges and keeps bus_ready and
+bus_read_data low outside them. The top level routes each transfer to the block of
+its range, and an address outside every range completes at once, reads 0 and ignores
+writes.
 
 .. table:: Address ranges
 
@@ -114,8 +116,11 @@ bus_read_data low, so the bus master ORs the ports.
    ================  ==========================================================
 
 Unlisted registers and bits read as 0 and ignore writes. Reads have no side
-effects. A write acts on the core logic one core cycle after its transfer, so a
-read in the next transfer sees it.
+effects. A write to a subsystem register acts on the core logic one core cycle after
+its transfer, and a write to a link, HyperRAM or slot register acts at the transfer
+itself, so a read in the next transfer sees it in every block. Every register and
+count returns to its reset value with a reset of the core domain, and the tables name
+the registers that a reset of another domain also clears.
 
 2.1 Subsystem registers
 -----------------------
@@ -124,42 +129,51 @@ The subsystem registers are listed below.
 
 .. table:: Subsystem registers
 
-   =======  ==============  ===  ==========  ===============================================
-   Address  Name            Use  Reset       Fields and rules
-   =======  ==============  ===  ==========  ===============================================
-   0x000    ID              RO   0x51524431
-   0x001    CONTROL         RW   0           [0] enable capture, [1] source (0 link,
-                                             1 replay), [2] trace enable
-   0x002    SIZE            RW   0x08200100  [8:0] m, [21:16] n, [27:24] r; a write with
-                                             any field out of range is ignored
-   0x003    THRESHOLD       RW   32          [5:0] T
-   0x004    STATUS          RO   0           [0] engine busy, [3:1] buffer 0 state, [6:4]
-                                             buffer 1 state, [8] reference swap pending,
-                                             [9] reference write rejected (sticky; a write
-                                             of 1 to bit 9 clears it, and a rejection in
-                                             the same cycle wins)
-   0x005    REF_COMMIT      WO               a write with bit 0 set commits the inactive
-                                             reference copy
-   0x006    ECC_CORRECTED   RO   0           [15:0] corrected words, saturating; any write
-                                             clears it, and events of that cycle are kept
-   0x007    ECC_FAILED      RO   0           [15:0] uncorrectable words, as ECC_CORRECTED
-   0x008    ECC_INJECT      RW   0           [6:0] bit a, [14:8] bit b, [16] flip a,
-                                             [17] flip b, [19:18] target (0 column buffers,
-                                             1 R store), [20] armed; armed clears when the
-                                             flips are used, and a write in that cycle wins
-   0x010    SOLVED          RO   0           solves, wrapping
-   0x011    DROPPED         RO   0           frames dropped, saturating
-   0x012    TORN            RO   0           frames torn, saturating
-   0x013    LAST_SEQUENCE   RO   0           sequence number of the last solve
-   0x014    LAST_DEFICIENT  RO   0           deficient mask of the last solve
-   0x015    LAST_OVERFLOW   RO   0           overflow mask of the last solve
-   0x016    LAST_STATUS     RO   0           [0] invalid, [1] source of the last solve
-   0x017    LAST_CYCLES     RO   0           cycles from engine start to the last weight
-                                             frame word of the last solve
-   =======  ==============  ===  ==========  ===============================================
+   ===============  ==============  ======  ==========  =============================================
+   Address          Name            Use     Reset       Fields and rules
+   ===============  ==============  ======  ==========  =============================================
+   0x000            ID              RO      0x51524431
+   0x001            CONTROL         RW      0           [0] enable capture, [1] source (0 link,
+                                                        1 replay), [2] trace enable
+   0x002            SIZE            RW      0x08200100  [8:0] m, [21:16] n, [27:24] r; a write with
+                                                        any field out of range is ignored whole
+   0x003            THRESHOLD       RW      32          [5:0] T
+   0x004            STATUS          RO,     0           [0] engine busy, [3:1] buffer 0 state, [6:4]
+                                    W1C                 buffer 1 state, [8] reference swap pending,
+                                                        [9] reference write rejected (sticky; a write
+                                                        of 1 to bit 9 clears it, and a rejection in
+                                                        the same cycle wins)
+   0x005            REF_COMMIT      WO      ..          a write with bit 0 set commits the inactive
+                                                        reference copy; reads 0
+   0x006            ECC_CORRECTED   RO      0           [15:0] corrected words of the column buffers
+                                                        and the R store, saturating; any write
+                                                        clears it, and events of that cycle are kept
+   0x007            ECC_FAILED      RO      0           [15:0] uncorrectable words, as ECC_CORRECTED
+   0x008            ECC_INJECT      RW      0           [6:0] bit a, [14:8] bit b, [16] flip a,
+                                                        [17] flip b, [19:18] target (0 column buffers,
+                                                        1 R store, 2 and 3 nothing), [20] armed;
+                                                        armed clears when the target's next write
+                                                        takes the flips, and a write in that cycle
+                                                        wins
+   0x010            SOLVED          RO      0           solves, 32 bits, wrapping
+   0x011            DROPPED         RO      0           frames dropped, 32 bits, saturating
+   0x012            TORN            RO      0           frames torn, 32 bits, saturating
+   0x013            LAST_SEQUENCE   RO      0           [15:0] sequence number of the last solve
+   0x014            LAST_DEFICIENT  RO      0           deficient mask of the last solve
+   0x015            LAST_OVERFLOW   RO      0           overflow mask of the last solve
+   0x016            LAST_STATUS     RO      0           [0] invalid, [1] source of the last solve
+   0x017            LAST_CYCLES     RO      0           solve cycles of the last solve, as in T1
+                                                        of its weight frame
+   0x1000 - 0x1BFF  REFERENCE       WO      ..          reference j, row k at 0x1000 + 256 j + k,
+                                                        sample word format, written into the
+                                                        inactive copy; rejected while a swap is
+                                                        pending (STATUS[9]); reads 0
+   ===============  ==============  ======  ==========  =============================================
 
-The LAST registers change when the last word of a weight frame is taken, and SOLVED
-counts in the same cycle, so a host that sees SOLVED advance reads a consistent set.
+The LAST registers change in the cycle after the last word of a weight frame is
+taken, and SOLVED counts one cycle later, so a host that sees SOLVED advance reads a
+consistent set. The reference copies are block RAM and keep their contents through a
+reset, after which copy 0 is active.
 The drop and tear counts in the weight header are DROPPED and TORN limited to 65,535.
 The buffer state codes are those of the specification (section 8). With an armed
 ECC_INJECT of target 0 the flips go into the next word written to bank 0 of either
@@ -172,48 +186,61 @@ is still in the pipeline takes flips armed before it.
 2.2 Link registers
 ------------------
 
-The link registers are listed below. Counters are 32 bits, wrap and are not cleared
-by a write.
+The link registers are listed below. The counters are 32 bits, wrap, and are cleared
+only by a core reset, never by a write. The rx counts are kept in the core domain and
+keep their totals through every hold of the rx domain.
 
 .. table:: Link and platform registers
 
-   =======  ===============  =====  =============================================
-   Address  Name             Use    Fields
-   =======  ===============  =====  =============================================
-   0x100    LINK_CONTROL     RW     [0] receiver enable (reset 1), [1] write 1 to
-                                    retrain (reads 0)
-   0x101    LINK_STATUS      RO,    [0] clock present, [1] locked, [3:2] supervisor
-                             W1C    state (0 hold, 1 training, 2 running), [7:4]
-                                    training step (0 start, 1 coarse, 2 fine,
-                                    3 placing, 4 verifying, 5 locked), [8] clock loss
-                                    seen, [9] link loss seen, [10] transmitter
-                                    running; a write of 1 to bit 8 or 9 clears it
-   0x102    CLOCK_LOSSES     RO     forwarded clock losses
-   0x103    LINK_LOSSES      RO     link faults (alignment, or 4 violations in 64)
-   0x104    RETRAINS         RO     retrains requested through LINK_CONTROL or
-                                    DOMAIN_RESET
-   0x105    LOCK_TIME        RO     core cycles from the clock's return, or from the
-                                    event, to the last lock
-   0x106    CODE_VIOLATIONS  RO     symbol times with a violation while locked
-   0x107    OVERFLOWS        RO     bridge FIFO overflows, each tearing a frame
-   0x108    TRAIN_ATTEMPTS   RO     training starts
-   0x109    FRAMES_SEEN      RO     start-of-frame symbol times while locked
-   0x10A    TX_FRAMES        RO     [15:0] weight frames sent, [31:16] underruns,
-                                    both since the last tx reset
-   0x10B    PLATFORM_STATUS  RO     [0] main PLL locked, [1] USB PLL locked
-   0x10C    LOST_FRAMES      RO     frames counted in FRAMES_SEEN whose start-of-frame
-                                    word never reached the capture writer (flushed by
-                                    a hold, or lost whole at the FIFO write side)
-   0x10D    DOMAIN_RESET     WO     [0] core, [1] rx (a retrain), [2] tx, [3] usb,
-                                    [4] hram; the chosen domains are reset together
-                                    1,024 core cycles after the write, for 32 core
-                                    cycles; a write while a request waits is ignored;
-                                    with [0] or [3] set the bridge reads nothing
-                                    from the USB chip from the write until the
-                                    resets end (section 5)
-   0x110    LANE_ALIGN       RO     0x110 + lane, lane 16 (0x120) is the frame lane;
-   - 0x120                          [6:0] tap, [12:8] bit offset, valid while locked
-   =======  ===============  =====  =============================================
+   ===============  ===============  ======  =====  =============================================
+   Address          Name             Use     Reset  Fields
+   ===============  ===============  ======  =====  =============================================
+   0x100            LINK_CONTROL     RW      1      [0] receiver enable, [1] write 1 to retrain
+                                                    (reads 0)
+   0x101            LINK_STATUS      RO,     0      [0] clock present, [1] locked, [3:2]
+                                     W1C            supervisor state (0 hold, 1 training,
+                                                    2 running), [7:4] training step (0 start,
+                                                    1 coarse, 2 fine, 3 placing, 4 verifying,
+                                                    5 locked), [8] clock loss seen, [9] link
+                                                    loss seen, [10] transmitter running; a write
+                                                    of 1 to bit 8 or 9 clears it
+   0x102            CLOCK_LOSSES     RO      0      forwarded clock losses
+   0x103            LINK_LOSSES      RO      0      link faults (alignment, or 4 violations in
+                                                    64 symbol times)
+   0x104            RETRAINS         RO      0      retrains acted on, requested through
+                                                    LINK_CONTROL[1] or DOMAIN_RESET[1]
+   0x105            LOCK_TIME        RO      0      core cycles from the clock's return, or from
+                                                    the event, to the last lock; the timer stops
+                                                    at 0xFFFFFFFF
+   0x106            CODE_VIOLATIONS  RO      0      symbol times with a violation while locked
+   0x107            OVERFLOWS        RO      0      bridge FIFO overflows, each tearing a frame
+   0x108            TRAIN_ATTEMPTS   RO      0      training starts
+   0x109            FRAMES_SEEN      RO      0      start-of-frame symbol times while locked
+   0x10A            TX_FRAMES        RO      0      [15:0] weight frames sent, [31:16] underruns,
+                                                    both wrapping and cleared by a tx or core
+                                                    reset
+   0x10B            PLATFORM_STATUS  RO      0      [0] main PLL locked, [1] USB PLL locked,
+                                                    two core cycles behind the PLLs
+   0x10C            LOST_FRAMES      RO      0      frames counted in FRAMES_SEEN whose start-of-
+                                                    frame word never reached the capture writer
+                                                    (flushed by a hold, or lost whole at the FIFO
+                                                    write side); set at every hold (specification
+                                                    section 5.6)
+   0x10D            DOMAIN_RESET     WO      ..     [0] core, [1] rx (a retrain), [2] tx, [3] usb,
+                                                    [4] hram; reads 0; the rules are below
+   0x110 - 0x11F    LANE_ALIGN       RO      0      0x110 + lane for data lanes 0 to 15: [6:0]
+                                                    tap, [12:8] bit offset, valid while locked
+   0x120            LANE_ALIGN       RO      0      lane 16, the frame lane, in the same format
+   ===============  ===============  ======  =====  =============================================
+
+A DOMAIN_RESET write takes effect only when no earlier request waits, and a write
+while one waits is ignored. The chosen domains are put in reset together at the
+1,025th core clock edge after the write's transfer and released 32 core cycles
+later, at the 1,057th edge (21.14 us). The rx choice is a one-cycle retrain request
+to the supervisor at the first of those edges. With [0] or [3] set the bridge reads
+nothing from the USB chip from the transfer until the release (section 5). The
+request logic is reset only by the board reset and the main PLL lock, so a core reset
+that it drives does not cancel it.
 
 A loss in the same cycle as a write that clears its flag leaves the flag set. A
 retrain request while the supervisor holds the rx domain is ignored.
@@ -238,8 +265,10 @@ The HyperRAM, slot and USB registers are listed below. Slot numbers are 0 to 189
                                                        or loss of DLL lock)
    0x0202           HRAM_ID_DATA    RO     0           first four bytes of the read burst, first
                                                        byte in [31:24] (ID register 0 in [31:16])
-   0x0203           HRAM_LATENCY    RW     6           [3:0] initial latency in clocks, 4 or 6 (other
-                                                       values are ignored), [4] fixed latency
+   0x0203           HRAM_LATENCY    RW     6           [3:0] initial latency in clocks, 4 or 6,
+                                                       [4] fixed latency; a write with any other
+                                                       latency is ignored whole, and an accepted
+                                                       one has CR0 written before the next access
    0x0210           TRACE_FIRST     RW     1           [7:0] first slot of the trace ring
    0x0211           TRACE_LAST      RW     0           [7:0] last slot of the trace ring
    0x0212           TRACE_NEXT      RO     1           [7:0] slot that the next link copy takes
@@ -251,7 +280,7 @@ The HyperRAM, slot and USB registers are listed below. Slot numbers are 0 to 189
    0x0218           REPLAY_FIRST    RW     1           [7:0] first slot of the replay region
    0x0219           REPLAY_LAST     RW     0           [7:0] last slot of the replay region
    0x021A           REPLAY_CONTROL  RW     0           [0] run, cleared at the end of the list
-                                                       unless [1] loop is set
+                                                       unless [1] loop is set; the rules are below
    0x021B           REPLAY_LENGTH   RW     1           [6:0] list entries replayed, 1 to 64
    0x021C           REPLAY_SAMPLES  RW     0           [12:0] samples per replayed frame minus one
                                                        (m x n - 1, a frame of any other length
@@ -259,17 +288,18 @@ The HyperRAM, slot and USB registers are listed below. Slot numbers are 0 to 189
    0x021D           REPLAY_STATUS   RO     0           [5:0] list index of the frame being sent,
                                                        [15:8] frames torn by a failed read after
                                                        their first word, [31:16] frames sent
-   0x0220           REGION_STATUS   RO     0           [0] region write rejected, [1] replay list,
-                                                       length, sample count or run rejected;
+   0x0220           REGION_STATUS   RO,    0           [0] region write rejected, [1] replay list,
+                                    W1C                length, sample count or run rejected;
                                                        sticky, a write of 1 clears a bit
-   0x0221           DMA_STATUS      RO     0           causes of rejected DMA requests: [0] slot
-                                                       above 189, [1] range past the end of the
+   0x0221           DMA_STATUS      RO,    0           causes of rejected DMA requests: [0] slot
+                                    W1C                above 189, [1] range past the end of the
                                                        slot, [2] slot busy; sticky, a write of 1
                                                        clears a bit
    0x0240 - 0x027F  REPLAY_LIST     RW     unknown     entry 0x0240 + e: [7:0] slot of list entry e
-   0x02FF           USB_COUNTS      RO     0           [15:0] requests decoded, [31:16] errors
-                                                       (partial words, bus timeouts, DMA status 2),
-                                                       saturating
+   0x02FF           USB_COUNTS      RO     0           [15:0] request headers decoded other than
+                                                       NOP, [31:16] errors (partial words, bus
+                                                       timeouts, DMA status 2), both saturating
+                                                       and cleared by a usb or core reset
    ===============  ==============  =====  ==========  ==============================================
 
 A region is usable when its first slot is at most its last, and the trace ring
@@ -294,10 +324,19 @@ An entry write with any other slot is rejected. Every entry falls invalid when a
 replay region write is accepted. A write of REPLAY_CONTROL with [0] set starts the
 list only when entries 0 to REPLAY_LENGTH - 1 are all valid. REPLAY_LENGTH and
 REPLAY_SAMPLES cannot be written while [0] is set, and REPLAY_LENGTH takes only 1 to
-64. Each of these refusals sets REGION_STATUS[1] and changes nothing. Entries can be
-written while the list runs, and the replay reader takes an entry's slot when the
-frame's first read begins. A rejection in the cycle of a write that clears its
-status bit wins.
+64. Each of these refusals sets REGION_STATUS[1] and changes nothing else, except
+that a refused start still writes REPLAY_CONTROL[1]. Entries can be written while
+the list runs, and the replay reader takes an entry's slot when the frame's first read
+begins. A write of REPLAY_CONTROL with [0] clear stops the list after the frame under
+way, which is sent whole. The list index is kept, so a later start continues from
+REPLAY_STATUS[5:0], which returns to 0 only at the end of the list or with a core
+reset. A REPLAY_CONTROL write in the cycle of the list's end takes effect and the end
+does not clear it.
+
+A rejection in the cycle of a write of REGION_STATUS that clears its bit wins, and
+the other bit is cleared as written. A rejected DMA request in the cycle of a write
+of DMA_STATUS adds its causes and the clear of that write is lost for every bit, so
+the host reads DMA_STATUS again after a clearing write.
 
 The identification read drives CS# low, sends the command (read, register space,
 linear burst, address 0), releases DQ and keeps CK running for up to 24 hram cycles
@@ -372,8 +411,15 @@ below, or that the order is free.
                                     is due or from a record's last R entry to its status block.
                                     The order is free for the result, because the holds keep
                                     them on different slots or areas.
-   Status flag clear and event in   The event wins (STATUS[9], LINK_STATUS[9:8]).
-   one cycle
+   HyperRAM port, CR0 write or      The CR0 write and then the identification read go first. A
+   identification read and a        memory request is not accepted while either is pending, and
+   memory request                   waits for it.
+   Status flag clear and event in   The event wins (STATUS[9], LINK_STATUS[9:8], REGION_STATUS).
+   one cycle                        A DMA rejection keeps every DMA_STATUS bit (section 2.3).
+   DOMAIN_RESET write while a       The later write is ignored.
+   request waits
+   REPLAY_CONTROL write and end of  The write wins.
+   the list in one cycle
    ===============================  ==============================================================
 
 4. Cells
@@ -388,15 +434,19 @@ views are cycle-identical at the subsystem boundary.
    =======================  =====================================  =====================================
    Cell                     Silicon view                           FPGA view
    =======================  =====================================  =====================================
-   clock_gate               gated_clock = clock AND enable,        gated_clock = clock, gated_enable =
-                            latched while the clock is low,        enable OR test_enable
-                            gated_enable = 1
+   clock_gate               gated_clock = clock AND (enable OR     gated_clock = clock, gated_enable =
+                            test_enable), latched while the clock  enable OR test_enable
+                            is low, gated_enable = 1
    register_clock_divider   register_clock = every other core      register_clock = clock,
                             pulse through a gating latch,          register_enable high in every other
                             register_enable = 1                    cycle
-   sram_1r1w                behavioural macro; a read of the word  block RAM (DP16KD); 1,536 x 72 takes
-                            being written returns unknown          four 1,024 x 18 and two 512 x 36
-                                                                   blocks, no LUT RAM
+   sram_1r1w                behavioural macro; a read of the word  block RAM (DP16KD), no LUT RAM; 1,025
+                            being written returns unknown          to 2,048 words of a width that is a
+                                                                   multiple of 9 take one 2,048 x 9
+                                                                   block per 9 bits, so 1,536 x 72 takes
+                                                                   eight; other widths of that depth
+                                                                   are split at word 1,024 with the two
+                                                                   outputs ORed
    =======================  =====================================  =====================================
 
 The clock gate has the ports clock, enable and test_enable in and gated_clock and
@@ -458,8 +508,8 @@ The status word repeats the header with bits 27:26 set to the status given below
    3     rejected      DMA request refused by its checks, cause in DMA_STATUS
    ====  ============  ==================================================================
 
-A register access that is not ready within 255 register-enable cycles (10.2 us) is
-abandoned, a read returns 0 for it, the status becomes 2 and the request goes on with
+A register access that is not ready in any of 256 register-enable cycles (10.24 us)
+is abandoned, a read returns 0 for it, the status becomes 2 and the request goes on with
 the next address. Registers behind a port in reset therefore answer with status 2.
 Reference writes use WRITE with a count of up to 256, one request per reference
 column. An address outside the ranges of section 2 completes at once, reads 0 and
@@ -486,13 +536,13 @@ released.
 A DOMAIN_RESET write with [0] (core) or [3] (usb) set (section 2.2) resets the
 bridge's FIFOs and bus master, which would cut a request that the host sends after
 its status. The bridge therefore reads no word from the USB chip from that write
-until the resets end, 1,056 core cycles (21.12 us) later. The write's status word is
+until the resets end, 1,057 core cycles (21.14 us) later. The write's status word is
 sent first, and a request sent after it waits in the chip and is read whole once the
 reset has ended. The host sends nothing between such a write and its status,
 because the words that the bridge holds when the reset comes are lost. DOMAIN_RESET
 is the last word of its WRITE request, because words after it would wait through
 the reset and then be decoded as headers. A status word that the chip refuses
-(TXE_N high) for the whole 20.48 us before the reset is lost as well.
+(TXE_N high) for the whole 20.50 us before the reset is lost as well.
 
 6. Top-level ports
 ==================
@@ -512,7 +562,8 @@ groups are listed below.
    rx_data[15:0]
    tx_clock, tx_frame,   12     weight link, 4 data, clock and frame LVDS pairs
    tx_data[3:0]
-   HyperRAM              13     CS#, CK and CK#, RWDS, DQ[7:0], RESET#
+   HyperRAM              14     CS#, CK and CK#, RWDS, DQ[7:0], RESET#, and
+                                hram_rwds_sense, a second input on the RWDS net
    USB FIFO bridge       45     32 data, 4 byte enables, RXF_N, TXE_N, WR_N,
                                 RD_N, OE_N, SIWU_N, WAKEUP_N, RESET_N, clock
    ====================  =====  ================================================
