@@ -451,10 +451,9 @@ different banks. A matrix of 44 columns takes 1,408 words of a buffer, so the la
 bits in bits [71:64]. Every write port has an encoder and every read port a
 decoder, so the block RAM holds no unprotected data.
 
-In the FPGA view each buffer is four 1,024 x 18 blocks (words 0 to 1,023) and two
-512 x 36 blocks. A read clears the output latch of the part it does not address
-through the block RAM's synchronous reset, and the two outputs are ORed, so no depth
-multiplexer is needed.
+In the FPGA view each buffer is eight 2,048 x 9 blocks, one per 9 bits of the word,
+so every bit enters and leaves exactly one block RAM and no depth multiplexer is
+needed. The R store (1,408 x 72) is built the same way.
 
 Each request carries the number of its buffer through the pipeline, so a change of
 buffer never redirects a request in flight. The engine reads and writes the buffer
@@ -915,16 +914,17 @@ is an ODDRX2F sending 1010, so its edges line up with the bit edges.
 Each clock domain has an asynchronously asserted, synchronously released reset, and
 no port accepts a transfer while the logic behind it is in reset. The board reset and
 the main PLL's lock reset every domain. The host can reset one domain alone by
-writing DOMAIN_RESET (interface section 2.2). The request waits 1,024 core cycles
-(20.48 us), so that the status word of the writing request leaves the USB bridge
-before a core or usb reset clears the bridge FIFOs, and it then holds the chosen
-resets for 32 core cycles. The rx request is a retrain, the supervisor's hold of
-section 5.5. The request logic runs on the core clock but is reset only by the board
-reset, so it outlives the core reset that it drives.
+writing DOMAIN_RESET (interface section 2.2). The request asserts the chosen resets
+at the 1,025th core edge after the write (20.50 us), so that the status word of the
+writing request leaves the USB bridge before a core or usb reset clears the bridge
+FIFOs, and it then holds them for 32 core cycles. The rx request is a retrain, the
+supervisor's hold of section 5.5. The request logic runs on the core clock but is
+reset only by the board reset and the main PLL lock, so it outlives the core reset
+that it drives.
 
 A core or usb reset clears every word that the bridge holds. When either is chosen,
 the bridge therefore reads no word from the USB chip from the DOMAIN_RESET write
-until the resets end, 1,056 core cycles (21.12 us) later. The hold is set one core
+until the resets end, 1,057 core cycles (21.14 us) later. The hold is set one core
 cycle before the status word of that write enters the response FIFO, so the status
 still leaves the bridge, and a request that the host sends after it waits whole in
 the chip's FIFO and is read in the first cycles after the reset. The rules that
