@@ -68,10 +68,11 @@ timed by nextpnr and is carried as a risk.
 =========
 
 Every domain has an active-low reset that is asserted asynchronously and
-released on its own clock by a three-stage synchronizer (``clocks_reset``).
-The board reset pin, the lock of the PLL that makes a clock and the host's
-DOMAIN_RESET register (interface datasheet, section 2.2) are the sources, as
-given below.
+released on its own clock, by a three-stage synchronizer (``clocks_reset``) in
+the core, usb and hram domains and by a two-stage one in the transmitter and the
+receiver. The board reset pin, the lock of the PLL that makes a clock and the
+host's DOMAIN_RESET register (interface datasheet, section 2.2) are the sources,
+as given below.
 
 .. table:: Domain resets
 
@@ -92,9 +93,12 @@ given below.
 
 A DOMAIN_RESET write is carried out by ``domain_resets`` on the core clock. Only
 the board reset and the main PLL lock reset it, so it outlives the core reset that
-it drives. It waits 1,024 core cycles, so that the status word of the write leaves
-the USB bridge, and then pulses the chosen resets together for 32 core cycles
-(specification, section 10). When the core or usb domain is chosen it also holds
+it drives. It asserts the chosen resets together at the 1,025th core edge after the
+write, so that the status word of the write leaves the USB bridge, and holds them
+for 32 core cycles (specification, section 10). Its own reset is released without a
+synchronizer. This is safe because the bus master stays in reset for three more core
+edges, so no request reaches it and every one of its flops keeps its reset value
+across the release. When the core or usb domain is chosen it also holds
 the USB bridge off the chip from the write until the pulse ends, so a request that
 the host sends after the status waits in the chip and is read whole after the reset.
 
@@ -150,16 +154,23 @@ no clock is listed without a bound.
    ===========  ===========  ==============================  ==============================================
    usb          core         host command words              asynchronous FIFO, 16 x 33, Gray pointers
    core         usb          response words                  asynchronous FIFO, 16 x 32, Gray pointers
+   usb, core    both         USB bridge FIFO resets          asynchronous assert, 2-flop release per side
    usb, core    core         bus master reset                ``clocks_reset`` on core_clock
    core         usb          bridge read hold                two-stage synchronizer, set in a usb reset
+   core         usb          usb reset (DOMAIN_RESET[3])     ``clocks_reset`` on usb_core_clock
    core         hram         HyperRAM commands               asynchronous FIFO, 16 x 32, Gray pointers
    core         hram         HyperRAM write words            asynchronous FIFO, 256 x 32, Gray pointers
    hram         core         read words, completions         asynchronous FIFO, 16 x 34, Gray pointers
    core         hram         device reset (HRAM_CONTROL[1])  two-stage synchronizer
-   hram         core         DLL lock, CR0 written           two-stage synchronizers
-   hram_eclk    hram         DLL lock to the controller      two-stage synchronizer
+   core         hram         hram reset (DOMAIN_RESET[4])    ``clocks_reset`` on hram_clock
+   hram         core         CR0 written                     two-stage synchronizer
+   hram_eclk    core         DDRDLLA lock (HRAM_STATUS[2])   two-stage synchronizer
+   hram_eclk    hram         DDRDLLA lock to the controller  two-stage synchronizer
    hram, core   both         HyperRAM FIFO resets            ``clocks_reset`` per side, asynchronous assert
+   pin          hram         RWDS level (hram_rwds_sense)    two-stage synchronizer, sampled 40 ns after
+                                                             CS# falls (section 5)
    PLL lock     all          reset release                   ``clocks_reset`` per domain
+   PLL lock     core         ``domain_resets`` reset         asynchronous assert and release (section 3)
    ===========  ===========  ==============================  ==============================================
 
 The bridge read hold of a DOMAIN_RESET write is set one core cycle before the
@@ -200,6 +211,10 @@ flop. The core clock period is 20 ns and the rx and tx periods are 8 ns.
    17    PLLs    core    main and USB PLL lock          level, 2 flops              none
    18    rx      core    lost-frame count               16-bit Gray, one step per   under 20 ns
                                                         rx cycle, 2 flops
+   19    core    tx      tx reset (board, main PLL,     asynchronous assert,        none
+                         DOMAIN_RESET[2])               2-flop release
+   20    core    tx      core reset to the framer       2 flops, then a             none
+                                                        synchronous clear
    ====  ======  ======  =============================  ==========================  ==================
 
 The counters of row 5 restart at zero with every hold. The core side adds up their
@@ -211,6 +226,14 @@ The frame counter of row 5 and the bridge write pointer of row 1 must differ in 
 delay by less than one core period, so that a start of frame is never delivered
 before FRAMES_SEEN counts it. The LOST_FRAMES update at a hold is in the core domain
 only.
+
+A reset that spans two domains (rows 9, 16 and 19, and the USB and HyperRAM FIFO
+resets above) is also wired straight to the asynchronous reset of flops that sit
+behind its synchronizer, such as the FIFO pointers, the pointer synchronizers and the
+tx counters. Those flops are released without a synchronizer of their own. Each is
+either the first flop of a synchronizer, which takes an asynchronous change by
+design, or its inputs hold the reset value until the synchronized release lets the
+logic in front of it move, so the release cannot change it, whatever its timing.
 
 5. External interface timing
 ============================
