@@ -96,7 +96,8 @@ samples it as a plain input.
 The bridge clock enters on A6 (ULC_GPLL1T_IN), which reaches the upper left
 PLL through its dedicated reference input. A PCLK pin of the top banks reaches
 that PLL only through general routing (section 5). All other bridge pins are
-3.3 V LVCMOS with fast slew on the outputs.
+3.3 V LVCMOS. The data, byte enable, RD_N, WR_N and OE_N pins drive with fast slew,
+and the static SIWU_N, WAKEUP_N and RESET_N outputs keep the default slew.
 
 3.5 Board clock and reset
 -------------------------
