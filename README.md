@@ -41,9 +41,21 @@ took 8.3 minutes on a clean clone of 5936bfc.
 | `make pnr` | place and route of the image on four seeds, receive I/O trial, unit timing out of context | outside CI |
 | `make signoff` | four-state reset run, line coverage, gate-level smoke test | outside CI |
 | `make model` | Murphi models of the buffer hand-off and the HyperRAM slot holds (needs the Debian package rumur) | outside CI |
-| `make results` | rebuilds every result from committed files | outside CI |
+| `make results` | every target above, with `ooc-hyperram`, `ooc-qrd_engine`, `rounding-floor` and `memory-area`, which none of them calls | outside CI |
 
 build/ holds every output and is never committed.
+
+`make results` rebuilds every figure of the Met table below from the checked-out
+tree, except the ones listed here, which no target of this tree can make:
+
+* The two routed images without the HyperRAM side (776a735, e54b8cb). `make pnr-flow`
+  now routes the complete image, so these need a checkout of those commits.
+* The routing demand figures, which `flow/congestion.py` computed by hand from the
+  placements of 776a735 and c1dee36, and the platform alone (c61c73f), which was
+  routed with the subsystem stubbed. No target runs either.
+* The "before" half of each before-and-after figure (area cuts, second area pass,
+  capture-write steering) and the counts quoted for older commits. These come from
+  earlier trees, and the targets rebuild only the figure of the current one.
 
 ## Status
 
