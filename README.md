@@ -51,8 +51,9 @@ tree, except the ones listed here, which no target of this tree can make:
 * The two routed images without the HyperRAM side (776a735, e54b8cb). `make pnr-flow`
   now routes the complete image, so these need a checkout of those commits.
 * The routing demand figures, which `flow/congestion.py` computed by hand from the
-  placements of 776a735 and c1dee36, and the platform alone (c61c73f), which was
-  routed with the subsystem stubbed. No target runs either.
+  placements of 776a735 and c1dee36, the engine's TRELLIS_COMB count of the area
+  cuts, counted by hand from an out-of-context pack log, and the platform alone
+  (c61c73f), which was routed with the subsystem stubbed. No target runs these.
 * The "before" half of each before-and-after figure (area cuts, second area pass,
   capture-write steering) and the counts quoted for older commits. These come from
   earlier trees, and the targets rebuild only the figure of the current one.
