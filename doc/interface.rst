@@ -254,7 +254,7 @@ The HyperRAM, slot and USB registers are listed below. Slot numbers are 0 to 189
 .. table:: Platform registers
 
    ===============  ==============  =====  ==========  ==============================================
-   Address          Name            Type   Reset       Fields
+   Address          Name            Use    Reset       Fields
    ===============  ==============  =====  ==========  ==============================================
    0x0200           HRAM_CONTROL    RW     0           [0] write 1 to read HyperRAM identification
                                                        register 0 (ignored while busy, reads busy),
