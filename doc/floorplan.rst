@@ -5,13 +5,16 @@ nepheline-qrd Floorplan
 1. Design
 =========
 
-Besides its pins and the I/O cells that the pins fix, the image fixes only twelve
-platform block RAMs, which ``flow/anchors.py`` places beside their pins before
-placement (section 5). Every other logic cell, block RAM and multiplier is placed by
-nextpnr's static placer from the netlist, so the floorplan below is that of the
-placer, read from the placed netlists of the runs in ``runs/full_image/record.md``.
-The die is 127 tiles wide (X 0 at the left edge) and 96 tiles high (Y 0 at the top
-edge).
+Besides its pins and the I/O cells that the pins fix, the image fixes every block
+RAM and multiplier to a site of its own, which ``flow/anchors.py`` assigns before
+placement (section 5). The eight lanes sit in two rows of four across the middle of
+the die, each beside its three multiplier blocks, with their q caches and d stores
+on the outer side of each lane row. Column banks 0 and 1 and the R store take the
+block RAM row between the two lane rows, and the other banks the rows above and
+below. Every logic cell is placed by nextpnr's static placer around these sites, so
+the placement of section 4 is read from the placed netlists of the runs in
+``runs/full_image/record.md``. The die is 127 tiles wide (X 0 at the left edge) and
+96 tiles high (Y 0 at the top edge).
 
 2. Fixed sites
 ==============
@@ -44,71 +47,94 @@ The core, USB and HyperRAM clocks enter the global network at the top centre
 3. Hard block rows
 ==================
 
-Block RAMs and multipliers sit in rows across the die. Each column bank buffer
-and the R store keep one 2,048 x 9 block per 9 bits of their 72-bit word, so every
-data bit enters and leaves exactly one block, and the banks take 128 of the 202
-block RAMs in use. The rows are filled as given below, on seed 42 of the seventh
-run in ``runs/full_image/record.md``.
+Block RAMs sit in rows Y22, Y46, Y70 and Y82 and multipliers in rows Y10, Y34 and
+Y58. Each row holds 13 blocks of four sites, starting at X 4, 13, 22, 31, 40, 49,
+58, 69, 78, 87, 96, 105 and 114. The image uses all 208 block RAMs and 108 of the
+156 multipliers, assigned by row as given below.
 
 .. table:: Hard block rows
 
-   ===========  ====  ==========  ==============================================
-   Block        Row   Used        Users
-   ===========  ====  ==========  ==============================================
-   MULT18X18D   Y10   40          lanes
-   MULT18X18D   Y34   33          lanes, pivot unit
-   MULT18X18D   Y58   31          lanes, pivot unit
-   DP16KD       Y22   52 of 52    column banks, lanes, reference store, rx
-                                  bridge, weight FIFO, weight output
-   DP16KD       Y46   52 of 52    column banks, lanes, reference store, rx bridge
-   DP16KD       Y70   52 of 52    column banks, lanes, reference store
-   DP16KD       Y82   46          lanes, column banks, R store, pivot unit
-   ===========  ====  ==========  ==============================================
+   ===========  ====  ======  ====================================================
+   Block        Row   Used    Users, left to right
+   ===========  ====  ======  ====================================================
+   MULT18X18D   Y10   12      pivot unit (blocks at X 58 and 69), HyperRAM side
+                              slot pages (X 87 to 114)
+   MULT18X18D   Y34   48      lanes 0, 1, 2, 3 (three blocks each from X 13)
+   MULT18X18D   Y58   48      lanes 4, 5, 6, 7 (the same columns)
+   DP16KD       Y22   52      lanes 0 to 3 (five sites each from X 13, 40, 69
+                              and 96), banks 5 and 6 between them, weight output
+                              buffer and weight FIFO (X 114 to 120)
+   DP16KD       Y46   52      rx bridge (X 4 to 19), banks 0 and 1 (X 22 to 93),
+                              R store (X 96 to 111), HyperRAM side (X 114 to 120)
+   DP16KD       Y70   52      lanes 4 to 7 (the same columns), banks 6 and 7
+                              between them, reference store (X 84 to 93 and
+                              X 107 to 120)
+   DP16KD       Y82   52      banks 2, 3 and 4 (X 4 to 111), HyperRAM side and
+                              rsqrt seed table (X 114 to 120)
+   ===========  ====  ======  ====================================================
 
-With 202 of 208 block RAMs in use the placer has almost no choice of block RAM
-site, so a lane's q cache and d store can land several rows away from its
-multipliers.
+Each column bank buffer and the R store keep one 2,048 x 9 block per 9 bits of their
+72-bit word, so every data bit enters and leaves exactly one block. Banks 0 to 4
+each fill four whole blocks of one row. Banks 5 to 7 and the reference store take the
+sites that the lanes leave in rows Y22 and Y70, in row order, so bank 6 spans both
+rows.
 
 4. Placement of the blocks
 ==========================
 
-The subsystem covers the whole die. Its centre (X 40 to 90, Y 40 to 72) holds the
-pivot unit, the R store and the sequencer among parts of the lanes and the column
-banks, where the lanes' operand and result buses meet, and it is the most congested
-part of the routing. Without anchors the platform blocks are placed in the rows that the subsystem
-leaves free, along the top edge and the upper left, and they spread far from their
-pins (on seed 42 of the fourth run the transmitter's logic spans X 19 to 124 and the
-receiver's X 2 to 87), which sets the worst paths of the rx and tx clocks. With the
-anchors of section 5 (seed 42 of the seventh run), the receiver lies in X 3 to 27 and
-Y 4 to 50 beside its pins, the capture writer next to it in X 11 to 30, and the
-transmitter in X 115 to 124 and Y 6 to 27 (the central 80 percent of each block's
-cells).
+Each lane's logic lies in a region about 25 tiles square beside its multipliers and
+its block RAMs. Lanes 0 to 3 fill Y 5 to 32 and lanes 4 to 7 Y 56 to 91, and the
+dot-product tree, the accumulator, the pivot unit's control and column banks 0, 1
+and 6 fill the band between them (seed 7 of trial B in the ninth run of
+``runs/full_image/record.md``, central 80 percent of each block's cells). The
+reciprocal square root sits at the top centre beside its multipliers (X 59 to 71,
+Y 6 to 15). The platform blocks keep to the edges of their pins: the receiver at the
+left edge (X 2 to 15), the transmitter at the upper right and the HyperRAM side at
+the right beside bank 3.
 
-5. Anchored block RAMs and region constraints
-==============================================
+5. Fixed hard blocks and region constraints
+===========================================
 
-The block RAMs of three platform blocks are fixed by BEL attribute, which the static
-placer honours, so that the logic connected to them is drawn toward their pins. The
-sites are given below.
+Fixing the hard blocks draws each block's logic to them, because the static placer
+treats a fixed cell as an anchor of every net it drives. ``flow/anchors.py`` assigns
+the sites by hierarchy, in name order within a group, so the four multipliers of
+one binary32 multiplier share one block. A DP16KD or MULT18X18D that matches no
+group stops the run. The groups are given below.
 
-.. table:: Anchored block RAMs
+.. table:: Hard block groups
 
-   ==========================  ==========  ===================================
-   Memory                      Blocks      Sites
-   ==========================  ==========  ===================================
-   rx bridge                   8           row Y46, X4 to X19
-   weight FIFO                 2           row Y22, X118 and X120
-   weight output buffer        2           row Y22, X114 and X116
-   ==========================  ==========  ===================================
+   ==============================  ======  ==================================
+   Group                           Blocks  Sites
+   ==============================  ======  ==================================
+   lane L multipliers, L < 4       12      row Y34, blocks 3L+1 to 3L+3
+   lane L multipliers, L >= 4      12      row Y58, blocks 3(L-4)+1 to 3(L-4)+3
+   lane L q cache and d store      5       row Y22 (L < 4) or Y70, first sites
+                                           under the lane's blocks
+   pivot unit multipliers          8       row Y10, X 58 and 69
+   HyperRAM side multipliers       4       row Y10, X 87, 96, 105 and 114
+   column banks 0 and 1            32      row Y46, X 22 to 93
+   column banks 2, 3 and 4         48      row Y82, X 4 to 111
+   R store                         8       row Y46, X 96 to 111
+   HyperRAM side block RAMs        6       row Y46 X 114 to 120, row Y82 X 114, 116
+   rsqrt seed table                2       row Y82, X 118 and 120
+   rx bridge                       8       row Y46, X 4 to 19
+   weight FIFO and output buffer   4       row Y22, X 114 to 120
+   banks 5 to 7, reference store   60      sites left in rows Y22 and Y70
+   ==============================  ======  ==================================
 
-On seeds 42 and 11 of the seventh run the anchors raised the core clock's estimate
-after placement from 40.5 and 44.8 MHz to 52.6 and 51.3 MHz and lowered the peak
-routing demand estimate, while the tx estimate fell (seventh run in ``runs/full_image/record.md``).
+Three arrangements were placed on one seed before this one was taken, with the lanes
+in the middle or upper multiplier rows and the banks between or outside the lane rows
+(ninth run of ``runs/full_image/record.md``). All three cut the placed wire by 12 to
+18 percent against the free placement and brought the routing demand estimate of the
+complete image (peak 234, 99th percentile 185) close to that of the 82 percent image
+that routed (219 and 183). The arrangement above was the only one whose core clock
+estimate stayed above 50 MHz.
 
 Keeping each platform block in a rectangle beside its pins was tried with a
 ``--pre-place`` script that calls nextpnr's region functions. With the static placer
 the strict legaliser did not finish in 25 minutes, and with the HeAP placer a carry
-chain found no legal site, so no region constraint is used.
+chain found no legal site, so no region constraint is used. Fixed block RAMs and
+multipliers need no region, because they are bound before the placer starts.
 
 6. Link block boundaries
 ========================

@@ -663,3 +663,60 @@ subsystem; none of the HyperRAM side is among the ten worst. nextpnr's estimates
 after placement have run below the routed figures on every routed seed so far
 (e54b8cb seed 42: rx 104.80 placed, 137.55 routed), so they are read here as a
 ranking, not a result.
+
+## Ninth run: every hard block on a floorplan site
+
+### Cause
+
+On the placement of 2d5101c (seed 7, `--no-route`) each column bank's 16 block RAMs
+lay anywhere between X 17 and X 118 and in all four block RAM rows, and each lane's
+12 multipliers in all three multiplier rows (bank 0 at X 24 to 114, Y 22 to 82; lane
+0's multipliers at Y 10, 34 and 58). With 208 of 208 block RAMs in use the placer
+takes whatever site is left, so a bank's 72-bit words and a lane's operands spread
+over the die, and the lanes' logic with them (lane 4 spans X 5 to 44 and Y 4 to 79).
+In the hottest window of that placement (X 40 to 64, Y 56 to 79) the bank nets
+carried 21.4 percent of the routing demand and the lanes' own nets 23.3 percent.
+
+### Change
+
+`flow/anchors.py` now gives every DP16KD and MULT18X18D of the image a site, by
+hierarchy, before placement, and stops the run if a hard block belongs to no group.
+Three arrangements were placed on seed 7 of the netlist of 2d5101c with the flow's
+other options (`--no-route`), side by side:
+
+| Trial | Lanes (multipliers) | Lane block RAMs | Column banks |
+|---|---|---|---|
+| A | rows Y34 and Y58 | row Y46, between the lane rows | rows Y22, Y70, Y82 |
+| B | rows Y34 and Y58 | rows Y22 and Y70, outside the lane rows | Y46 (banks 0, 1), Y82 (2 to 4), the rest of Y22 and Y70 |
+| C | rows Y10 and Y34 | row Y22 | rows Y46, Y70, Y82 |
+
+In each, one lane takes three multiplier blocks side by side (one per binary32
+multiplier), lane 2k beside lane 2k+1, and each bank's 16 blocks are whole where the
+row allows.
+
+### Figures
+
+The placer's wire length, its clock estimates and the routing demand estimate of
+`flow/congestion.py` are given below, with the placement of 2d5101c and the routed
+82 percent image of e54b8cb (seed 42) for reference.
+
+| Placement | Wire length | core | rx | tx | usb | hram | Peak demand | 99th pct | Mean | placed_timing core |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 2d5101c, free | 799,725 | 48.84 | 118.69 | 135.65 | 98.96 | 144.13 | 277 | 204 | 101.5 | 18.40 ns |
+| trial A | 654,922 | 32.82 | 106.88 | 163.08 | 95.57 | 144.53 | 236 | 185 | 89.1 | 22.61 ns |
+| trial B | 675,126 | 50.95 | 114.47 | 159.85 | 90.67 | 134.86 | 234 | 185 | 89.9 | 17.34 ns |
+| trial C | 701,976 | 41.97 | 102.15 | 125.13 | 91.18 | 134.43 | 226 | 183 | 92.7 | 19.36 ns |
+| e54b8cb seed 42, routed in 10,604 s | | | | | | | 219 | 183 | 88.9 | |
+
+Clock figures are nextpnr's MHz after placement. Every trial cuts the wire by 12 to
+18 percent and brings the demand of the complete image to about that of the 82
+percent image that routed. The hottest 8 x 8 window fell from a mean of 203 to 159
+(trial B). Trial A has the least wire but its core estimate fell to 32.82 MHz: its
+worst path (`flow/placed_timing.py`, 22.61 ns) runs 341 tiles from the register
+clock divider's phase into the replay register, because the reference store and the
+rsqrt seed table were put at the bottom of the die, away from the logic that reads
+them. Trial C keeps the capture writer's length logic 218 tiles from its descriptor
+(19.36 ns). Trial B keeps the core estimate above 50 MHz and was taken. In trial B
+each lane's logic lies in a region about 25 tiles square beside its multipliers
+(lane 0: X 6 to 31, Y 9 to 32; central 80 percent of its cells), and the tree,
+accumulator and banks 0, 1 and 6 fill the band between the lane rows.
