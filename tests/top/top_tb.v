@@ -996,7 +996,10 @@ module top_tb;
                     good = good && ok && status == 2'd0 && value[2:0] == 3'b000 &&
                            hram_device.peek_word(slot_word(REPLAY_BASE, RECORD + 2700)) == 32'hD0D0_0000 + tries;
             end
-            host_write(REPLAY_CONTROL, 32'd0, ok2);
+            // The list ends at entry 0 once the loop bit is cleared. Cleared
+            // run instead would leave the index where it stopped, and the
+            // one-entry list below would start from that entry.
+            host_write(REPLAY_CONTROL, 32'd1, ok2);
             #(full_size ? 3000 * US : 100 * US);
             sink_replay_clear();
             host_write(CONTROL, 32'd1, ok2);

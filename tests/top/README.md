@@ -53,7 +53,7 @@ in order.
 | replayed weights match the model     | 3 replayed frames bit exact in list order, run cleared at the list end, link frames dropped and counted |
 | link weights again after replay      | 3 link frames bit exact after the switch back in mid-traffic |
 | frames accounted after replay        | the rule below holds exactly, replayed solves taken off SOLVED |
-| DMA to a slot held by replay rejected | with the list looping, each of 40 writes is rejected with DMA_STATUS 4 and leaves the word, or lands |
+| DMA to a slot held by replay rejected | with the list looping, each of 40 writes is rejected with DMA_STATUS 4 and leaves the word, or lands; the loop bit is then cleared, so the list ends at entry 0 |
 | trace records equal the samples, R and weights | 3 ring records: status block equal to the weight frame's header, status, trailer and cycle words, matrix area equal to the link samples, R and weights equal to the model, status block read first and last |
 | record of a replayed matrix in the replayed slot | record in the replayed slot equal to the model, TRACE_NEXT unchanged, matrix area unchanged |
 | ring of two slots skipped            | copies counted in TRACE_SKIPPED, no record written   |
