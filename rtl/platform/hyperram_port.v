@@ -3,7 +3,8 @@
 // ============================================================================
 
 module hyperram_port #(
-    parameter SEGMENT_WORDS       = 128,
+    parameter READ_SEGMENT_WORDS  = 16,
+    parameter WRITE_SEGMENT_WORDS = 32,
     parameter WRITE_ADDRESS_WIDTH = 8
 ) (
     input  wire        clock,
@@ -224,9 +225,13 @@ module hyperram_port #(
         endcase
 
     // ---- request engine ----------------------------------------------------------
-    // A request is cut into segments of at most SEGMENT_WORDS, each one CS#
-    // low period. A write segment's command follows its last data word into
-    // the FIFOs, so the controller never waits for write data on the bus.
+    // A request is cut into segments, each one CS# low period. A write
+    // segment's command follows its last data word into the FIFOs, so the
+    // controller never waits for write data on the bus.
+    //
+    // The segment lengths keep CS# low under the 1 us tCSM of a 105 degree
+    // part at doubled latency. A read is shorter because one that gets no
+    // strobe stays selected for the controller's time-out as well.
 
     reg        writing;
     reg        error;
@@ -235,9 +240,10 @@ module hyperram_port #(
     reg [8:0]  to_accept;
     reg [8:0]  to_deliver;
     reg [8:0]  filled;
-    reg [1:0]  outstanding;
+    reg [4:0]  outstanding;
 
-    wire [8:0] segment = (unissued > SEGMENT_WORDS) ? SEGMENT_WORDS[8:0] : unissued;
+    wire [8:0] segment_limit = writing ? WRITE_SEGMENT_WORDS[8:0] : READ_SEGMENT_WORDS[8:0];
+    wire [8:0] segment       = (unissued > segment_limit) ? segment_limit : unissued;
 
     wire result_done = result_valid && result[33];
     wire result_data = result_valid && !result[33];
@@ -268,8 +274,8 @@ module hyperram_port #(
     assign wr_ready  = take_data || swallow;
     assign data_push = wr_valid && take_data;
 
-    wire [1:0] outstanding_next = outstanding + {1'b0, command_push && state != IDLE}
-                                              - {1'b0, result_done};
+    wire [4:0] outstanding_next = outstanding + {4'd0, command_push && state != IDLE}
+                                              - {4'd0, result_done};
 
     // Read data matters only with rd_valid. It is kept out of the reset, so
     // the zero words of a failed request use the flip-flops' synchronous
@@ -306,7 +312,7 @@ module hyperram_port #(
             to_accept        <= 9'd0;
             to_deliver       <= 9'd0;
             filled           <= 9'd0;
-            outstanding      <= 2'd0;
+            outstanding      <= 5'd0;
             rd_valid         <= 1'b0;
             req_done         <= 1'b0;
             req_error        <= 1'b0;
@@ -363,7 +369,7 @@ module hyperram_port #(
                     to_accept   <= req_write ? {1'b0, req_length} + 9'd1 : 9'd0;
                     to_deliver  <= req_write ? 9'd0 : {1'b0, req_length} + 9'd1;
                     filled      <= 9'd0;
-                    outstanding <= 2'd0;
+                    outstanding <= 5'd0;
                     state       <= MEMORY;
                 end else if (identify_pending && hram_alive && !config_pending) begin
                     identify_pending <= 1'b0;
@@ -372,7 +378,7 @@ module hyperram_port #(
                     unissued         <= 9'd1;
                     to_accept        <= 9'd0;
                     to_deliver       <= 9'd1;
-                    outstanding      <= 2'd0;
+                    outstanding      <= 5'd0;
                     state            <= IDENTIFY;
                 end
 
@@ -386,7 +392,7 @@ module hyperram_port #(
                         rd_valid   <= 1'b1;
                         to_deliver <= to_deliver - 9'd1;
                     end
-                    if (unissued == 9'd0 && outstanding == 2'd0 && to_accept == 9'd0 &&
+                    if (unissued == 9'd0 && outstanding == 5'd0 && to_accept == 9'd0 &&
                         to_deliver == 9'd0) begin
                         req_done  <= 1'b1;
                         req_error <= error;

@@ -439,8 +439,9 @@ module hram_tb;
         end
         $sformat(text, "%0d transactions for 16 requests, CS# low at most %0.3f us; %s",
                  device.transactions - transactions_before, device.cs_low_max_ps / 1.0e6, traffic_text());
-        check(traffic_clean() && device.transactions - transactions_before >= 24 &&
-              device.cs_low_max_ps <= 64'd4000000, "256-word bursts split within tCSM", text);
+        check(traffic_clean() &&
+              device.transactions - transactions_before >= 8 * (256 / dut.WRITE_SEGMENT_WORDS + 256 / dut.READ_SEGMENT_WORDS) &&
+              device.cs_low_max_ps <= 64'(device.TCSM_PS), "256-word bursts split within tCSM", text);
 
         // ---- latency doubled at random ----
         device.double_mode = 2;

@@ -6,6 +6,7 @@
 
 module hyperram_model #(
     parameter integer OUTPUT_DELAY_PS = 2000,
+    parameter integer TCSM_PS         = 1000000,
     parameter [15:0]  CR0_RESET       = 16'h8F1F,
     parameter [15:0]  CR1_RESET       = 16'hFFC1,
     parameter [15:0]  ID0_VALUE       = 16'h0C81,
@@ -20,7 +21,8 @@ module hyperram_model #(
 
     // Figures are those of a 64 Mb HyperRAM at 100 MHz. Those that no data
     // sheet read gives are marked assumed.
-    //   tCSM    4 us     CS# low, maximum (distributed refresh interval below 85 C)
+    //   tCSM    1 us     CS# low, maximum, a parameter (the distributed refresh
+    //                    interval: 4 us up to 85 C, 1 us above)
     //   tCSHI  10 ns     CS# high between transactions, minimum
     //   tRWR   40 ns     read-write recovery, CS# high to the fourth CA edge
     //                    (where it is measured is assumed)
@@ -29,7 +31,6 @@ module hyperram_model #(
     //   tCKD    2 ns     CK edge to DQ and RWDS out, a parameter (the data sheet
     //                    gives 1 to 7 ns)
 
-    localparam integer TCSM_PS  = 4000000;
     localparam integer TCSHI_PS = 10000;
     localparam integer TRWR_PS  = 40000;
     localparam integer TIS_PS   = 1000;

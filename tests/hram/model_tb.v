@@ -233,13 +233,14 @@ module model_tb;
         expect_error("tRWR violation flagged", "CS# high to the fourth CA edge");
         cs_high_ps = 50000;
 
-        transaction(1'b1, 1'b0, 32'h0, 700, 4, 0);
+        // CS# low lasts (12 + bytes + extra clocks) x 5 ns at latency 4
+        transaction(1'b1, 1'b0, 32'h0, 180, 4, 0);
         $sformat(text, "CS# low %0.3f us at most, errors %0d", device.cs_low_max_ps / 1.0e6, device.errors - errors_before);
-        check(device.errors == errors_before, "3.6 us burst within tCSM", text);
+        check(device.errors == errors_before && device.cs_low_max_ps > 960000, "0.96 us burst within tCSM", text);
 
         errors_before = device.errors;
-        transaction(1'b1, 1'b0, 32'h0, 4, 4, 800);
-        expect_error("tCSM violation flagged", "CS# low for more than");
+        transaction(1'b1, 1'b0, 32'h0, 4, 4, 194);
+        expect_error("tCSM violation flagged at 1.05 us", "CS# low for more than");
 
         setup_skew_ps = -2000;
         transaction(1'b1, 1'b0, 32'h0, 4, 4, 0);

@@ -164,7 +164,7 @@ array. The figures below are checked, and each violation is counted and printed.
 
 | Check                         | Limit                                          |
 |-------------------------------|------------------------------------------------|
-| tCSM, CS# low                 | 4 us at most                                   |
+| tCSM, CS# low                 | 1 us at most (parameter `TCSM_PS`)             |
 | tCSHI, CS# high               | 10 ns at least                                 |
 | tRWR, CS# high to the fourth CA edge | 40 ns at least (where it is measured is assumed) |
 | DQ and RWDS setup and hold at CK | 1 ns each                                   |
@@ -178,7 +178,7 @@ array. The figures below are checked, and each violation is counted and printed.
 | Run          | Test            | Checks                                          |
 |--------------|-----------------|-------------------------------------------------|
 | model        | `model_tb.v`    | a bus-level master against the model: identification at the reset latency (first data at clock 15), masked writes read back, word order, RWDS edge alignment, CR0 write to 4 clocks variable (first data at clock 7), doubling on a pattern, and every check above seen to fire on a bad transaction |
-| unit         | `hram_tb.v`     | `hyperram_port`, `hyperram_controller` and `hyperram_phy` with the primitive models, core clock 0.13 percent slow against the hram clock: CR0 after reset, identification, 40 random bursts of 1 to 256 words against a scoreboard and the array, 256-word bursts with doubled latency split within tCSM, random doubling, latency 4 variable and fixed, latency 5 refused, a reset of the hram domain alone cutting a write and a read burst (req_done with req_error, every read word delivered, CS# high, no device error, no request accepted in reset) and the request waiting at the port served after it, and no CS# fall while the DDRDLLA model's LOCK is low |
+| unit         | `hram_tb.v`     | `hyperram_port`, `hyperram_controller` and `hyperram_phy` with the primitive models, core clock 0.13 percent slow against the hram clock: CR0 after reset, identification, 40 random bursts of 1 to 256 words against a scoreboard and the array, 256-word bursts with doubled latency split into segments with CS# low within the model's 1 us tCSM, random doubling, latency 4 variable and fixed, latency 5 refused, a reset of the hram domain alone cutting a write and a read burst (req_done with req_error, every read word delivered, CS# high, no device error, no request accepted in reset) and the request waiting at the port served after it, and no CS# fall while the DDRDLLA model's LOCK is low |
 | unit_icarus  | `hram_tb.v`     | the same in Icarus with 12 bursts a phase, where a floating or fought-over pad is unknown |
 | dll_slow     | `hram_tb.v`     | the unit run with 8 bursts a phase and the DDRDLLA model locking after 400 edge clock cycles (4 us, `+dll_lock_cycles=400`) instead of 32, so that the lock comes after the 0.96 us from an hram reset to the first transaction |
 | fault_read, fault_write, fault_id, fault_cr0 | `hram_tb.v` | a device fault planted (a read bit flipped, a written byte dropped, ID0 changed, CR0 writes ignored); the run passes only when a check reports FAIL |
