@@ -49,6 +49,7 @@ module hyperram_model #(
     integer fault_drop_every  = 0;      // leave every n-th written byte unwritten
     reg [15:0] fault_id       = 16'h0;  // flips bits of ID0
     integer fault_cr0_ignored = 0;      // CR0 writes have no effect
+    integer fault_silent_reads = 0;     // the next n memory reads give no strobe or data
     integer quiet             = 0;      // errors counted, not printed
 
     // ---- results ---------------------------------------------------------------
@@ -60,6 +61,7 @@ module hyperram_model #(
     integer register_reads  = 0;
     integer register_writes = 0;
     integer aborted         = 0;        // CS# high before the command-address ended
+    integer silent_reads    = 0;        // memory reads left without a strobe
     longint bytes_read      = 0;
     longint bytes_written   = 0;
     longint busy_ps         = 0;        // sum of CS# low times
@@ -124,6 +126,7 @@ module hyperram_model #(
     reg        tcsm_flagged    = 1'b0;
     reg        end_flagged     = 1'b0;
     reg        wrapped         = 1'b0;
+    reg        silent          = 1'b0;
 
     longint    cs_fall_at      = 0;
     longint    cs_rise_at      = 0;
@@ -221,6 +224,7 @@ module hyperram_model #(
         tcsm_flagged    = 1'b0;
         end_flagged     = 1'b0;
         wrapped         = 1'b0;
+        silent          = 1'b0;
         dq_hold_armed   = 1'b0;
         rwds_hold_armed = 1'b0;
         cs_fall_at      = $time;
@@ -320,12 +324,19 @@ module hyperram_model #(
                         memory_reads = memory_reads + 1;
                     else
                         memory_writes = memory_writes + 1;
+                    if (is_read && !is_register && fault_silent_reads > 0) begin
+                        fault_silent_reads = fault_silent_reads - 1;
+                        silent_reads = silent_reads + 1;
+                        silent = 1'b1;
+                    end
                 end
 
             // data
             end else if (edge_index >= first_data_edge) begin
                 offset = edge_index - first_data_edge;
-                if (is_read) begin
+                if (is_read && silent) begin
+                    // RWDS stays low and DQ released
+                end else if (is_read) begin
                     if (is_register) begin
                         value = offset % 2 == 0 ? register_value(half_address + offset / 2) >> 8
                                                 : register_value(half_address + offset / 2);

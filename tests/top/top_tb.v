@@ -1290,6 +1290,265 @@ module top_tb;
         end
     endtask
 
+    // ---- a replay read that times out (SR-8) -------------------------------------------
+    // The device gives no strobe for the first segment of the first frame's
+    // read, so the words of that segment come as zeros and its error flag
+    // only with the req_done after the later segments. The frame must be torn
+    // and counted once, and the other two frames of the list replayed whole.
+    task automatic check_replay_read_timeout;
+        reg [31:0] value, status_before, solved_before, torn_before;
+        integer    i, good_before, bad_before, errors_before, replayed_before, silent_before, reads_before;
+        integer    torn_replay, sent_replay, reads, replayed;
+        bit        ok, ok2;
+        realtime   deadline;
+        string     text;
+        begin
+            pause_link(ok);
+            for (i = 0; i < REPLAY_FRAMES; i = i + 1) begin
+                host_write(REPLAY_LIST + 16'(i), REPLAY_BASE + i, ok2);
+                ok = ok && ok2;
+            end
+            host_write(REPLAY_LENGTH, REPLAY_FRAMES, ok2);
+            ok = ok && ok2;
+            read_accounting(ok2);
+            ok = ok && ok2;
+            solved_before = frames_solved;
+            torn_before = frames_torn;
+            status_before = replay_counts;
+            good_before = sink_frames_good();
+            bad_before = sink_bad;
+            replayed_before = sink_frames_replayed();
+            errors_before = hram_device.errors;
+            silent_before = hram_device.silent_reads;
+            reads_before = hram_device.memory_reads;
+
+            sink_replay_clear();
+            for (i = 1; i < REPLAY_FRAMES; i = i + 1)
+                top_expect_replay(REPLAY_FRAME_BASE + i);
+            hram_device.fault_silent_reads = 1;
+            host_write(CONTROL, 32'd3, ok2);
+            ok = ok && ok2;
+            host_write(REPLAY_CONTROL, 32'd1, ok2);
+            ok = ok && ok2;
+            deadline = $realtime + 500 * US;
+            value = 1;
+            while ((value[0] || sink_replay_pending() != 0) && sink_bad == bad_before && $realtime < deadline) begin
+                #(5 * US);
+                host_read(REPLAY_CONTROL, value, ok2);
+            end
+            #(50 * US);
+            reads = hram_device.memory_reads - reads_before;
+            host_write(CONTROL, 32'd1, ok2);
+            ok = ok && ok2;
+            read_accounting(ok2);
+            ok = ok && ok2;
+            hram_device.fault_silent_reads = 0;
+
+            // Replayed frames that reach the capture writer are counted as
+            // sent or torn (specification, section 11.4).
+            torn_replay = 8'(replay_counts[15:8] - status_before[15:8]);
+            sent_replay = 16'(replay_counts[31:16] - status_before[31:16]);
+            replayed = sink_frames_replayed() - replayed_before;
+            $sformat(text, "%0d read segment without a strobe of %0d, torn by the reader %0d, sent %0d, TORN %0d to %0d, SOLVED %0d to %0d, %0d replayed frames bit exact, %0d other weight frames, %0d bad, %0d device errors; %s",
+                     hram_device.silent_reads - silent_before, reads, torn_replay, sent_replay, torn_before,
+                     frames_torn, solved_before, frames_solved, replayed, sink_frames_good() - good_before - replayed,
+                     sink_bad - bad_before, hram_device.errors - errors_before, accounting_text());
+            check(ok && !value[0] && hram_device.silent_reads - silent_before == 1 && reads > REPLAY_FRAMES &&
+                  torn_replay == 1 && sent_replay == REPLAY_FRAMES - 1 && frames_torn - torn_before == 1 &&
+                  frames_solved - solved_before == REPLAY_FRAMES - 1 && replayed == REPLAY_FRAMES - 1 &&
+                  sink_frames_good() - good_before == REPLAY_FRAMES - 1 && sink_bad == bad_before &&
+                  accounting_balanced() && hram_device.errors == errors_before,
+                  "replay frame with a read time-out torn and counted", text);
+            source.sending = 1'b1;
+        end
+    endtask
+
+    // ---- an hram reset in a record burst (SR-10) ------------------------------------------
+    // CS# rising while the hram domain is held in reset marks a transaction
+    // cut by the reset. When it is a write into the R rows of the watched
+    // slot, the slot's record area is kept as it was at that moment.
+    localparam integer CUT_SLOT = REPLAY_BASE + 2, CUT_FRAME = REPLAY_FRAME_BASE + 2;
+    localparam integer RECORD_WORDS = SLOT_WORDS - RECORD;
+
+    integer    watch_slot = -1;
+    integer    cut_count = 0, cut_bytes = 0;
+    bit        cut_in_rows = 0;
+    realtime   rows_write_at = 0, reset_fall_at = 0;
+    reg [31:0] cut_record [0:RECORD_WORDS - 1];
+
+    always @(negedge dut.hram_domain_reset_n)
+        reset_fall_at = $realtime;
+
+    always @(posedge hram_cs_n) begin : cut_monitor
+        integer offset, i;
+        bit     rows;
+        offset = int'(hram_device.half_address / 2) - watch_slot * SLOT_WORDS;
+        rows = watch_slot >= 0 && !hram_device.is_read && !hram_device.is_register &&
+               hram_device.edge_index > hram_device.first_data_edge &&
+               offset >= RECORD + R_OFFSET && offset < RECORD + WEIGHT_OFFSET;
+        if (dut.hram_domain_reset_n === 1'b0) begin
+            cut_count = cut_count + 1;
+            cut_in_rows = rows;
+            if (rows) begin
+                cut_bytes = hram_device.edge_index - hram_device.first_data_edge;
+                for (i = 0; i < RECORD_WORDS; i = i + 1)
+                    cut_record[i] = hram_device.peek_word(slot_word(watch_slot, RECORD + i));
+            end
+        end else if (rows && rows_write_at == 0)
+            rows_write_at = real'(hram_device.cs_fall_at);
+    end
+
+    // Replays CUT_SLOT once with recording on. With reset set, an hram
+    // DOMAIN_RESET is written first and the list starts lead after its
+    // status. Returns when the frame has been solved or lost.
+    task automatic replay_cut_slot(input bit reset, input realtime lead, output realtime started, output bit good);
+        reg [31:0] value;
+        bit        ok;
+        realtime   deadline;
+        begin
+            good = 1;
+            sink_replay_clear();
+            top_expect_replay(CUT_FRAME);
+            rows_write_at = 0;
+            if (reset) begin
+                host_write(DOMAIN_RESET, 32'h10, ok);
+                good = good && ok;
+                #(lead);
+            end
+            host_write(REPLAY_CONTROL, 32'd1, ok);
+            good = good && ok;
+            started = $realtime;
+            deadline = $realtime + 200 * US;
+            value = 1;
+            while (value[0] && $realtime < deadline) begin
+                #(2 * US);
+                host_read(REPLAY_CONTROL, value, ok);
+            end
+            while (sink_replay_pending() != 0 && $realtime < deadline)
+                #(2 * US);
+            value = 0;
+            while (!value[4] && $realtime < deadline) begin
+                #(5 * US);
+                host_read(HRAM_STATUS, value, ok);
+            end
+            #(20 * US);
+            good = good && value[4];
+        end
+    endtask
+
+    // The replayed slot first gets a complete record, which also gives the
+    // time from the start of the list to the record's first R burst. Each
+    // attempt then writes DOMAIN_RESET for hram and starts the list so that
+    // the reset, 1,024 core cycles after the write, falls in that burst,
+    // correcting the start from where the last reset fell.
+    task automatic check_record_cut_by_reset;
+        reg [31:0] value, records_before, records_after, status_before, solved_before, torn_before;
+        reg [31:0] old_status [0:7];
+        reg [1:0]  status;
+        integer    attempt, i, changed, nonzero, sequence_number, good_before, bad_before, errors_before;
+        integer    replayed_before, cuts_before, matrix_wrong;
+        bit        ok, ok2, hit, good, old_whole;
+        realtime   started, lead, rows_after, burst_at;
+        string     text, detail;
+        begin
+            pause_link(ok);
+            host_write(REPLAY_LIST, CUT_SLOT, ok2);
+            ok = ok && ok2;
+            host_write(REPLAY_LENGTH, 1, ok2);
+            ok = ok && ok2;
+            host_write(CONTROL, 32'd7, ok2);
+            ok = ok && ok2;
+            watch_slot = CUT_SLOT;
+
+            host_read(TRACE_RECORDS, records_before, ok2);
+            replay_cut_slot(0, 0, started, ok2);
+            ok = ok && ok2;
+            rows_after = rows_write_at - started;
+            host_read(TRACE_RECORDS, value, ok2);
+            ok = ok && ok2 && value == records_before + 1 && rows_write_at > started;
+            lead = 20.0 * US - rows_after;
+
+            hit = 0;
+            attempt = 0;
+            while (ok && !hit && attempt < 8) begin
+                host_dma(1'b0, 8'(CUT_SLOT), 16'(RECORD), 8, status, ok2);
+                if (dma_words[0] == 32'd0) begin
+                    replay_cut_slot(0, 0, started, ok2);
+                    host_dma(1'b0, 8'(CUT_SLOT), 16'(RECORD), 8, status, ok2);
+                end
+                for (i = 0; i < 8; i = i + 1)
+                    old_status[i] = dma_words[i];
+                old_whole = ok2 && status == 2'd0 && dma_words[0] != 32'd0;
+                read_accounting(ok2);
+                host_read(TRACE_RECORDS, records_before, ok2);
+                solved_before = frames_solved;
+                torn_before = frames_torn;
+                status_before = replay_counts;
+                good_before = sink_frames_good();
+                bad_before = sink_bad;
+                replayed_before = sink_frames_replayed();
+                errors_before = hram_device.errors;
+                cuts_before = cut_count;
+
+                replay_cut_slot(1, lead < 0 ? 0 : lead, started, ok2);
+                hit = ok2 && cut_count == cuts_before + 1 && cut_in_rows;
+                burst_at = rows_write_at > 0 ? rows_write_at : started + rows_after;
+                $display("  record cut attempt %0d: list started %0.2f us after the DOMAIN_RESET status, reset %0.2f us after the first R burst began, %0s",
+                         attempt, lead / US, (reset_fall_at - burst_at) / US, hit ? "cut in the R burst" : "missed");
+                lead = lead + (reset_fall_at - burst_at - 0.4 * US);
+                attempt = attempt + 1;
+            end
+            watch_slot = -1;
+
+            // What the cut record left (specification, section 11.2)
+            host_read(TRACE_RECORDS, records_after, ok2);
+            ok = ok && ok2;
+            read_accounting(ok2);
+            ok = ok && ok2;
+            host_dma(1'b0, 8'(CUT_SLOT), 16'(RECORD), 8, status, ok2);
+            nonzero = 0;
+            for (i = 0; i < 8; i = i + 1)
+                if (dma_words[i] != 32'd0)
+                    nonzero = nonzero + 1;
+            changed = 0;
+            for (i = 0; i < RECORD_WORDS; i = i + 1)
+                if (hram_device.peek_word(slot_word(CUT_SLOT, RECORD + i)) !== cut_record[i])
+                    changed = changed + 1;
+            matrix_wrong = 0;
+            for (i = 0; i < ROWS * ANTENNAS; i = i + 1)
+                if (hram_device.peek_word(slot_word(CUT_SLOT, i)) !== link_sample(CUT_FRAME, i))
+                    matrix_wrong = matrix_wrong + 1;
+            $sformat(text, "%0d attempts, old status block %08x, cut %0d bytes into an R burst, status block read with status %0d and %0d words not zero, %0d record words written after the cut, %0d matrix words changed, TRACE_RECORDS %0d to %0d, sent %0d, torn %0d, SOLVED %0d to %0d, TORN %0d to %0d, %0d replayed frames bit exact, %0d bad, %0d device errors",
+                     attempt, old_status[0], cut_bytes, status, nonzero, changed, matrix_wrong, records_before,
+                     records_after, 16'(replay_counts[31:16] - status_before[31:16]),
+                     8'(replay_counts[15:8] - status_before[15:8]), solved_before, frames_solved, torn_before,
+                     frames_torn, sink_frames_replayed() - replayed_before, sink_bad - bad_before,
+                     hram_device.errors - errors_before);
+            check(ok && hit && old_whole && ok2 && status == 2'd0 && nonzero == 0 && changed == 0 && matrix_wrong == 0 &&
+                  records_after == records_before && 16'(replay_counts[31:16] - status_before[31:16]) == 1 &&
+                  replay_counts[15:8] == status_before[15:8] && frames_solved == solved_before + 1 &&
+                  frames_torn == torn_before && sink_frames_replayed() == replayed_before + 1 &&
+                  sink_bad == bad_before && hram_device.errors == errors_before,
+                  "record cut by an hram reset in its R burst writes nothing more", text);
+
+            // The hold was released, so the next record of the slot is whole.
+            replay_cut_slot(0, 0, started, ok2);
+            ok = ok2;
+            host_read(TRACE_RECORDS, value, ok2);
+            ok = ok && ok2;
+            check_record(CUT_SLOT, 1'b0, sequence_number, good, detail);
+            $sformat(text, "TRACE_RECORDS %0d to %0d; %s", records_after, value, detail);
+            check(ok && good && value == records_after + 1 && sink_sequence_frame(sequence_number) == CUT_FRAME,
+                  "record after the cut whole", text);
+
+            host_write(CONTROL, 32'd1, ok2);
+            host_write(REPLAY_LIST, REPLAY_BASE, ok2);
+            host_write(REPLAY_LENGTH, REPLAY_FRAMES, ok2);
+            sink_replay_clear();
+            source.sending = 1'b1;
+        end
+    endtask
+
     // ---- recorded full-size solves with host DMA writes (SR-7) -------------------------
     // With recording on and 1,024-word DMA_WRITEs to a slot outside the ring
     // running without a pause, every recorded solve must take as many cycles
@@ -1577,6 +1836,8 @@ module top_tb;
             test_exit(failed != 0);
         end
         check_replay_torn;
+        check_replay_read_timeout;
+        check_record_cut_by_reset;
 
         // ---- early end of frame: torn at once, buffer not held ----
         // The link pauses so that a buffer is free, then sends one frame of

@@ -64,6 +64,9 @@ in order.
 | looped two-slot list with recording, record readable | the record of the first slot, from a frame replayed in this loop, is read whole within 30 attempts while the list runs, no weight frame bad |
 | HyperRAM protocol                    | no error flagged by the device model                 |
 | replay frames torn by failed reads, counted | with RESET# held low through HRAM_CONTROL[1] while the list of three slots runs: REPLAY_STATUS[15:8] up by 3 and [31:16] unchanged, TORN up by 3, no weight frame, REPLAY_CONTROL[0] cleared at the list end, the controller ready again, no device protocol error, the rule below holds exactly (SR-16) |
+| replay frame with a read time-out torn and counted | the device gives no strobe for the first of the four read segments of the first frame of a list of three (SR-8): exactly one silent read, REPLAY_STATUS[15:8] up by 1 and [31:16] up by 2, TORN up by 1, SOLVED up by 2, the other two frames replayed bit exact and no other weight frame, no device protocol error, the rule below holds exactly |
+| record cut by an hram reset in its R burst writes nothing more | a DOMAIN_RESET for hram lands in the data of an R burst of the record of a replayed slot that held a complete record (SR-10): status block read back as zeros, no word of the slot's record area written after the cut and its matrix area unchanged, TRACE_RECORDS unchanged, REPLAY_STATUS[31:16] and SOLVED up by 1, TORN unchanged, the weight frame bit exact, no device protocol error; the list start is moved after each attempt from where the reset fell, and the step fails when 8 attempts miss the burst |
+| record after the cut whole           | the next record of that slot equals the model and TRACE_RECORDS rises by 1 |
 | early end of frame                   | TORN up by one, no buffer left in capture            |
 | single-bit error injected            | ECC_CORRECTED rises, weights still exact             |
 | double-bit error injected            | ECC_FAILED rises, one frame marked invalid           |
@@ -159,7 +162,9 @@ with the third CA clock as the first latency clock. RWDS is high during the
 command-address when the latency is doubled: always with fixed latency (CR0[3]),
 and otherwise never, always, at random or on every n-th transaction as the
 testbench chooses. Write data is masked where RWDS is high, and read data leaves
-edge aligned with RWDS, 2 ns after each CK edge. A linear burst runs on through the
+edge aligned with RWDS, 2 ns after each CK edge. The testbench can leave the next
+n memory reads without a strobe (`fault_silent_reads`), as a device that does not
+answer would. A linear burst runs on through the
 array. The figures below are checked, and each violation is counted and printed.
 
 | Check                         | Limit                                          |
