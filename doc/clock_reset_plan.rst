@@ -274,7 +274,7 @@ against the device's limits.
    last CK edge to CS# high, tCSH              0 ns (A)      at least 20 ns
    CS# high between transactions, tCSHI        10 ns (A)     at least 60 ns
    read-write recovery, tRWR                   40 ns (A)     at least 60 ns
-   CS# low, tCSM (maximum)                     4 us (A)      at most 3.14 us
+   CS# low, tCSM (maximum)                     1 us          at most 0.90 us
    RWDS level valid after CS# low, tDSV        12 ns (A)     sampled at 40 ns
    RESET# low, tRP                             200 ns (A)    at least 320 ns
    RESET# high to CS# low, tRPH                200 ns (A)    640 ns
@@ -287,10 +287,16 @@ no transaction until its LOCK output is high (specification, section 11.7). The
 lock time therefore only delays the first access after such a reset, and 10 us is
 far inside the 328 us after which a DMA request that is not accepted fails.
 
-tCSM is the limit of the industrial temperature grade, and a grade rated to 105
-degrees C allows 1 us, which the 128-word segments would break. The read window opens
-about 10 ns after RWDS has turned low at the end of command-address (tCKDS, 7 ns
-(A)), and at least 20 ns before the first read strobe. The RWDS level during
+tCSM equals the device's longest distributed refresh interval, which is 4 us up
+to 85 degrees C and 1 us above (HyperRAM data sheet, distributed refresh interval).
+The requirements fix no temperature grade, so the controller keeps to 1 us, which
+also serves a part rated to 105 degrees C. It cuts reads into segments of 16 words
+and writes into segments of 32, and the longest CS# low time, a read segment that
+fails in its time-out at doubled latency, is 45 hram cycles (specification, section
+11.7).
+
+The read window opens about 10 ns after RWDS has turned low at the end of
+command-address (tCKDS, 7 ns (A)), and at least 20 ns before the first read strobe. The RWDS level during
 command-address is read by a fabric register on the second RWDS pin (pin plan,
 section 3.3). The controller drives RWDS low for writes from one word before the
 first data byte, at least 10 ns after the device releases it at the end of

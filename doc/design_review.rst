@@ -263,7 +263,13 @@ The findings of both reviews are listed in the table below.
        reader's torn count up by one, one frame sent, and one weight frame,
        the next frame's, bit exact. Passes. On the RTL before the fix the
        40-cycle case solves both frames (TORN 0), and the reader has no torn
-       count. The test-top step with a planted read time-out is not written.
+       count. test-top step "replay frame with a read time-out torn and
+       counted": the device model gives no strobe for the first of the four
+       read segments of the first frame of a list of three, so the error
+       comes with the req_done after the last word. REPLAY_STATUS[15:8] and
+       TORN must rise by exactly 1, REPLAY_STATUS[31:16] and SOLVED by 2,
+       with both other frames bit exact and the frame accounting exact.
+       Passes on cd39724.
    * - SR-9
      - The host writes DOMAIN_RESET for usb or core, gets the status and at once
        sends a 1,024-word DMA_WRITE, which the HyperRAM paces over about 33 us.
@@ -303,7 +309,13 @@ The findings of both reviews are listed in the table below.
        written, no record, both holds released, and the next copy and record
        whole. Passes. On the RTL before the fix 8 old status words stay, and
        104 record words and 256 matrix words are written after the failures.
-       The test-top step with an hram reset is not written.
+       test-top steps "record cut by an hram reset in its R burst writes
+       nothing more" and "record after the cut whole": a DOMAIN_RESET for hram
+       lands in the data of an R burst of a replayed slot that held a complete
+       record. The status block must read back as zeros, no word of the slot
+       may change after the cut, TRACE_RECORDS must stay, the weight frame must
+       be bit exact, and the next record of the slot must be whole. Passes on
+       cd39724 (the reset fell 0.41 us into the burst at the second attempt).
    * - SR-11
      - A slot holds bare samples with no shape. Replayed under a SIZE with the same
        m x n and another n (256 x 16 under 128 x 32), or with REPLAY_SAMPLES above
@@ -457,6 +469,15 @@ cases above, and none reopens a finding.
      - The pipeline model showed that a torn frame's last write could land in the
        next frame's buffer.
      - verify-stray on both cell views and the pipeline model.
+   * - Read segments of 16 words and write segments of 32 instead of 128
+     - A device rated to 105 degrees C allows CS# low for 1 us (tCSM), and a
+       doubled-latency read of 128 words that failed kept it low for 3.14 us.
+       The longest CS# low time is now 0.90 us (specification, section 11.7).
+       256-word reads take about 520 cycles instead of 300, so the record
+       queue's worst case rises from 242 to 256 of 288 entries.
+     - test-hram and test-top with the device model's tCSM check at 1 us;
+       make full-hram-top for the trace bandwidth and the recorded solves
+       with host DMA (runs/hram/record.md).
    * - No replay frame starts in the cycle of replay_end
      - REPLAY_CONTROL[0] falls a cycle after replay_end, so a list that ended
        with a buffer free was started again at entry 0, one frame more than

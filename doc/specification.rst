@@ -1127,29 +1127,36 @@ R entry is taken can delay the record's bursts.
 At r = 12 the 384 weights of a full-size solve come in 1,031 cycles from the last R
 entry, 0.37 entries a cycle, and faster towards the end (0.48 entries a cycle over
 the last 300 cycles), because the steps of back-substitution shorten as k falls. A
-256-word write burst takes up to 425 cycles, 0.30 entries a cycle, so the queue
-must hold much of the weights while the HyperRAM catches up. The worst case has a
-256-word burst of another requester accepted just before the last R entry, then
-the last R row (13 entries) and then the weights in bursts of 128 entries. Its steps
-are given below, in cycles from the last R entry, with the weight arrivals and the
-longest burst times measured in the top-level testbench.
+256-word write burst takes up to about 415 cycles, 0.31 entries a cycle, so the
+queue must hold much of the weights while the HyperRAM catches up. The port takes
+a burst's words into its write FIFO at one a cycle, so the entries of a burst leave
+the queue within about 264 cycles of its start, while the burst itself ends only
+when the device has written them. The worst case has a 256-word read of another
+requester accepted just before the last R entry, the longest burst at about 570
+cycles (section 11.7), then the last R row (13 entries) and then the weights in
+bursts of 128 entries. Its steps are given below, in cycles from the last R entry.
+The weight arrivals and the time of the last R row were measured in the top-level
+testbench with the 128-word segments used before, and the burst times follow from
+the transaction timing of section 11.7.
 
 .. table:: Record queue at r = 12, worst case
 
    ============================================  ============  ==================
    Step                                          Cycles        Queued at the end
    ============================================  ============  ==================
-   burst of another requester in flight          0 to 425      13 R, 132 weights
-   last R row                                    to 578        180 weights
-   first weight burst, 128 entries               578 to 1,002  238 weights
-   second weight burst, the last weight taken    1,002 to      128 weights
-   at 1,031 with 242 entries queued              1,426
-   third weight burst                            to 1,850      none
+   read burst of another requester in flight     0 to 570      13 R, 177 weights
+   last R row                                    to 723        244 weights
+   first weight burst, 128 entries, the last     723 to 1,138  256 weights at
+   weight taken at 1,031                                       1,031
+   second weight burst                           to 1,553      128 weights
+   third weight burst                            to 1,968      none
    ============================================  ============  ==================
 
-The queue holds at most 242 of its 288 entries, so no weight word of a full-size
+The queue holds at most 256 of its 288 entries, so no weight word of a full-size
 solve is held and a recorded solve takes as many cycles as one that is not
-recorded. At r = 8 the 256 weights fit in the queue whole. The next solve's
+recorded. With the 128-word segments used before, the longest burst was a write of
+425 cycles and the queue held at most 242 entries. The worst case with a read burst
+in flight has not been reached in a simulation. At r = 8 the 256 weights fit in the queue whole. The next solve's
 SOLVE_START waits for the status block, about 850 cycles after the last trailer
 word, which delays that solve's trace words and never the solve itself.
 
@@ -1164,8 +1171,8 @@ burst during the weight frame and up to 66,193 cycles with them. The step is not
 yet part of full-top.
 
 A traced link matrix costs a copy of m x n words and a record of at most 2,600
-words. The copier offers one sample per cycle, 200 MB/s, faster than the 125 MB/s of
-256-word write bursts (section 11.7), so a full-size copy takes about 262 us instead
+words. The copier offers one sample per cycle, 200 MB/s, faster than the 130 MB/s of
+256-word write bursts (section 11.7), so a full-size copy takes about 250 us instead
 of the copier's 164 us. At one solve per 1.05 ms the trace needs 41 MB/s. The
 copy holds only its own buffer, so the engine waits for it only when it has no other
 matrix to solve.
@@ -1216,8 +1223,8 @@ source every link frame is dropped and counted, and the bridge FIFO drains at al
 times.
 
 The reader moves at most one sample per cycle from its queue, 200 MB/s, and the
-HyperRAM reads 256-word bursts at about 170 MB/s (section 11.7), so a full-size
-frame of 8,192 words takes about 200 us, well inside the 1.05 ms of its solve. A
+HyperRAM reads 256-word bursts at about 98 MB/s (section 11.7), so a full-size
+frame of 8,192 words takes about 340 us, well inside the 1.05 ms of its solve. A
 replayed matrix is recorded like a link matrix when CONTROL[2] is set, but it is not
 copied again. Its record goes to the record words of the replayed slot, and the
 matrix words stay as the host loaded them.
@@ -1242,7 +1249,7 @@ block of the trace writer is due, the arbiter takes no DMA or replay burst. The
 record's bursts therefore wait at most for the one burst in flight when its last R
 entry comes. A DMA or replay burst waits at most for one burst of each of the other
 two requesters, at most 512 words, and for one record's weights and status block,
-about 1,850 cycles (37 us), so at most about 3,100 cycles (62 us) in all, far
+about 2,000 cycles (40 us), so at most about 3,000 cycles (60 us) in all, far
 inside the 16,384-cycle time-out below. The record's hold is granted before it
 starts, so no DMA request that the record waits for is kept out. A weight stream
 held by the transmitter lengthens the record and the wait with it.
@@ -1371,8 +1378,12 @@ transaction at a time through the I/O cells of the PHY (``hyperram_phy``). One h
 cycle of 20 ns moves one 32-bit word, two CK periods at 100 MHz, and word w is the
 device's half-word address 2w, bits [31:24] first.
 
-The port cuts a request into segments of at most 128 words, and each segment is one
-transaction with CS# low. A read segment is sent as soon as the request is accepted.
+The port cuts a read request into segments of at most 16 words and a write request
+into segments of at most 32 words, and each segment is one transaction with CS#
+low. The lengths keep CS# low for less than the 1 us tCSM of a device rated to
+105 degrees C (clock and reset plan, section 5), with doubled latency and with a
+read that fails in its time-out. A read segment is sent as soon as the request is
+accepted.
 A write segment is sent when all its words are in the write FIFO (256 words, one
 block RAM), so a transaction never waits for write data. The request completes with
 req_done once every segment has completed, and req_error is set with it when any
@@ -1440,9 +1451,27 @@ and one word is taken at every DATAVALID. The read window opens in the first lat
 word, after command-address has left the pins, and closes after the last word. A read
 that gets no DATAVALID for 16 hram cycles after its last CK word fails. CS# then
 rises, the capture cells are reset, and the words still missing are sent to the core
-side as zeros, so a failed read still delivers exactly req_length + 1 words. The
-longest CS# low time, a doubled-latency read of 128 words that fails, is 157 hram
-cycles (3.14 us), under the 4 us tCSM.
+side as zeros, so a failed read still delivers exactly req_length + 1 words.
+
+The longest CS# low times follow from the timing above at L = 6 with doubled
+latency, and are given below. Nothing else can stall a transaction: a write
+segment is sent only when its words are in the FIFO, a missing write word fails
+the segment without waiting, and read data is never held back.
+
+.. table:: Longest CS# low time
+
+   ===============================  ==============================  ==========  =======
+   Transaction                      hram cycles                     Cycles      Time
+   ===============================  ==============================  ==========  =======
+   write segment of 32 words        1 + 2 + 5 + 32 + 4              44          0.88 us
+   read segment of 16 words         1 + 2 + 5 + 16 + 4 + 4          32          0.64 us
+   read segment of 16 words that    1 + 2 + 5 + 16 + 17 + 4         45          0.90 us
+   fails in the time-out
+   ===============================  ==============================  ==========  =======
+
+The read's term of 4 is the delay from its last CK word to its last strobe in the
+simulation models. A read segment of 21 words that fails would reach the 1 us
+limit. The device model flags any CS# low time above 1 us.
 
 A reset of the hram domain alone resets the controller and the hram sides of the
 FIFOs asynchronously. CS# goes high, DQ and RWDS are released and CK stops at once,
@@ -1463,11 +1492,14 @@ it at once without selecting the device. A read delivers zeros, and the words of
 write are taken from the FIFO and dropped, both with req_error. A transaction already
 running when RESET# falls runs on and, if it is a read, ends in the time-out.
 
-The bandwidth follows from the timing above. A read segment of 128 words takes
-about 144 hram cycles from CS# falling to the next CS# falling at L = 6, so a
-256-word read request takes about 300 cycles with the crossing and delivers 170 MB/s.
-A write request must first fill the write FIFO with a segment, so a 256-word write
-with one word per cycle from the requester takes about 410 cycles, 125 MB/s. Each
-doubled latency adds 3 cycles. The device's peak is 200 MB/s, and trace, replay and
-host DMA together need about 90 MB/s.
+The bandwidth follows from the timing above. A read segment of 16 words takes 32
+hram cycles from CS# falling to the next CS# falling at L = 6, so a 256-word read
+request takes about 520 cycles with the crossing and delivers 98 MB/s. A write
+request must first fill the write FIFO with a segment, after which the next
+segment fills while the previous one is written. A write segment of 32 words takes
+44 cycles, so a 256-word write with one word per cycle from the requester takes
+about 390 cycles, 130 MB/s. Each doubled latency adds 3 cycles to its segment, so
+a 256-word read takes up to about 570 cycles and a 256-word write up to about 415.
+The device's peak is 200 MB/s, and trace, replay and host DMA together need about
+90 MB/s.
 
