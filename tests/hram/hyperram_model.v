@@ -6,6 +6,7 @@
 
 module hyperram_model #(
     parameter integer OUTPUT_DELAY_PS = 2000,
+    parameter integer TCSM_PS         = 1000000,
     parameter [15:0]  CR0_RESET       = 16'h8F1F,
     parameter [15:0]  CR1_RESET       = 16'hFFC1,
     parameter [15:0]  ID0_VALUE       = 16'h0C81,
@@ -20,7 +21,8 @@ module hyperram_model #(
 
     // Figures are those of a 64 Mb HyperRAM at 100 MHz. Those that no data
     // sheet read gives are marked assumed.
-    //   tCSM    4 us     CS# low, maximum (distributed refresh interval below 85 C)
+    //   tCSM    1 us     CS# low, maximum, a parameter (the distributed refresh
+    //                    interval: 4 us up to 85 C, 1 us above)
     //   tCSHI  10 ns     CS# high between transactions, minimum
     //   tRWR   40 ns     read-write recovery, CS# high to the fourth CA edge
     //                    (where it is measured is assumed)
@@ -29,7 +31,6 @@ module hyperram_model #(
     //   tCKD    2 ns     CK edge to DQ and RWDS out, a parameter (the data sheet
     //                    gives 1 to 7 ns)
 
-    localparam integer TCSM_PS  = 4000000;
     localparam integer TCSHI_PS = 10000;
     localparam integer TRWR_PS  = 40000;
     localparam integer TIS_PS   = 1000;
@@ -48,6 +49,7 @@ module hyperram_model #(
     integer fault_drop_every  = 0;      // leave every n-th written byte unwritten
     reg [15:0] fault_id       = 16'h0;  // flips bits of ID0
     integer fault_cr0_ignored = 0;      // CR0 writes have no effect
+    integer fault_silent_reads = 0;     // the next n memory reads give no strobe or data
     integer quiet             = 0;      // errors counted, not printed
 
     // ---- results ---------------------------------------------------------------
@@ -59,6 +61,7 @@ module hyperram_model #(
     integer register_reads  = 0;
     integer register_writes = 0;
     integer aborted         = 0;        // CS# high before the command-address ended
+    integer silent_reads    = 0;        // memory reads left without a strobe
     longint bytes_read      = 0;
     longint bytes_written   = 0;
     longint busy_ps         = 0;        // sum of CS# low times
@@ -123,6 +126,7 @@ module hyperram_model #(
     reg        tcsm_flagged    = 1'b0;
     reg        end_flagged     = 1'b0;
     reg        wrapped         = 1'b0;
+    reg        silent          = 1'b0;
 
     longint    cs_fall_at      = 0;
     longint    cs_rise_at      = 0;
@@ -220,6 +224,7 @@ module hyperram_model #(
         tcsm_flagged    = 1'b0;
         end_flagged     = 1'b0;
         wrapped         = 1'b0;
+        silent          = 1'b0;
         dq_hold_armed   = 1'b0;
         rwds_hold_armed = 1'b0;
         cs_fall_at      = $time;
@@ -319,12 +324,19 @@ module hyperram_model #(
                         memory_reads = memory_reads + 1;
                     else
                         memory_writes = memory_writes + 1;
+                    if (is_read && !is_register && fault_silent_reads > 0) begin
+                        fault_silent_reads = fault_silent_reads - 1;
+                        silent_reads = silent_reads + 1;
+                        silent = 1'b1;
+                    end
                 end
 
             // data
             end else if (edge_index >= first_data_edge) begin
                 offset = edge_index - first_data_edge;
-                if (is_read) begin
+                if (is_read && silent) begin
+                    // RWDS stays low and DQ released
+                end else if (is_read) begin
                     if (is_register) begin
                         value = offset % 2 == 0 ? register_value(half_address + offset / 2) >> 8
                                                 : register_value(half_address + offset / 2);

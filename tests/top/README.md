@@ -53,7 +53,7 @@ in order.
 | replayed weights match the model     | 3 replayed frames bit exact in list order, run cleared at the list end, link frames dropped and counted |
 | link weights again after replay      | 3 link frames bit exact after the switch back in mid-traffic |
 | frames accounted after replay        | the rule below holds exactly, replayed solves taken off SOLVED |
-| DMA to a slot held by replay rejected | with the list looping, each of 40 writes is rejected with DMA_STATUS 4 and leaves the word, or lands |
+| DMA to a slot held by replay rejected | with the list looping, each of 40 writes is rejected with DMA_STATUS 4 and leaves the word, or lands; the loop bit is then cleared, so the list ends at entry 0 |
 | trace records equal the samples, R and weights | 3 ring records: status block equal to the weight frame's header, status, trailer and cycle words, matrix area equal to the link samples, R and weights equal to the model, status block read first and last |
 | record of a replayed matrix in the replayed slot | record in the replayed slot equal to the model, TRACE_NEXT unchanged, matrix area unchanged |
 | ring of two slots skipped            | copies counted in TRACE_SKIPPED, no record written   |
@@ -64,6 +64,9 @@ in order.
 | looped two-slot list with recording, record readable | the record of the first slot, from a frame replayed in this loop, is read whole within 30 attempts while the list runs, no weight frame bad |
 | HyperRAM protocol                    | no error flagged by the device model                 |
 | replay frames torn by failed reads, counted | with RESET# held low through HRAM_CONTROL[1] while the list of three slots runs: REPLAY_STATUS[15:8] up by 3 and [31:16] unchanged, TORN up by 3, no weight frame, REPLAY_CONTROL[0] cleared at the list end, the controller ready again, no device protocol error, the rule below holds exactly (SR-16) |
+| replay frame with a read time-out torn and counted | the device gives no strobe for the first of the four read segments of the first frame of a list of three (SR-8): exactly one silent read, REPLAY_STATUS[15:8] up by 1 and [31:16] up by 2, TORN up by 1, SOLVED up by 2, the other two frames replayed bit exact and no other weight frame, no device protocol error, the rule below holds exactly |
+| record cut by an hram reset in its R burst writes nothing more | a DOMAIN_RESET for hram lands in the data of an R burst of the record of a replayed slot that held a complete record (SR-10): status block read back as zeros, no word of the slot's record area written after the cut and its matrix area unchanged, TRACE_RECORDS unchanged, REPLAY_STATUS[31:16] and SOLVED up by 1, TORN unchanged, the weight frame bit exact, no device protocol error; the list start is moved after each attempt from where the reset fell, and the step fails when 8 attempts miss the burst |
+| record after the cut whole           | the next record of that slot equals the model and TRACE_RECORDS rises by 1 |
 | early end of frame                   | TORN up by one, no buffer left in capture            |
 | single-bit error injected            | ECC_CORRECTED rises, weights still exact             |
 | double-bit error injected            | ECC_FAILED rises, one frame marked invalid           |
@@ -159,12 +162,14 @@ with the third CA clock as the first latency clock. RWDS is high during the
 command-address when the latency is doubled: always with fixed latency (CR0[3]),
 and otherwise never, always, at random or on every n-th transaction as the
 testbench chooses. Write data is masked where RWDS is high, and read data leaves
-edge aligned with RWDS, 2 ns after each CK edge. A linear burst runs on through the
+edge aligned with RWDS, 2 ns after each CK edge. The testbench can leave the next
+n memory reads without a strobe (`fault_silent_reads`), as a device that does not
+answer would. A linear burst runs on through the
 array. The figures below are checked, and each violation is counted and printed.
 
 | Check                         | Limit                                          |
 |-------------------------------|------------------------------------------------|
-| tCSM, CS# low                 | 4 us at most                                   |
+| tCSM, CS# low                 | 1 us at most (parameter `TCSM_PS`)             |
 | tCSHI, CS# high               | 10 ns at least                                 |
 | tRWR, CS# high to the fourth CA edge | 40 ns at least (where it is measured is assumed) |
 | DQ and RWDS setup and hold at CK | 1 ns each                                   |
@@ -178,7 +183,7 @@ array. The figures below are checked, and each violation is counted and printed.
 | Run          | Test            | Checks                                          |
 |--------------|-----------------|-------------------------------------------------|
 | model        | `model_tb.v`    | a bus-level master against the model: identification at the reset latency (first data at clock 15), masked writes read back, word order, RWDS edge alignment, CR0 write to 4 clocks variable (first data at clock 7), doubling on a pattern, and every check above seen to fire on a bad transaction |
-| unit         | `hram_tb.v`     | `hyperram_port`, `hyperram_controller` and `hyperram_phy` with the primitive models, core clock 0.13 percent slow against the hram clock: CR0 after reset, identification, 40 random bursts of 1 to 256 words against a scoreboard and the array, 256-word bursts with doubled latency split within tCSM, random doubling, latency 4 variable and fixed, latency 5 refused, a reset of the hram domain alone cutting a write and a read burst (req_done with req_error, every read word delivered, CS# high, no device error, no request accepted in reset) and the request waiting at the port served after it, and no CS# fall while the DDRDLLA model's LOCK is low |
+| unit         | `hram_tb.v`     | `hyperram_port`, `hyperram_controller` and `hyperram_phy` with the primitive models, core clock 0.13 percent slow against the hram clock: CR0 after reset, identification, 40 random bursts of 1 to 256 words against a scoreboard and the array, 256-word bursts with doubled latency split into segments with CS# low within the model's 1 us tCSM, random doubling, latency 4 variable and fixed, latency 5 refused, a reset of the hram domain alone cutting a write and a read burst (req_done with req_error, every read word delivered, CS# high, no device error, no request accepted in reset) and the request waiting at the port served after it, and no CS# fall while the DDRDLLA model's LOCK is low |
 | unit_icarus  | `hram_tb.v`     | the same in Icarus with 12 bursts a phase, where a floating or fought-over pad is unknown |
 | dll_slow     | `hram_tb.v`     | the unit run with 8 bursts a phase and the DDRDLLA model locking after 400 edge clock cycles (4 us, `+dll_lock_cycles=400`) instead of 32, so that the lock comes after the 0.96 us from an hram reset to the first transaction |
 | fault_read, fault_write, fault_id, fault_cr0 | `hram_tb.v` | a device fault planted (a read bit flipped, a written byte dropped, ID0 changed, CR0 writes ignored); the run passes only when a check reports FAIL |
