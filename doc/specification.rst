@@ -835,11 +835,12 @@ copies FULL buffers one at a time, also in capture order.
 
 The engine start comes in the cycle after READY becomes SOLVE, with the buffer
 number and the descriptor, which hold until the next start. The engine releases its
-buffer 24 cycles after its last column read, once the last read data has returned
-and the last write has reached the SRAM, and it may read the descriptor after the
-release. A buffer released in cycle X is FREE from cycle X + 1 and can take a start
-of frame in that cycle. The engine stays busy until the last trailer word of its
-weight frame has been taken, so a weight stream held not ready holds the next solve.
+buffer 25 cycles after the read_enable cycle of its last column read (engine_release
+high in cycle 25), once the last read data has returned and the last write has
+reached the SRAM, and it may read the descriptor after the release. A buffer
+released in cycle X is FREE from cycle X + 1 and can take a start of frame in that
+cycle. The engine stays busy until the last trailer word of its weight frame has
+been taken, so a weight stream held not ready holds the next solve.
 
 The protocol was model-checked in formal/, and each rule below is shown there by a
 planted fault or a finding.
@@ -912,8 +913,10 @@ is an ODDRX2F sending 1010, so its edges line up with the bit edges.
 ==========
 
 Each clock domain has an asynchronously asserted, synchronously released reset, and
-no port accepts a transfer while the logic behind it is in reset. The board reset and
-the main PLL's lock reset every domain. The host can reset one domain alone by
+no port accepts a transfer while the logic behind it is in reset. The board reset
+resets every domain. The main PLL's lock resets every domain but usb, whose reset
+comes from the USB PLL's lock instead. The bridge FIFOs and the bus master are reset
+by the core reset and by the usb reset. The host can reset one domain alone by
 writing DOMAIN_RESET (interface section 2.2). The request asserts the chosen resets
 at the 1,025th core edge after the write (20.50 us), so that the status word of the
 writing request leaves the USB bridge before a core or usb reset clears the bridge
@@ -922,13 +925,16 @@ supervisor's hold of section 5.5. The request logic runs on the core clock but i
 reset only by the board reset and the main PLL lock, so it outlives the core reset
 that it drives.
 
-A core or usb reset clears every word that the bridge holds. When either is chosen,
-the bridge therefore reads no word from the USB chip from the DOMAIN_RESET write
-until the resets end, 1,057 core cycles (21.14 us) later. The hold is set one core
-cycle before the status word of that write enters the response FIFO, so the status
-still leaves the bridge, and a request that the host sends after it waits whole in
-the chip's FIFO and is read in the first cycles after the reset. The rules that
-this sets for the host are given in the interface datasheet, section 5.
+A core or usb reset clears every word in the bridge FIFOs and the bus master. When
+either is chosen, the bridge therefore reads no word from the USB chip from the
+DOMAIN_RESET write until the requests end at the 1,057th core edge (21.14 us). The
+core reset itself ends three core cycles later, through its synchronizer, and a word
+read in that time waits in the bridge's receive buffer, which only a usb reset
+clears. The hold is set one core cycle before the status word of that write enters
+the response FIFO, so the status still leaves the bridge, and a request that the
+host sends after it waits whole in the chip's FIFO and is read in the first cycles
+after the reset. The rules that this sets for the host are given in the interface
+datasheet, section 5.
 
 What a reset of each domain alone does is given below.
 
@@ -947,7 +953,12 @@ What a reset of each domain alone does is given below.
                       ends, and sample words are read from the second cycle after it.
                       On the weight link the weight FIFO and the framer are cleared,
                       a frame under way ends early, and the line keeps sending
-                      K28.5 idles.
+                      K28.5 idles. The HyperRAM side is reset as well: the slot
+                      manager, the trace writer, the replay reader, the DMA engine,
+                      the arbiter, the HyperRAM port and the controller, which ends
+                      a transaction as an hram reset does but leaves RESET# high
+                      (section 11.7). The replay list keeps its slots, every entry
+                      invalid.
    rx (hold)          The rx logic, the delays and both sides of the bridge FIFO. An
                       abort word is presented if the capture writer has a frame open.
                       The link registers keep their totals. The rx clock divider is
@@ -1259,13 +1270,13 @@ last burst, and the rules between its hold and the others are given in section
 11.6. A DMA_READ releases its slot when its last burst is complete, while the bridge
 may still be sending the last words from the buffer to the host.
 
-A DMA request that meets a HyperRAM fault ends with status 2 rather than waiting.
-A burst that ends with the controller's error flag (section 11.7) ends the request,
+A DMA request that meets a HyperRAM fault ends with status 2 rather than waiting. A
+burst that ends with the controller's error flag (section 11.7) ends the request,
 and so does a burst that is not accepted within 16,384 core cycles (328 us), more
-than 20 times the longest wait above, which covers an hram domain held in reset. No
-further burst is sent, and the remaining words are taken from the host and dropped,
-or returned to it as zeros, so the host always gets exactly the words and the
-status that it expects.
+than five times the longest wait above, which covers an hram domain held in reset.
+No further burst is sent, and the remaining words are taken from the host and
+dropped, or returned to it as zeros, so the host always gets exactly the words and
+the status that it expects.
 
 11.6 Ordering
 -------------
@@ -1288,8 +1299,9 @@ listed below.
                                                    burst
    RECORD  ring slot of its copy, or  record       solve start to the req_done of the
            the replayed slot                       status block or of a failed burst
-   REPLAY  list entry                 matrix       first read of a frame to the
-                                                   req_done of its last read
+   REPLAY  list entry                 matrix       slot taken for a frame, ahead of
+                                                   its first read, to the req_done of
+                                                   its last read
    ======  =========================  ===========  ===================================
 
 The slot manager rejects a DMA header (status 3, DMA_STATUS[2]) when COPY, RECORD or
