@@ -259,10 +259,12 @@ The HyperRAM, slot and USB registers are listed below. Slot numbers are 0 to 189
    0x0200           HRAM_CONTROL    RW     0           [0] write 1 to read HyperRAM identification
                                                        register 0 (ignored while busy, reads busy),
                                                        [1] hold HyperRAM RESET# low
-   0x0201           HRAM_STATUS     RO     0           [0] busy, [1] done, [2] DLL locked, [3] no
-                                                       data within the read window, [4] controller
-                                                       ready (CR0 written since the last hram reset
-                                                       or loss of DLL lock)
+   0x0201           HRAM_STATUS     RO     0           [0] busy, [1] done, [2] DLL locked, [3]
+                                                       identification read failed (no data in time,
+                                                       RESET# held low or an hram reset), [4]
+                                                       controller ready (CR0 written since the last
+                                                       hram or core reset, RESET# hold through
+                                                       HRAM_CONTROL[1] or loss of DLL lock)
    0x0202           HRAM_ID_DATA    RO     0           first four bytes of the read burst, first
                                                        byte in [31:24] (ID register 0 in [31:16])
    0x0203           HRAM_LATENCY    RW     6           [3:0] initial latency in clocks, 4 or 6,
@@ -319,28 +321,33 @@ REGION_STATUS[0] in the cases below:
 - a replay bound is written while REPLAY_CONTROL[0] is set or the replay reader holds
   or requests a slot.
 
-A list entry is valid once it has been written with a slot of a usable replay region.
-An entry write with any other slot is rejected. Every entry falls invalid when a
-replay region write is accepted. A write of REPLAY_CONTROL with [0] set starts the
-list only when entries 0 to REPLAY_LENGTH - 1 are all valid. REPLAY_LENGTH and
-REPLAY_SAMPLES cannot be written while [0] is set, and REPLAY_LENGTH takes only 1 to
-64. Each of these refusals sets REGION_STATUS[1] and changes nothing else, except
-that a refused start still writes REPLAY_CONTROL[1]. Entries can be written while
-the list runs, and the replay reader takes an entry's slot when the frame's first read
-begins. A write of REPLAY_CONTROL with [0] clear stops the list after the frame under
-way, which is sent whole. The list index is kept, so a later start continues from
-REPLAY_STATUS[5:0], which returns to 0 only at the end of the list or with a core
-reset. A REPLAY_CONTROL write in the cycle of the list's end takes effect and the end
-does not clear it.
+A list entry is valid once it has been written with a slot of a usable replay
+region. An entry write with any other slot is rejected. Every entry falls invalid
+when a replay region write is accepted. A write of REPLAY_CONTROL with [0] set
+starts the list only when entries 0 to REPLAY_LENGTH - 1 are all valid.
+REPLAY_LENGTH and REPLAY_SAMPLES cannot be written while [0] is set, and
+REPLAY_LENGTH takes only 1 to 64. Each of these refusals sets REGION_STATUS[1] and
+changes nothing else, except that a refused start still writes REPLAY_CONTROL[1].
+Entries can be written while the list runs, and the replay reader takes an entry's
+slot when it starts the frame, two cycles after the index has settled, together with
+its hold request and ahead of its first read. A write of REPLAY_CONTROL with [0]
+clear stops the list after the frame under way, which is sent whole. The list index
+is kept, so a later start continues from REPLAY_STATUS[5:0], which returns to 0 only
+at the end of the list or with a core reset. A REPLAY_CONTROL write in the cycle of
+the list's end takes effect and the end does not clear it.
 
 A rejection in the cycle of a write of REGION_STATUS that clears its bit wins, and
 the other bit is cleared as written. A rejected DMA request in the cycle of a write
-of DMA_STATUS adds its causes and the clear of that write is lost for every bit, so
-the host reads DMA_STATUS again after a clearing write.
+of DMA_STATUS adds its causes and the clear of that write is lost for every bit. The
+two never meet in the image, because the DMA check and the register write both come
+from the bridge's bus master, which runs one request at a time.
 
-The identification read drives CS# low, sends the command (read, register space,
-linear burst, address 0), releases DQ and keeps CK running for up to 24 hram cycles
-(48 CK periods) until the DQS logic reports valid data.
+The identification read is a read of one word (read, register space, linear burst,
+address 0) with the timing of every read (specification section 11.7). CK runs
+through command-address, latency and the data word and then stops, and the read
+fails when no DATAVALID comes within 16 hram cycles after its last CK word. While
+HRAM_CONTROL[1] holds RESET# low it fails at once without selecting the device. A
+failed identification read sets HRAM_STATUS[3] and leaves HRAM_ID_DATA zero.
 
 3. Shared resources
 ===================
@@ -415,7 +422,8 @@ below, or that the order is free.
    identification read and a        memory request is not accepted while either is pending, and
    memory request                   waits for it.
    Status flag clear and event in   The event wins (STATUS[9], LINK_STATUS[9:8], REGION_STATUS).
-   one cycle                        A DMA rejection keeps every DMA_STATUS bit (section 2.3).
+   one cycle                        A DMA rejection keeps every DMA_STATUS bit (section 2.3),
+                                    but never meets a DMA_STATUS write in the image.
    DOMAIN_RESET write while a       The later write is ignored.
    request waits
    REPLAY_CONTROL write and end of  The write wins.
@@ -526,7 +534,8 @@ holds its slot until the HyperRAM has completed its last word, and the bridge ta
 or gives its words at the pace of the USB FIFOs, stalling rather than dropping.
 
 A DMA request gets status 2 when a HyperRAM burst ends with an error (a reset of the
-hram domain alone) or is not accepted within 16,384 core cycles (328 us). No further
+hram domain alone, RESET# held low through HRAM_CONTROL[1], or a read that gets no
+strobe in time) or is not accepted within 16,384 core cycles (328 us). No further
 burst is issued for it, the rest of a DMA_WRITE's data words are taken and dropped,
 and the rest of a DMA_READ's words are returned as zero. A reset of the USB domain
 alone drops a DMA request under way whole, as it does every other request. The
@@ -536,13 +545,15 @@ released.
 A DOMAIN_RESET write with [0] (core) or [3] (usb) set (section 2.2) resets the
 bridge's FIFOs and bus master, which would cut a request that the host sends after
 its status. The bridge therefore reads no word from the USB chip from that write
-until the resets end, 1,057 core cycles (21.14 us) later. The write's status word is
-sent first, and a request sent after it waits in the chip and is read whole once the
-reset has ended. The host sends nothing between such a write and its status,
-because the words that the bridge holds when the reset comes are lost. DOMAIN_RESET
-is the last word of its WRITE request, because words after it would wait through
-the reset and then be decoded as headers. A status word that the chip refuses
-(TXE_N high) for the whole 20.50 us before the reset is lost as well.
+until the reset requests end at the 1,057th core edge (21.14 us). A word read while
+the core reset leaves its synchronizer, three core cycles more, waits in the
+bridge's receive buffer. The write's status word is sent first, and a request sent
+after it waits in the chip and is read whole once the reset has ended. The host
+sends nothing between such a write and its status, because the words that the bridge
+holds when the reset comes are lost. DOMAIN_RESET is the last word of its WRITE
+request, because words after it would wait through the reset and then be decoded as
+headers. A status word that the chip refuses (TXE_N high) for the whole 20.50 us
+before the reset is lost as well.
 
 6. Top-level ports
 ==================
@@ -581,8 +592,9 @@ lower address. The layout is given below in words from the first word of the slo
    Words             Contents
    ================  ==========================================================
    0 to 8,191        matrix: sample i = k x n + c (row k, column c) in word i,
-                     sample word format; words from m x n on are not written
-                     by a copy and not read by replay
+                     sample word format; words from m x n on are not read by
+                     replay and not written by a copy, except that a copy of
+                     an odd m x n writes zero into word m x n
    8,192 to 8,199    status block: H0, H1, T0 and T1 of the weight frame
    8,200 to 10,023   R rows packed: entry e at word 8,200 + 2e, row i = 0 to
                      n - 1 and within it j = i to N - 1, in the R store's word
