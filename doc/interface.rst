@@ -332,9 +332,11 @@ Entries can be written while the list runs, and the replay reader takes an entry
 slot when it starts the frame, two cycles after the index has settled, together with
 its hold request and ahead of its first read. A write of REPLAY_CONTROL with [0]
 clear stops the list after the frame under way, which is sent whole. The list index
-is kept, so a later start continues from REPLAY_STATUS[5:0], which returns to 0 only
-at the end of the list or with a core reset. A REPLAY_CONTROL write in the cycle of
-the list's end takes effect and the end does not clear it.
+is kept, so a later start continues from REPLAY_STATUS[5:0]. The index returns to 0
+at the end of the list, with a core reset, and while the list is stopped whenever
+REPLAY_LENGTH is at or below it, so that a start never takes an entry that its check
+did not cover. A REPLAY_CONTROL write in the cycle of the list's end takes effect and
+the end does not clear it.
 
 A rejection in the cycle of a write of REGION_STATUS that clears its bit wins, and
 the other bit is cleared as written. A rejected DMA request in the cycle of a write

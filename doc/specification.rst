@@ -1206,7 +1206,11 @@ When the last word of a frame has been taken the reader pulses replay_sent and m
 to the next entry. After the last entry it returns to entry 0 and, unless
 REPLAY_CONTROL[1] is set, pulses replay_end, which clears REPLAY_CONTROL[0] a cycle
 later. The reader starts no frame in the cycle of replay_end, so a list that ends
-with a buffer free is not started again at entry 0. A read burst that fails
+with a buffer free is not started again at entry 0. A stop keeps the index, and a
+later start continues from it. While the list is stopped and the reader idle, an
+index at or above REPLAY_LENGTH returns to 0, because the start check covers only
+entries 0 to REPLAY_LENGTH - 1 (the entry at a kept index of 6 may still name a slot
+of an earlier replay region once REPLAY_LENGTH is 2). A read burst that fails
 (req_error) tears the frame: the reader empties its queue, sends an abort word if
 the frame's first word has already gone, counts no frame sent and moves to the next
 entry. The capture writer then counts the frame as torn, and the reader counts it in

@@ -162,6 +162,12 @@ module replay_reader (
                     ;
             endcase
 
+            // A stopped list whose length has been set at or below its kept
+            // index starts again at entry 0, because the start check covers
+            // only the entries below the length.
+            if (state == IDLE && !replay_run && {1'b0, replay_index} >= replay_length)
+                replay_index <= 6'd0;
+
             if (frame_over) begin
                 state       <= IDLE;
                 replay_sent <= frame_sent;
