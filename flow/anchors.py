@@ -51,6 +51,11 @@ pinned["subsystem.engine.output_frame.buffer.genblk1.single.storage.0.1"] = "X11
 LANE = r"subsystem\.engine\.lanes\[%d\]\."
 BANK = r"subsystem\.memory\.banks\[%d\]\."
 HYPERRAM = r"(dma|hyperram|replayer|tracer)\."
+
+# Yosys names a flattened multiplier after a net it drives, which can lie in
+# another unit (one of the trace writer's is named after the weight FIFO), so
+# these are also matched by their source file.
+HYPERRAM_SOURCE = r"rtl/platform/(dma_engine|replay_reader|trace_writer)\.v:"
 RSQRT = r"subsystem\.engine\.pivot\.rsqrt\."
 
 lane_columns = [[1, 2, 3], [4, 5, 6], [7, 8, 9], [10, 11, 12]]
@@ -63,7 +68,8 @@ for column, blocks in enumerate(lane_columns):
 
 groups += [
     (RSQRT,                          "MULT18X18D", multiplier_sites(10, [6, 7])),
-    (HYPERRAM,                       "MULT18X18D", first_multiplier(10, [9, 10, 11, 12])),
+    (HYPERRAM,                       "MULT18X18D", first_multiplier(10, [9, 10, 11, 12]),
+     HYPERRAM_SOURCE),
     (BANK % 0,                       "DP16KD",     ram_sites(46, [2, 3, 4, 5])),
     (BANK % 1,                       "DP16KD",     ram_sites(46, [6, 7, 8, 9])),
     (r"subsystem\.engine\.store\.",  "DP16KD",     ram_sites(46, [10, 11])),
@@ -79,19 +85,28 @@ groups += [
 ]
 
 # ---- assignment --------------------------------------------------------------
+def source(cell):
+    for key, value in cell.attrs:
+        if str(key) == "src":
+            return value.as_string() if hasattr(value, "as_string") else str(value)
+    return ""
+
+
 hard = {}
 for name, cell in ctx.cells:
     kind = str(cell.type)
     if kind in ("DP16KD", "MULT18X18D"):
-        hard[name] = (cell, kind)
+        hard[name] = (cell, kind, source(cell))
 
 sites = dict(pinned)
 used = set(pinned.values())
 remaining = []
-for pattern, kind, group_sites in groups:
+for pattern, kind, group_sites, *file_pattern in groups:
     matcher = re.compile(pattern)
-    names = sorted(name for name, (cell, cell_kind) in hard.items()
-                   if cell_kind == kind and matcher.match(name) and name not in sites)
+    file_matcher = re.compile(file_pattern[0]) if file_pattern else None
+    names = sorted(name for name, (cell, cell_kind, cell_source) in hard.items()
+                   if cell_kind == kind and name not in sites
+                   and (matcher.match(name) or (file_matcher and file_matcher.search(cell_source))))
     if group_sites is None:
         remaining.append(names)
         continue
