@@ -1548,6 +1548,186 @@ module top_tb;
             source.sending = 1'b1;
         end
     endtask
+    // ---- replay list index after a stop -------------------------------------------------
+    // A list of eight slots is stopped in the frames of entries 2 and 5, so
+    // the kept index must read 3 and then 6. The replay region then moves,
+    // the trace ring takes the old slots and a list of two entries starts.
+    // Its REPLAY_LENGTH is below the kept index, so the index must read 0
+    // and only the two new slots may be read and replayed. Each stop is
+    // written at the start word of its frame, because the next frame waits
+    // for a column buffer until the engine has finished a whole solve.
+    task automatic check_replay_index_after_stop;
+        localparam integer OLD_ENTRIES = 8, NEW_FIRST = 60, NEW_LAST = 65;
+        localparam integer NEW_FRAME_BASE = REPLAY_FRAME_BASE + 20;
+        reg [31:0] value, status_before, run, region;
+        integer    i, stop, sofs, reads_seen, ring_reads, replayed_before, bad_before, slot;
+        integer    sof_slot [0:15];
+        integer    index [0:5];
+        bit        ok, ok2, watching, last_list, slots_right;
+        realtime   deadline, mark;
+        string     slots, text;
+        begin
+            mark = $realtime;
+            pause_link(ok);
+            bad_before = sink_bad;
+            replayed_before = sink_frames_replayed();
+            sink_replay_clear();
+            host_write(REGION_STATUS, 32'h3, ok2);
+            ok = ok && ok2;
+            host_write(CONTROL, 32'd3, ok2);
+            ok = ok && ok2;
+
+            // eight entries from the first slot of the region
+            host_write(REPLAY_LAST, REPLAY_BASE + OLD_ENTRIES - 1, ok2);
+            ok = ok && ok2;
+            for (i = REPLAY_FRAMES; i < OLD_ENTRIES; i = i + 1) begin
+                load_matrix(REPLAY_BASE + i, REPLAY_FRAME_BASE + i, ok2);
+                ok = ok && ok2;
+            end
+            for (i = 0; i < OLD_ENTRIES; i = i + 1) begin
+                host_write(REPLAY_LIST + 16'(i), REPLAY_BASE + i, ok2);
+                ok = ok && ok2;
+            end
+            host_write(REPLAY_LENGTH, OLD_ENTRIES, ok2);
+            ok = ok && ok2;
+            host_read(REPLAY_STATUS, status_before, ok2);
+            ok = ok && ok2;
+            index[0] = status_before[5:0];
+            for (i = 0; i < 6; i = i + 1)
+                top_expect_replay(REPLAY_FRAME_BASE + i);
+
+            sofs = 0;
+            ring_reads = 0;
+            reads_seen = hram_device.memory_reads;
+            watching = 1;
+            last_list = 0;
+            fork
+                // start words and device reads
+                while (watching) begin
+                    @(posedge dut.core_clock);
+                    if (dut.replay_valid && dut.replay_ready && dut.replay_word[260]) begin
+                        if (sofs < 16)
+                            sof_slot[sofs] = int'(dut.replay_word[270:263]);
+                        sofs = sofs + 1;
+                    end
+                    if (hram_device.memory_reads != reads_seen) begin
+                        reads_seen = hram_device.memory_reads;
+                        slot = int'(hram_device.half_address / 2) / SLOT_WORDS;
+                        if (last_list && slot >= REPLAY_BASE && slot < REPLAY_BASE + OLD_ENTRIES)
+                            ring_reads = ring_reads + 1;
+                    end
+                end
+
+                begin
+                    // stops in entries 2 and 5
+                    deadline = $realtime + 600 * US;
+                    for (stop = 1; stop <= 2; stop = stop + 1) begin
+                        host_write(REPLAY_CONTROL, 32'd1, ok2);
+                        ok = ok && ok2;
+                        while (sofs < 3 * stop && $realtime < deadline)
+                            @(posedge dut.core_clock);
+                        host_write(REPLAY_CONTROL, 32'd0, ok2);
+                        ok = ok && ok2;
+                        value = status_before;
+                        while (16'(value[31:16] - status_before[31:16]) < 3 * stop && $realtime < deadline) begin
+                            #(2 * US);
+                            host_read(REPLAY_STATUS, value, ok2);
+                        end
+                        #(20 * US);
+                        host_read(REPLAY_STATUS, value, ok2);
+                        ok = ok && ok2;
+                        index[stop] = value[5:0];
+                    end
+                    while (sink_replay_pending() != 0 && sink_bad == bad_before && $realtime < deadline)
+                        #(2 * US);
+
+                    // region moved, ring over the old slots
+                    host_write(REPLAY_FIRST, NEW_FIRST, ok2);
+                    ok = ok && ok2;
+                    host_write(REPLAY_LAST, NEW_LAST, ok2);
+                    ok = ok && ok2;
+                    host_write(TRACE_LAST, REPLAY_BASE + OLD_ENTRIES - 1, ok2);
+                    ok = ok && ok2;
+                    host_write(TRACE_FIRST, REPLAY_BASE, ok2);
+                    ok = ok && ok2;
+                    host_read(REPLAY_STATUS, value, ok2);
+                    ok = ok && ok2;
+                    index[3] = value[5:0];
+
+                    // two entries in the new region
+                    for (i = 0; i < 2; i = i + 1) begin
+                        load_matrix(NEW_FIRST + i, NEW_FRAME_BASE + i, ok2);
+                        ok = ok && ok2;
+                        host_write(REPLAY_LIST + 16'(i), NEW_FIRST + i, ok2);
+                        ok = ok && ok2;
+                        top_expect_replay(NEW_FRAME_BASE + i);
+                    end
+                    host_write(REPLAY_LENGTH, 2, ok2);
+                    ok = ok && ok2;
+                    host_read(REPLAY_STATUS, value, ok2);
+                    ok = ok && ok2;
+                    index[4] = value[5:0];
+
+                    last_list = 1;
+                    host_write(REPLAY_CONTROL, 32'd1, ok2);
+                    ok = ok && ok2;
+                    deadline = $realtime + 300 * US;
+                    run = 1;
+                    while ((run[0] || sink_replay_pending() != 0) && sink_bad == bad_before && $realtime < deadline) begin
+                        #(5 * US);
+                        host_read(REPLAY_CONTROL, run, ok2);
+                    end
+                    #(20 * US);
+                    host_write(REPLAY_CONTROL, 32'd0, ok2);
+                    ok = ok && ok2;
+                    #(20 * US);
+                    host_read(REPLAY_STATUS, value, ok2);
+                    ok = ok && ok2;
+                    index[5] = value[5:0];
+                    watching = 0;
+                end
+            join
+
+            // regions and list as the other steps use them
+            host_write(TRACE_FIRST, RING_FIRST, ok2);
+            ok = ok && ok2;
+            host_write(TRACE_LAST, RING_LAST, ok2);
+            ok = ok && ok2;
+            host_write(REPLAY_FIRST, REPLAY_BASE, ok2);
+            ok = ok && ok2;
+            host_write(REPLAY_LAST, REPLAY_BASE + 5, ok2);
+            ok = ok && ok2;
+            for (i = 0; i < REPLAY_FRAMES; i = i + 1) begin
+                host_write(REPLAY_LIST + 16'(i), REPLAY_BASE + i, ok2);
+                ok = ok && ok2;
+            end
+            host_write(REPLAY_LENGTH, REPLAY_FRAMES, ok2);
+            ok = ok && ok2;
+            host_read(REGION_STATUS, region, ok2);
+            ok = ok && ok2;
+            host_write(CONTROL, 32'd1, ok2);
+            ok = ok && ok2;
+
+            slots = "";
+            slots_right = sofs == 8;
+            for (i = 0; i < sofs && i < 16; i = i + 1) begin
+                slots = {slots, $sformatf(" %0d", sof_slot[i])};
+                if (sof_slot[i] != (i < 6 ? REPLAY_BASE + i : NEW_FIRST + i - 6))
+                    slots_right = 0;
+            end
+            $sformat(text, "index %0d before the start, %0d and %0d after the stops, %0d after the region move, %0d after REPLAY_LENGTH 2, %0d at the end; start words from slots%s; %0d reads of ring slots; REPLAY_CONTROL %0x at the end, sent %0d, %0d of 8 replayed frames bit exact, %0d bad, REGION_STATUS %0x; %0.1f us",
+                     index[0], index[1], index[2], index[3], index[4], index[5], slots, ring_reads, run[1:0],
+                     16'(value[31:16] - status_before[31:16]), sink_frames_replayed() - replayed_before,
+                     sink_bad - bad_before, region[1:0], ($realtime - mark) / US);
+            check(ok && index[0] == 0 && index[1] == 3 && index[2] == 6 && index[3] == 6 && index[4] == 0 &&
+                  index[5] == 0 && slots_right && ring_reads == 0 && !run[0] &&
+                  16'(value[31:16] - status_before[31:16]) == 8 && sink_frames_replayed() - replayed_before == 8 &&
+                  sink_bad == bad_before && region[1:0] == 2'd0,
+                  "replay list index after a stop and a region move", text);
+            sink_replay_clear();
+            source.sending = 1'b1;
+        end
+    endtask
 
     // ---- recorded full-size solves with host DMA writes (SR-7) -------------------------
     // With recording on and 1,024-word DMA_WRITEs to a slot outside the ring
@@ -1838,6 +2018,7 @@ module top_tb;
         check_replay_torn;
         check_replay_read_timeout;
         check_record_cut_by_reset;
+        check_replay_index_after_stop;
 
         // ---- early end of frame: torn at once, buffer not held ----
         // The link pauses so that a buffer is free, then sends one frame of
