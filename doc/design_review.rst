@@ -484,3 +484,13 @@ cases above, and none reopens a finding.
        listed.
      - The top-level testbench copy of SR-16: three frames torn for a list of
        three, four before the change.
+   * - A stopped list returns to entry 0 when REPLAY_LENGTH is at or below its
+       kept index
+     - A stop keeps the list index, and the start check covers only entries 0
+       to REPLAY_LENGTH - 1. A list stopped at entry 6 and started again after
+       a region move with two new entries took entry 6, whose slot was now in
+       the trace ring, so a REPLAY hold could meet COPY or RECORD on one slot.
+     - test-top step "replay list index after a stop and a region move":
+       FAIL with the replay reader of 9b57ba5 (index 6 after REPLAY_LENGTH 2,
+       a frame read from ring slot 46), PASS on 7842aa6 with the fix of
+       9712d12.

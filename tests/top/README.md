@@ -67,6 +67,7 @@ in order.
 | replay frame with a read time-out torn and counted | the device gives no strobe for the first of the four read segments of the first frame of a list of three (SR-8): exactly one silent read, REPLAY_STATUS[15:8] up by 1 and [31:16] up by 2, TORN up by 1, SOLVED up by 2, the other two frames replayed bit exact and no other weight frame, no device protocol error, the rule below holds exactly |
 | record cut by an hram reset in its R burst writes nothing more | a DOMAIN_RESET for hram lands in the data of an R burst of the record of a replayed slot that held a complete record (SR-10): status block read back as zeros, no word of the slot's record area written after the cut and its matrix area unchanged, TRACE_RECORDS unchanged, REPLAY_STATUS[31:16] and SOLVED up by 1, TORN unchanged, the weight frame bit exact, no device protocol error; the list start is moved after each attempt from where the reset fell, and the step fails when 8 attempts miss the burst |
 | record after the cut whole           | the next record of that slot equals the model and TRACE_RECORDS rises by 1 |
+| replay list index after a stop and a region move | a list of eight slots stopped in the frames of entries 2 and 5 reads REPLAY_STATUS[5:0] 3 and then 6 and continues from 3; with the replay region moved, the ring over the old slots and REPLAY_LENGTH 2 it reads 0, and the start replays the two new slots bit exact, start words tagged with those slots, no HyperRAM read of a ring slot, index 0 at the list end |
 | early end of frame                   | TORN up by one, no buffer left in capture            |
 | single-bit error injected            | ECC_CORRECTED rises, weights still exact             |
 | double-bit error injected            | ECC_FAILED rises, one frame marked invalid           |
