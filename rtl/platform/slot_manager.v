@@ -224,11 +224,14 @@ module slot_manager (
     reg [63:0] list_needed;
     integer    entry;
 
+    // The constant index goes on the right of each compare, because the
+    // -cmp2softlogic map of Yosys inverts the strictness of a compare whose
+    // left operand is constant.
     always @(*) begin
         for (entry = 0; entry < 8; entry = entry + 1) begin
-            group_below[entry] = entry[3:0] < length[6:3];
-            group_at[entry]    = entry[3:0] == length[6:3];
-            entry_below[entry] = entry[2:0] < length[2:0];
+            group_below[entry] = length[6:3] > entry[3:0];
+            group_at[entry]    = length[6:3] == entry[3:0];
+            entry_below[entry] = length[2:0] > entry[2:0];
         end
         for (entry = 0; entry < 64; entry = entry + 1)
             list_needed[entry] = group_below[entry / 8] ||

@@ -461,8 +461,10 @@ module capture_writer (
                                                          lane_magnitude[34*slot + 17 +: 16]);
             slot_offset                  = slot[2:0] - segment_column[2:0];
             next_slot_valid[slot]        = segment_valid && {1'b0, slot_offset} < segment_length;
+            // The FPGA synthesis inverts the strictness of a compare with a
+            // constant left operand, so the slot index goes on the right.
             next_slot_group[2*slot +: 2] = segment_column[4:3] +
-                                           {1'b0, slot[2:0] < segment_column[2:0]};
+                                           {1'b0, segment_column[2:0] > slot[2:0]};
         end
 
     always @(posedge clock or negedge reset_n)
