@@ -12,6 +12,7 @@ out=$4
 router=${5:-router1}
 threads=${6:-1}
 flow=$(dirname "$0")
+"$flow/../mk/build_guard.sh" "$out" || exit 1
 mkdir -p "$out"
 rm -f "$out/qrd_top.config" "$out/qrd_top.bit" "$out/summary.txt"
 

@@ -34,7 +34,7 @@ ENGINE_$(1)_INPUTS := $(ENGINE_RTL) $(ENGINE_PIVOT) \
                       $(ENGINE_TB_FILES) mk/engine.mk
 ENGINE_$(1)_BIN := $(ENGINE_BUILD)/$(1)-$$(call engine_hash,$$(ENGINE_$(1)_INPUTS))/Vengine_tb
 $$(ENGINE_$(1)_BIN): $$(ENGINE_$(1)_INPUTS)
-	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@$$(call build_remove,$$(@D)) && mkdir -p $$(@D)
 	verilator --cc --exe --build -j $(ENGINE_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --x-assign unique --x-initial unique --top-module engine_tb \
 	    -Irtl/subsystem --Mdir $$(@D) -o Vengine_tb \
@@ -82,7 +82,7 @@ engine-inject: $(ENGINE_silicon_BIN)
 ENGINE_STRESS_CASES := $(ENGINE_BUILD)/cases
 
 engine-stress: $(ENGINE_silicon_BIN) $(ENGINE_TB)/random_cases.py
-	@rm -rf $(ENGINE_STRESS_CASES) && mkdir -p $(ENGINE_STRESS_CASES)
+	@$(call build_remove,$(ENGINE_STRESS_CASES)) && mkdir -p $(ENGINE_STRESS_CASES)
 	@python3 $(ENGINE_TB)/random_cases.py $(ENGINE_STRESS_CASES) 400 1234
 	@$(MAKE) --no-print-directory engine-stress-run ENGINE_CASE_FILES="$(ENGINE_STRESS_CASES)/*.case"
 

@@ -64,9 +64,9 @@ lint-top:
 synth: $(FLOW_NETLIST)
 
 $(FLOW_NETLIST):
-	rm -rf $(@D) $(@D).tmp
-	flow/synth.sh $(@D).tmp qrd_top $(FLOW_RTL) || { rm -rf $(@D).tmp; exit 1; }
-	rm -rf $(@D) && mv $(@D).tmp $(@D)
+	$(call build_remove,$(@D) $(@D).tmp)
+	flow/synth.sh $(@D).tmp qrd_top $(FLOW_RTL) || { $(call build_remove,$(@D).tmp); exit 1; }
+	$(call build_remove,$(@D)) && mv $(@D).tmp $(@D)
 
 # ---- fit: synthesis and packing, for CI -----------------------------------------
 
@@ -111,7 +111,7 @@ rx-io: $(FLOW_RX)/summary.txt
 	@$(call flow_verdict,$<)
 
 $(FLOW_RX)/summary.txt:
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	python3 flow/pin_plan.py rx-trial $(@D)/rx_io.lpf
 	flow/synth.sh $(@D) rx_io_top flow/rx_io_top.v rtl/platform/lvds_rx_io.v
 	-$(NEXTPNR) --json $(@D)/rx_io_top.json --lpf $(@D)/rx_io.lpf --seed $(FLOW_SEED) \

@@ -20,14 +20,14 @@ HRAM_MODEL   := tests/hram/hyperram_model.v
 HRAM_MODEL_IN  := tests/hram/model_tb.v $(HRAM_MODEL) mk/hram_tests.mk
 HRAM_MODEL_BIN := $(HRAM_BUILD)/model-$(call hram_hash,$(HRAM_MODEL_IN))/model_tb
 $(HRAM_MODEL_BIN):
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator $(HRAM_VFLAGS) --top-module model_tb --Mdir $(@D) -o model_tb \
 	    tests/hram/model_tb.v $(HRAM_MODEL) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 HRAM_UNIT_IN  := tests/hram/hram_tb.v $(HRAM_MODEL) $(HRAM_LIBRARY) mk/hram_tests.mk
 HRAM_UNIT_BIN := $(HRAM_BUILD)/unit-$(call hram_hash,$(HRAM_UNIT_IN))/hram_tb
 $(HRAM_UNIT_BIN):
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator $(HRAM_VFLAGS) --top-module hram_tb --Mdir $(@D) -o hram_tb \
 	    -y rtl/platform -y rtl/sim/ecp5 tests/hram/hram_tb.v $(HRAM_MODEL) \
 	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
@@ -37,7 +37,7 @@ $(HRAM_UNIT_BIN):
 # build checks that DQ and RWDS float during an hram reset.
 HRAM_ICARUS_VVP := $(HRAM_BUILD)/icarus-$(call hram_hash,$(HRAM_UNIT_IN))/hram_tb.vvp
 $(HRAM_ICARUS_VVP):
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call build_remove,$(@D)) && mkdir -p $(@D)
 	iverilog -g2012 -DFOUR_STATE -s hram_tb -o $@ -y rtl/platform -y rtl/sim/ecp5 \
 	    tests/hram/hram_tb.v $(HRAM_MODEL) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 

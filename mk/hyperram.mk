@@ -19,7 +19,7 @@ hram-io: $(HRAM_IO)/summary.txt
 	@$(call flow_verdict,$<)
 
 $(HRAM_IO)/summary.txt:
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	python3 flow/pin_plan.py hram-trial $(@D)/hram_io.lpf
 	flow/synth.sh $(@D) hram_io_top flow/hram_io_top.v $(HRAM_RTL)
 	-$(NEXTPNR) --json $(@D)/hram_io_top.json --lpf $(@D)/hram_io.lpf --seed $(FLOW_SEED) \

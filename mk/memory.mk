@@ -67,7 +67,7 @@ memory-ram-map: $(MEMORY_RAM_DIR)/result
 	@tail -n 1 $<
 
 $(MEMORY_RAM_DIR)/result:
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call build_remove,$(@D)) && mkdir -p $(@D)
 	@passed=0; failed=0; \
 	for entry in $(MEMORY_RAM_CASES); do \
 	    depth=$${entry%%:*}; rest=$${entry#*:}; width=$${rest%%:*}; rest=$${rest#*:}; \
@@ -131,7 +131,7 @@ memory-area: $(addprefix memory-area-,$(MEMORY_AREA_UNITS)) memory-area-modules
 
 $(addprefix memory-area-,$(MEMORY_AREA_UNITS)): memory-area-%:
 	@mkdir -p $(MEMORY_AREA_DIR)
-	@rm -f $(MEMORY_AREA_DIR)/$*.txt
+	@$(call build_remove,$(MEMORY_AREA_DIR)/$*.txt)
 	@$(MEMORY_YOSYS) -q -l $(MEMORY_AREA_DIR)/$*.log -p "read_verilog $(MEMORY_AREA_RTL); \
 	    read_verilog -lib rtl/subsystem/qrd_engine.v; \
 	    $(MEMORY_AREA_SYNTH) -top $* -json $(MEMORY_AREA_DIR)/$*.json; \

@@ -72,7 +72,7 @@ SIGNOFF_MODEL_LIB     := $(SIGNOFF_BUILD)/model-$(call signoff_hash,$(SIGNOFF_MO
                            model/softfloat32.h model/qrd_model.h)/libqrdmodel.a
 
 $(SIGNOFF_MODEL_LIB):
-	rm -rf $(SIGNOFF_BUILD)/model-* && mkdir -p $(@D)
+	$(call build_remove,$(SIGNOFF_BUILD)/model-*) && mkdir -p $(@D)
 	for source in $(SIGNOFF_MODEL_SOURCES); do \
 	    gcc -std=c11 -O2 -ffp-contract=off -DQRD_SOFT -Imodel -c $$source \
 	        -o $(@D)/$$(basename $$source .c).o; \
@@ -93,7 +93,7 @@ SIGNOFF_VFLAGS     := --cc --exe --build -j $(SIGNOFF_JOBS) -Wno-fatal -Wno-lint
                       -Wno-MULTITOP --x-assign unique --x-initial unique
 
 $(SIGNOFF_COVERAGE)/%/Vqrd_subsystem: $(SIGNOFF_MODEL_LIB)
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator $(SIGNOFF_VFLAGS) -O2 --coverage-line --top-module qrd_subsystem --Mdir $(@D) \
 	    -o Vqrd_subsystem -CFLAGS "$(SIGNOFF_CXXFLAGS) -DVIEW_$(shell echo $* | tr a-z A-Z)" \
 	    -y rtl/subsystem -y rtl/cells/$* rtl/subsystem/qrd_subsystem.v tests/signoff/coverage_hook.sv \
@@ -151,7 +151,7 @@ SIGNOFF_PIVOT_LATENCY = $(shell sed -n 's/.*localparam[^=]*PIVOT_LATENCY *= *\([
                           rtl/subsystem/pivot_unit.v 2>/dev/null | head -1)
 
 $(SIGNOFF_COVERAGE)/pivot/Vpivot_unit: $(SIGNOFF_MODEL_LIB)
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator $(SIGNOFF_VFLAGS) -O2 --coverage-line --top-module pivot_unit --Mdir $(@D) \
 	    +define+COVERAGE_TOP=pivot_unit -o Vpivot_unit -CFLAGS "$(SIGNOFF_CXXFLAGS) -DCOVERAGE_WRAP_PIVOT" \
 	    -LDFLAGS "-Wl,--wrap=_ZN11Vpivot_unitD1Ev" \
@@ -195,7 +195,7 @@ SIGNOFF_TOP_SIM    := $(filter-out %/EHXPLLL.v,$(SIGNOFF_MODELS))
 signoff: signoff-coverage-top
 
 $(SIGNOFF_TOP_COVER)/top_tb: $(SIGNOFF_MODEL_LIB)
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	test -f tests/top/top_tb.v
 	verilator --binary --timing --build -j $(SIGNOFF_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --coverage-line --top-module top_tb --Mdir $(@D) -o top_tb \
@@ -230,7 +230,7 @@ signoff-netlist: $(SIGNOFF_NETLIST)
 # checksums kept beside the netlist, because the RTL may change during the
 # run.
 $(SIGNOFF_NETLIST):
-	rm -rf $(SIGNOFF_BUILD)/netlist-* && mkdir -p $(@D).tmp/rtl
+	$(call build_remove,$(SIGNOFF_BUILD)/netlist-*) && mkdir -p $(@D).tmp/rtl
 	cp $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA) $(@D).tmp/rtl/
 	cd $(@D).tmp/rtl && sha1sum *.v > ../rtl.sha1
 	yosys -q -l $(@D).tmp/synth.log -p "read_verilog $(@D).tmp/rtl/*.v; \
@@ -254,7 +254,7 @@ SIGNOFF_GATE        := $(SIGNOFF_NETLIST_DIR)/gate-$(call signoff_hash,$(SIGNOFF
 SIGNOFF_GATE_JOBS   ?= 14
 
 $(SIGNOFF_GATE)/Vqrd_subsystem: $(SIGNOFF_NETLIST) $(SIGNOFF_MODEL_LIB)
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator $(SIGNOFF_VFLAGS) -DNO_INCLUDES -DSIGNOFF_FAULT_HOOK --top-module qrd_subsystem \
 	    --Mdir $(@D) -o Vqrd_subsystem -MAKEFLAGS "-j $(SIGNOFF_GATE_JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	    -CFLAGS "$(subst -O2,-O0,$(SIGNOFF_CXXFLAGS)) -DVIEW_FPGA" \

@@ -29,7 +29,7 @@ PVERIFY_LINK_TB   := tests/link/line_code.h tests/link/link_dpi.cpp mk/top_tests
 PVERIFY_CODEC_IN  := tests/link/codec_harness.v tests/link/codec_tb.cpp $(PVERIFY_CODEC_RTL) $(PVERIFY_LINK_TB)
 PVERIFY_CODEC_BIN := $(PVERIFY_BUILD)/codec-$(call pverify_hash,$(PVERIFY_CODEC_IN))/codec_tb
 $(PVERIFY_CODEC_BIN):
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator --cc --exe $(PVERIFY_VFLAGS) --top-module codec_harness --Mdir $(@D) -o codec_tb \
 	    -CFLAGS "$(PVERIFY_CFLAGS)" tests/link/codec_harness.v $(PVERIFY_CODEC_RTL) \
 	    $(CURDIR)/tests/link/codec_tb.cpp > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
@@ -40,7 +40,7 @@ PVERIFY_FIFO_IN := tests/link/fifo_tb.cpp rtl/platform/async_fifo.v $(PVERIFY_LI
 define pverify_fifo
 PVERIFY_FIFO$(1)_BIN := $(PVERIFY_BUILD)/fifo$(1)-$$(call pverify_hash,$(PVERIFY_FIFO_IN))/fifo_tb
 $$(PVERIFY_FIFO$(1)_BIN):
-	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@$$(call build_remove,$$(@D)) && mkdir -p $$(@D)
 	verilator --cc --exe $(PVERIFY_VFLAGS) --top-module async_fifo -GWIDTH=32 -GADDRESS_WIDTH=$(2) \
 	    --Mdir $$(@D) -o fifo_tb -CFLAGS "$(PVERIFY_CFLAGS) -DFIFO_DEPTH=$(1)" \
 	    rtl/platform/async_fifo.v $(CURDIR)/tests/link/fifo_tb.cpp > $$(@D)/build.log 2>&1 \
@@ -53,7 +53,7 @@ PVERIFY_RX_IN  := tests/link/rx_tb.v tests/link/lvds_source.v tests/link/rx_dpi.
                   $(PVERIFY_RX_RTL) $(PVERIFY_RX_MODELS) $(PVERIFY_LINK_TB)
 PVERIFY_RX_BIN := $(PVERIFY_BUILD)/rx-$(call pverify_hash,$(PVERIFY_RX_IN))/rx_tb
 $(PVERIFY_RX_BIN):
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator --binary --timing $(PVERIFY_VFLAGS) --top-module rx_tb --Mdir $(@D) -o rx_tb \
 	    -CFLAGS "$(PVERIFY_CFLAGS)" tests/link/rx_tb.v tests/link/lvds_source.v \
 	    $(PVERIFY_RX_RTL) $(PVERIFY_RX_MODELS) $(CURDIR)/tests/link/link_dpi.cpp \
@@ -83,7 +83,7 @@ PVERIFY_MODEL_SOURCES := model/softfloat32.c model/qrd_model.c model/qrd_case.c
 PVERIFY_MODEL_IN      := $(PVERIFY_MODEL_SOURCES) model/softfloat32.h model/qrd_model.h
 PVERIFY_MODEL_LIB     := $(PVERIFY_BUILD)/model-$(call pverify_hash,$(PVERIFY_MODEL_IN))/libqrdmodel.a
 $(PVERIFY_MODEL_LIB):
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call build_remove,$(@D)) && mkdir -p $(@D)
 	for source in $(PVERIFY_MODEL_SOURCES); do \
 	    gcc -std=c11 -O2 -ffp-contract=off -DQRD_SOFT -Imodel -c $$source \
 	        -o $(@D)/$$(basename $$source .c).o || exit 1; \
@@ -100,7 +100,7 @@ PVERIFY_TOP_CPP := tests/top/top_dpi.cpp tests/link/link_dpi.cpp
 PVERIFY_TOP_IN  := $(PVERIFY_TOP_TB) $(PVERIFY_TOP_CPP) $(PVERIFY_TOP_RTL) $(PVERIFY_LINK_TB) $(PVERIFY_MODEL_IN)
 PVERIFY_TOP_BIN := $(PVERIFY_BUILD)/top-$(call pverify_hash,$(PVERIFY_TOP_IN))/top_tb
 $(PVERIFY_TOP_BIN): $(PVERIFY_MODEL_LIB)
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator --binary --timing $(PVERIFY_VFLAGS) --top-module top_tb --Mdir $(@D) -o top_tb \
 	    -CFLAGS "$(PVERIFY_CFLAGS)" $(PVERIFY_TOP_TB) $(PVERIFY_TOP_RTL) \
 	    $(addprefix $(CURDIR)/,$(PVERIFY_TOP_CPP)) $(CURDIR)/$(PVERIFY_MODEL_LIB) \

@@ -35,7 +35,7 @@ TRACE_BIN := $(TRACE_BUILD)/tb-$(call trace_hash,$(TRACE_RTL) $(TRACE_FILES) $(T
                  $(TRACE_MODEL) model/qrd_model.h model/softfloat32.h mk/trace.mk)/Vtrace_harness
 
 $(TRACE_BIN):
-	@rm -rf $(TRACE_BUILD)/tb-* && mkdir -p $(@D)
+	@$(call build_remove,$(TRACE_BUILD)/tb-*) && mkdir -p $(@D)
 	verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --x-assign unique --x-initial unique --top-module trace_harness \
 	    -y rtl/subsystem -y rtl/cells/fpga -y rtl/platform --Mdir $(@D) -o Vtrace_harness \
@@ -101,5 +101,5 @@ test-trace-wrapped: $$(VERIFY_FPGA) $$(VERIFY_SILICON)
 	    $(TRACE_BUILD)/logs/wrapped_silicon.trace > $(TRACE_BUILD)/logs/wrapped_compare.log 2>&1 \
 	    || status=1; \
 	echo "trace wrapped compare: $$(head -n 1 $(TRACE_BUILD)/logs/wrapped_compare.log)"; \
-	rm -f $(TRACE_BUILD)/logs/wrapped_*.trace; \
+	$(call build_remove,$(TRACE_BUILD)/logs/wrapped_*.trace); \
 	exit $$status

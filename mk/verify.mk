@@ -32,7 +32,7 @@ VERIFY_MODEL_SOURCES := model/softfloat32.c model/qrd_model.c model/qrd_case.c
 VERIFY_MODEL_HEADERS := model/softfloat32.h model/qrd_model.h
 VERIFY_MODEL_LIB := $(VERIFY_BUILD)/model-$(call verify_hash,$(VERIFY_MODEL_SOURCES) $(VERIFY_MODEL_HEADERS))/libqrdmodel.a
 $(VERIFY_MODEL_LIB):
-	@rm -rf $(VERIFY_BUILD)/model-* && mkdir -p $(@D)
+	@$(call build_remove,$(VERIFY_BUILD)/model-*) && mkdir -p $(@D)
 	for source in $(VERIFY_MODEL_SOURCES); do \
 	    gcc -std=c11 -O2 -ffp-contract=off -DQRD_SOFT -Imodel -c $$source -o $(@D)/$$(basename $$source .c).o; \
 	done
@@ -46,7 +46,7 @@ $(VERIFY_MODEL_LIB):
 define verify_build
 VERIFY_$(1)_BIN := $(VERIFY_BUILD)/$(1)-$$(call verify_hash,$(3) $(4) $(VERIFY_HASHED))/V$(2)
 $$(VERIFY_$(1)_BIN): $(VERIFY_MODEL_LIB)
-	@rm -rf $(VERIFY_BUILD)/$(1)-* && mkdir -p $$(@D)
+	@$(call build_remove,$(VERIFY_BUILD)/$(1)-*) && mkdir -p $$(@D)
 	$(VERILATOR) $(VERIFY_VFLAGS) $(5) --top-module $(2) --Mdir $$(@D) -o V$(2) \
 	    -CFLAGS "$(VERIFY_CFLAGS)" $(3) $(addprefix $(CURDIR)/,$(4)) \
 	    $(CURDIR)/$(VERIFY_MODEL_LIB) > $$(@D)/verilator.log 2>&1 \

@@ -164,6 +164,7 @@ def draw(fault_class, count, seed):
 
 
 def _copy_tree(destination):
+    subprocess.run([os.path.join(ROOT, "mk", "build_guard.sh"), destination], check=True)
     if os.path.exists(destination):
         shutil.rmtree(destination)
     files = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, check=True,

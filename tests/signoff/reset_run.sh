@@ -15,6 +15,7 @@ shift 5
 here=$(cd "$(dirname "$0")" && pwd)
 cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 
+"$here/../../mk/build_guard.sh" "$out" || exit 1
 rm -rf "$out" && mkdir -p "$out"
 verdict() {
     echo "$1"

@@ -9,6 +9,7 @@ export TMPDIR=/tmp
 out=$1
 gate_command=${2:-}
 here=$(cd "$(dirname "$0")" && pwd)
+"$here/../../mk/build_guard.sh" "$out" || exit 1
 rm -rf "$out" && mkdir -p "$out"
 caught=0
 missed=0
