@@ -62,6 +62,9 @@ signoff-reset-platform:
 # black box, so its model is read for the state list as well.
 SIGNOFF_TOP_RTL := $(SIGNOFF_PLATFORM) $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA)
 
+# Short enough for CI, where it runs on every change.
+test: signoff-reset-top
+
 signoff-reset-top:
 	@$(call signoff_reset_run,top,reset_top_tb,tests/signoff/top_unknown.txt,qrd_top:dut,\
 	    $(SIGNOFF_TOP_RTL) rtl/sim/ecp5/BB.v,tests/signoff/reset_top_tb.v $(SIGNOFF_TOP_RTL) $(SIGNOFF_MODELS))
