@@ -188,7 +188,7 @@ signoff-coverage: $(SIGNOFF_COVERAGE)/merged.info $(SIGNOFF_COVERAGE)/with_units
 # ---- line coverage of the top-level testbench -------------------------------
 # The top-level testbench's own build, again with line coverage. It leaves
 # through its test_exit() call, which the hook wraps to write the counts.
-SIGNOFF_TOP_TB_IN  := $(sort $(wildcard tests/top/*.v tests/top/*.cpp tests/link/*.v tests/link/*.cpp \
+SIGNOFF_TOP_TB_IN  := $(sort $(wildcard tests/top/*.v tests/top/*.vh tests/top/*.cpp tests/link/*.v tests/link/*.cpp \
                         tests/link/*.h tests/hram/hyperram_model.v) $(SIGNOFF_TOP_RTL) $(SIGNOFF_MODELS) $(SIGNOFF_MODEL_SOURCES) \
                         tests/signoff/coverage_hook.cpp)
 SIGNOFF_TOP_COVER  := $(SIGNOFF_BUILD)/coverage-top-$(call signoff_hash,$(SIGNOFF_TOP_TB_IN))
@@ -201,7 +201,7 @@ $(SIGNOFF_TOP_COVER)/top_tb: $(SIGNOFF_MODEL_LIB)
 	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	test -f tests/top/top_tb.v
 	verilator --binary --timing --build -j $(SIGNOFF_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
-	    --coverage-line --top-module top_tb --Mdir $(@D) -o top_tb \
+	    --coverage-line --top-module top_tb --Mdir $(@D) -o top_tb -Itests/top \
 	    -CFLAGS "$(SIGNOFF_CXXFLAGS) -I$(CURDIR)/tests/link -I$(CURDIR)/tests/top -DCOVERAGE_WRAP_TEST_EXIT" \
 	    -LDFLAGS "-Wl,--wrap=test_exit" $(CURDIR)/tests/signoff/coverage_hook.cpp \
 	    tests/top/top_tb.v tests/top/pll_model.v tests/link/lvds_source.v tests/hram/hyperram_model.v \

@@ -97,11 +97,11 @@ PVERIFY_TOP_RTL := $(sort $(wildcard rtl/platform/*.v rtl/subsystem/*.v rtl/cell
                           $(filter-out %/EHXPLLL.v,$(wildcard rtl/sim/ecp5/*.v)))
 PVERIFY_TOP_TB  := tests/top/top_tb.v tests/top/pll_model.v tests/link/lvds_source.v tests/hram/hyperram_model.v
 PVERIFY_TOP_CPP := tests/top/top_dpi.cpp tests/link/link_dpi.cpp
-PVERIFY_TOP_IN  := $(PVERIFY_TOP_TB) $(PVERIFY_TOP_CPP) $(PVERIFY_TOP_RTL) $(PVERIFY_LINK_TB) $(PVERIFY_MODEL_IN)
+PVERIFY_TOP_IN  := $(PVERIFY_TOP_TB) tests/top/top_bench.vh $(PVERIFY_TOP_CPP) $(PVERIFY_TOP_RTL) $(PVERIFY_LINK_TB) $(PVERIFY_MODEL_IN)
 PVERIFY_TOP_BIN := $(PVERIFY_BUILD)/top-$(call pverify_hash,$(PVERIFY_TOP_IN))/top_tb
 $(PVERIFY_TOP_BIN): $(PVERIFY_MODEL_LIB)
 	@$(call build_remove,$(@D)) && mkdir -p $(@D)
-	verilator --binary --timing $(PVERIFY_VFLAGS) --top-module top_tb --Mdir $(@D) -o top_tb \
+	verilator --binary --timing $(PVERIFY_VFLAGS) --top-module top_tb --Mdir $(@D) -o top_tb -Itests/top \
 	    -CFLAGS "$(PVERIFY_CFLAGS)" $(PVERIFY_TOP_TB) $(PVERIFY_TOP_RTL) \
 	    $(addprefix $(CURDIR)/,$(PVERIFY_TOP_CPP)) $(CURDIR)/$(PVERIFY_MODEL_LIB) \
 	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
