@@ -271,12 +271,66 @@ signoff-gate: $(SIGNOFF_GATE)/Vqrd_subsystem
 	    { grep '^FAIL' $(SIGNOFF_BUILD)/logs/gate.log | head -12 || true; }; \
 	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate.log,gate-level $(notdir $(SIGNOFF_CASE)))
 
+# ---- gate-level smoke test of the whole image -------------------------------
+# The netlist is the image flow's own (flow/synth.sh, the JSON that nextpnr
+# reads), written out as Verilog. The testbench has the top-level board
+# models and replays one matrix loaded by DMA, which needs no link training.
+# Yosys models LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 and the USB pins'
+# $$_TBUF_ cells. DP16KD and MULT18X18D come from tests/signoff/models, the
+# I/O and clock primitives from rtl/sim/ecp5 and the PLL from the testbench.
+#
+# Two edits are made for simulation only. The flatten pass leaves $$scopeinfo
+# cells, which carry no logic, and they are deleted. Verilator cannot build
+# the Yosys TRELLIS_IO model, which compares T with z, so the HyperRAM pads
+# (TRELLIS_IO with DIR BIDIR, mapped from BB) go back to BB, whose ports are
+# the same, and use the project's BB model.
+SIGNOFF_TOP_WRITE       := delete t:\$$scopeinfo; \
+                           select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d; \
+                           chtype -set BB t:TRELLIS_IO; setparam -unset DIR t:BB
+SIGNOFF_TOP_NETLIST_DIR := $(SIGNOFF_BUILD)/top-netlist-$(FLOW_SYNTH_KEY)-$(shell echo '$(SIGNOFF_TOP_WRITE)' \
+                             | sha1sum | cut -c1-8)
+SIGNOFF_TOP_NETLIST     := $(SIGNOFF_TOP_NETLIST_DIR)/qrd_top.v
+
+$(SIGNOFF_TOP_NETLIST): $(FLOW_NETLIST)
+	$(call build_remove,$(SIGNOFF_BUILD)/top-netlist-*) && mkdir -p $(@D).tmp
+	yosys -q -l $(@D).tmp/write.log -p "read_json $<; $(SIGNOFF_TOP_WRITE); \
+	    tee -q -o $(@D).tmp/stat.txt stat; write_verilog -noattr $(@D).tmp/qrd_top.v" > /dev/null
+	mv $(@D).tmp $(@D)
+
+SIGNOFF_TOP_GATE_TB   := tests/signoff/gate_top_tb.v tests/top/pll_model.v tests/link/lvds_source.v \
+                         tests/hram/hyperram_model.v
+SIGNOFF_TOP_GATE_CPP  := tests/top/top_dpi.cpp tests/link/link_dpi.cpp tests/signoff/gate_fault.cpp
+SIGNOFF_TOP_GATE_LIBS := $(SIGNOFF_GATE_MODELS) $(SIGNOFF_OWN_MODELS) \
+                         $(filter-out %/EHXPLLL.v,$(SIGNOFF_MODELS))
+SIGNOFF_TOP_GATE      := $(SIGNOFF_TOP_NETLIST_DIR)/gate-$(call signoff_hash,$(SIGNOFF_TOP_GATE_TB) \
+                           tests/top/top_bench.vh $(SIGNOFF_TOP_GATE_CPP) $(SIGNOFF_TOP_GATE_LIBS) \
+                           tests/link/line_code.h $(SIGNOFF_MODEL_SOURCES))
+
+$(SIGNOFF_TOP_GATE)/gate_top_tb: $(SIGNOFF_TOP_NETLIST) $(SIGNOFF_MODEL_LIB)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
+	verilator --binary --timing --build -j $(SIGNOFF_GATE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	    -DNO_INCLUDES -DSIGNOFF_FAULT_HOOK --top-module gate_top_tb --Mdir $(@D) -o gate_top_tb \
+	    -Itests/top -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    -CFLAGS "$(subst -O2,-O0,$(SIGNOFF_CXXFLAGS)) -I$(CURDIR)/tests/link -I$(CURDIR)/tests/top" \
+	    $(SIGNOFF_TOP_GATE_TB) $(CURDIR)/$(SIGNOFF_TOP_NETLIST) $(SIGNOFF_TOP_GATE_LIBS) \
+	    -v $(SIGNOFF_YOSYS_DAT)/simcells.v $(addprefix $(CURDIR)/,$(SIGNOFF_TOP_GATE_CPP)) \
+	    $(CURDIR)/$(SIGNOFF_MODEL_LIB) > $(@D).log 2>&1 || { grep -m 10 '%Error' $(@D).log; exit 1; }
+
+.PHONY: signoff-gate-top
+signoff: signoff-gate-top
+
+signoff-gate-top: $(SIGNOFF_TOP_GATE)/gate_top_tb
+	@mkdir -p $(SIGNOFF_BUILD)/logs
+	@timeout 14400 $< > $(SIGNOFF_BUILD)/logs/gate_top.log 2>&1 || true; \
+	    { grep -E '^(PASS|FAIL)' $(SIGNOFF_BUILD)/logs/gate_top.log || true; }; \
+	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate_top.log,gate-level qrd_top)
+
 # ---- checks on faulty inputs -----------------------------------------------
 # Every check above is run once on a planted fault and must fail. The gate
 # fault adds one to the product of every multiplier. The inner make is held
 # to the same netlist, because the RTL may have changed since this one
 # started.
-.PHONY: signoff-selfcheck signoff-gate-faulty
+.PHONY: signoff-selfcheck signoff-gate-faulty signoff-gate-top-faulty
 signoff: signoff-selfcheck
 
 signoff-gate-faulty: $(SIGNOFF_GATE)/Vqrd_subsystem
@@ -287,10 +341,20 @@ signoff-gate-faulty: $(SIGNOFF_GATE)/Vqrd_subsystem
 	    tail -n 1 $(SIGNOFF_BUILD)/logs/gate_faulty.log; \
 	    ! grep -q '^[0-9]* passed, 0 failed$$' $(SIGNOFF_BUILD)/logs/gate_faulty.log
 
-signoff-selfcheck: $(SIGNOFF_GATE)/Vqrd_subsystem
+# The whole image's netlist takes the same multiplier fault, and its run
+# stops at the first bad weight frame.
+signoff-gate-top-faulty: $(SIGNOFF_TOP_GATE)/gate_top_tb
+	@mkdir -p $(SIGNOFF_BUILD)/logs
+	@SIGNOFF_FAULT=multiplier timeout 14400 $< > $(SIGNOFF_BUILD)/logs/gate_top_faulty.log 2>&1 || true; \
+	    { grep -m 3 '^FAIL' $(SIGNOFF_BUILD)/logs/gate_top_faulty.log || true; }; \
+	    tail -n 1 $(SIGNOFF_BUILD)/logs/gate_top_faulty.log; \
+	    ! grep -q '^[0-9]* passed, 0 failed$$' $(SIGNOFF_BUILD)/logs/gate_top_faulty.log
+
+signoff-selfcheck: $(SIGNOFF_GATE)/Vqrd_subsystem $(SIGNOFF_TOP_GATE)/gate_top_tb
 	@mkdir -p $(SIGNOFF_BUILD)/logs
 	@tests/signoff/selfcheck.sh $(SIGNOFF_BUILD)/faults \
 	    "$(MAKE) --no-print-directory signoff-gate-faulty SIGNOFF_NETLIST_DIR=$(SIGNOFF_NETLIST_DIR)" \
+	    "$(MAKE) --no-print-directory signoff-gate-top-faulty SIGNOFF_TOP_NETLIST_DIR=$(SIGNOFF_TOP_NETLIST_DIR)" \
 	    > $(SIGNOFF_BUILD)/logs/selfcheck.log 2>&1 || true; \
 	    { grep -v '^[0-9]* passed' $(SIGNOFF_BUILD)/logs/selfcheck.log || true; }; \
 	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/selfcheck.log,selfcheck)

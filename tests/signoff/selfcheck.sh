@@ -2,12 +2,13 @@
 # ============================================================================
 # selfcheck.sh  each signoff check run on a faulty input
 # ============================================================================
-# selfcheck.sh OUT "COMMAND THAT RUNS THE GATE TEST WITH A FAULTY MODEL"
+# selfcheck.sh OUT "SUBSYSTEM GATE TEST WITH A FAULTY MODEL" "WHOLE IMAGE GATE TEST WITH A FAULTY MODEL"
 set -uo pipefail
 export TMPDIR=/tmp
 
 out=$1
 gate_command=${2:-}
+top_gate_command=${3:-}
 here=$(cd "$(dirname "$0")" && pwd)
 "$here/../../mk/build_guard.sh" "$out" || exit 1
 rm -rf "$out" && mkdir -p "$out"
@@ -86,6 +87,16 @@ if [ -n "$gate_command" ] && $gate_command > "$out/gate_faulty_multiplier.log" 2
     caught=$((caught + 1))
 else
     echo "MISSED gate_faulty_multiplier: see $out/gate_faulty_multiplier.log"
+    missed=$((missed + 1))
+fi
+
+# The whole image's netlist with the same multiplier fault.
+if [ -n "$top_gate_command" ] && $top_gate_command > "$out/gate_top_faulty_multiplier.log" 2>&1 \
+   && grep -q '^FAIL' "$out/gate_top_faulty_multiplier.log"; then
+    echo "caught gate_top_faulty_multiplier: $(grep -m 1 '^FAIL' "$out/gate_top_faulty_multiplier.log" | cut -c1-110)"
+    caught=$((caught + 1))
+else
+    echo "MISSED gate_top_faulty_multiplier: see $out/gate_top_faulty_multiplier.log"
     missed=$((missed + 1))
 fi
 

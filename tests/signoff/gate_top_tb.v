@@ -1,0 +1,189 @@
+// ============================================================================
+// gate_top_tb.v  replayed and link matrices on the qrd_top netlist
+// ============================================================================
+`timescale 1ps/1ps
+
+module gate_top_tb;
+
+`include "top_bench.vh"
+
+    // ---- line code -----------------------------------------------------------
+    task automatic check_line_code;
+        string detail;
+        begin
+            $sformat(detail, "%0d line errors, %0d clock starts for %0d expected, %0d symbol times cut by a stop",
+                     sink_line_errors, sink_clock_starts, sink_expected_starts, sink_symbols_cut);
+            check(sink_line_errors == 0 && sink_clock_starts == sink_expected_starts &&
+                  sink_symbols_cut < sink_clock_starts, "weight link line code", detail);
+        end
+    endtask
+
+    // ---- progress --------------------------------------------------------------
+    // +progress prints the simulated time every 10 us, which gives the
+    // simulation rate when the log is read with wall-clock stamps.
+    initial
+        if ($test$plusargs("progress"))
+            forever begin
+                #(10 * US);
+                $display("at %0.0f us", $realtime / US);
+                $fflush;
+            end
+
+    // ---- scenario ------------------------------------------------------------
+    // One matrix loaded by DMA is replayed, which needs no link training.
+    // +link first trains the sample link and waits for +frames=N link
+    // matrices, then replays. +stop_link_clock holds the sample link's clock
+    // still in a replay-only run. A netlist keeps no internal names, so
+    // every state is read through the registers.
+    localparam [15:0] CONTROL        = 16'h0001,
+                      SOLVED         = 16'h0010,
+                      LINK_STATUS    = 16'h0101,
+                      TRAINING       = 16'h0108,
+                      HRAM_STATUS    = 16'h0201,
+                      REPLAY_FIRST   = 16'h0218,
+                      REPLAY_LAST    = 16'h0219,
+                      REPLAY_CONTROL = 16'h021A,
+                      REPLAY_LENGTH  = 16'h021B,
+                      REPLAY_SAMPLES = 16'h021C,
+                      REPLAY_STATUS  = 16'h021D,
+                      REGION_STATUS  = 16'h0220,
+                      REPLAY_LIST    = 16'h0240;
+    localparam integer REPLAY_SLOT = 40, REPLAY_FRAME = 50000;
+
+    reg [31:0] value;
+    reg [1:0]  dma_status;
+    bit        ok, ok2, locked, link_steps;
+    integer    lane, frames, index, bad_before, started;
+    realtime   reset_at, lock_seen_at, mark;
+    string     text;
+
+    initial begin
+        link_steps = $test$plusargs("link");
+        if (!$value$plusargs("frames=%d", frames))
+            frames = 3;
+        for (lane = 0; lane < 17; lane = lane + 1)
+            source.skew_ps[lane] = (lane * 7919 + 311) % 2000;
+        source.drift_ppm = 2000;
+        source.frame_samples = ROWS * ANTENNAS;
+        source.gap_symbols = 3;
+        source.running = link_steps || !$test$plusargs("stop_link_clock");
+        top_configure(ROWS, ANTENNAS, REFERENCES, THRESHOLD);
+        $display("netlist, %0d x %0d antennas, %0d references, %0s", ROWS, ANTENNAS, REFERENCES,
+                 link_steps ? $sformatf("%0d link frames, then one replayed", frames) : "one replayed frame");
+
+        #(1 * US);
+        board_reset_n = 1'b1;
+        reset_at = $realtime;
+        #(5 * US);
+
+        // ---- host path ----
+        host_read(16'h0000, value, ok);
+        $sformat(text, "ID reads %08x", value);
+        check(ok && value == 32'h51524431, "register read through USB", text);
+
+        host_write(16'h0002, {4'd0, 4'(REFERENCES), 2'd0, 6'(ANTENNAS), 7'd0, 9'(ROWS)}, ok);
+        host_write(16'h0003, THRESHOLD, ok2);
+        ok = ok && ok2;
+        host_read(16'h0002, value, ok2);
+        $sformat(text, "SIZE reads %08x", value);
+        check(ok && ok2 && value[8:0] == ROWS && value[21:16] == ANTENNAS && value[27:24] == REFERENCES,
+              "size written through USB", text);
+
+        load_references(1, ok);
+        check(ok, "references loaded", $sformatf("%0d x %0d samples", REFERENCES, ROWS));
+
+        // ---- link training, then weights against the model ----
+        // The wait ends at the first bad frame, so a faulty netlist fails
+        // without waiting out the limit.
+        if (link_steps) begin
+            host_write(CONTROL, 32'd1, ok);
+            locked = 0;
+            while (!locked && $realtime < reset_at + 1000 * US) begin
+                #(5 * US);
+                host_read(LINK_STATUS, value, ok);
+                locked = ok && value[1];
+            end
+            lock_seen_at = $realtime;
+            host_read(TRAINING, value, ok2);
+            $sformat(text, "lock seen %0.1f us after reset, %0d training attempts", (lock_seen_at - reset_at) / US,
+                     value);
+            check(locked && ok2, "sample link training within 1 ms", text);
+
+            mark = $realtime;
+            while (sink_frames_good() < frames && sink_bad == 0 && $realtime < mark + 1000 * US)
+                #(1 * US);
+            ok = sink_frames_good() >= frames;
+            host_read(SOLVED, value, ok2);
+            $sformat(text, "%0d link frames bit exact, %0d bad, SOLVED %0d", sink_frames_good(), sink_bad, value);
+            check(ok && ok2 && sink_bad == 0, "link weights match the model", text);
+        end
+
+        // ---- replay of a matrix loaded by DMA ----
+        // Slot 40 is the whole replay region and the trace ring stays empty.
+        value = 0;
+        while (!value[4] && $realtime < reset_at + 1500 * US) begin
+            #(2 * US);
+            host_read(HRAM_STATUS, value, ok);
+        end
+        check(value[4], "HyperRAM ready", $sformatf("HRAM_STATUS %02x at %0.1f us after reset", value[7:0],
+              ($realtime - reset_at) / US));
+
+        host_write(REPLAY_LAST, REPLAY_SLOT, ok);
+        host_write(REPLAY_FIRST, REPLAY_SLOT, ok2);
+        ok = ok && ok2;
+        for (index = 0; index < ROWS * ANTENNAS; index = index + 1)
+            dma_words[index] = link_sample(REPLAY_FRAME, index);
+        host_dma(1'b1, 8'(REPLAY_SLOT), 16'd0, ROWS * ANTENNAS, dma_status, ok2);
+        ok = ok && ok2 && dma_status == 2'd0;
+        host_write(REPLAY_LIST, REPLAY_SLOT, ok2);
+        ok = ok && ok2;
+        host_write(REPLAY_LENGTH, 32'd1, ok2);
+        ok = ok && ok2;
+        host_write(REPLAY_SAMPLES, ROWS * ANTENNAS - 1, ok2);
+        ok = ok && ok2;
+        host_read(REGION_STATUS, value, ok2);
+        check(ok && ok2 && value[1:0] == 2'd0, "replay matrix loaded by DMA",
+              $sformatf("%0d words into slot %0d, REGION_STATUS %0x", ROWS * ANTENNAS, REPLAY_SLOT, value[1:0]));
+
+        bad_before = sink_bad;
+        started = sink_frames_good();
+        top_expect_replay(REPLAY_FRAME);
+        host_write(CONTROL, 32'd3, ok);
+        host_write(REPLAY_CONTROL, 32'd1, ok2);
+        ok = ok && ok2;
+        mark = $realtime;
+        while (sink_replay_pending() != 0 && sink_bad == bad_before && $realtime < mark + 500 * US)
+            #(1 * US);
+        host_read(REPLAY_STATUS, value, ok2);
+        ok = ok && ok2;
+        host_read(SOLVED, index, ok2);
+        $sformat(text, "%0d replayed frame bit exact, %0d bad, frames sent %0d, SOLVED %0d, %0.1f us after the start",
+                 sink_frames_replayed(), sink_bad - bad_before, value[31:16], index, ($realtime - mark) / US);
+        check(ok && ok2 && sink_frames_replayed() == 1 && sink_bad == bad_before && value[31:16] == 1,
+              "replayed weights match the model", text);
+
+        // ---- back to the link ----
+        if (link_steps) begin
+            host_write(CONTROL, 32'd1, ok);
+            started = sink_frames_good();
+            mark = $realtime;
+            while (sink_frames_good() < started + 1 && sink_bad == bad_before && $realtime < mark + 500 * US)
+                #(1 * US);
+            check(ok && sink_frames_good() > started && sink_bad == bad_before, "link weights again after replay",
+                  $sformatf("%0d bad weight frames", sink_bad - bad_before));
+        end
+
+        check(host_errors == 0, "host transfers", $sformatf("%0d host transfers failed", host_errors));
+        check_line_code;
+        $display("%0d passed, %0d failed", passed, failed);
+        test_exit(failed != 0);
+    end
+
+    initial begin
+        #(3000 * US);
+        check(0, "time-out", "the steps did not finish in 3 ms of simulated time");
+        $display("%0d passed, %0d failed", passed, failed);
+        test_exit(1);
+    end
+
+endmodule
