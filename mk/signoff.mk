@@ -63,7 +63,9 @@ signoff-reset-platform:
 SIGNOFF_TOP_RTL := $(SIGNOFF_PLATFORM) $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA)
 
 # Short enough for CI, where it runs on every change.
-test: signoff-reset-top
+.PHONY: test-signoff
+test: test-signoff
+test-signoff: signoff-reset-top
 
 signoff-reset-top:
 	@$(call signoff_reset_run,top,reset_top_tb,tests/signoff/top_unknown.txt,qrd_top:dut,\
@@ -324,6 +326,38 @@ signoff-gate-top: $(SIGNOFF_TOP_GATE)/gate_top_tb
 	@timeout 14400 $< > $(SIGNOFF_BUILD)/logs/gate_top.log 2>&1 || true; \
 	    { grep -E '^(PASS|FAIL)' $(SIGNOFF_BUILD)/logs/gate_top.log || true; }; \
 	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate_top.log,gate-level qrd_top)
+
+# ---- the whole image's gate-level testbench on the RTL -----------------------
+# The netlist build is too long for CI, so CI runs the same testbench on the
+# RTL, replay alone and with the link steps, which keeps it in step with the
+# board models. SIGNOFF_BENCH_RTL can point the build at a copy of the RTL.
+SIGNOFF_BENCH_RTL := $(SIGNOFF_TOP_RTL)
+SIGNOFF_BENCH_IN  := $(SIGNOFF_TOP_GATE_TB) tests/top/top_bench.vh tests/top/top_dpi.cpp tests/link/link_dpi.cpp \
+                     tests/link/line_code.h $(SIGNOFF_BENCH_RTL) $(SIGNOFF_TOP_SIM) $(SIGNOFF_MODEL_SOURCES)
+SIGNOFF_BENCH     := $(SIGNOFF_BUILD)/bench-rtl-$(call signoff_hash,$(SIGNOFF_BENCH_IN))
+
+$(SIGNOFF_BENCH)/gate_top_tb: $(SIGNOFF_MODEL_LIB)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
+	verilator --binary --timing --build -j $(SIGNOFF_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module gate_top_tb --Mdir $(@D) -o gate_top_tb -Itests/top \
+	    -CFLAGS "$(SIGNOFF_CXXFLAGS) -I$(CURDIR)/tests/link -I$(CURDIR)/tests/top" \
+	    $(SIGNOFF_TOP_GATE_TB) $(SIGNOFF_BENCH_RTL) $(SIGNOFF_TOP_SIM) \
+	    $(CURDIR)/tests/top/top_dpi.cpp $(CURDIR)/tests/link/link_dpi.cpp $(CURDIR)/$(SIGNOFF_MODEL_LIB) \
+	    > $(@D)/build.log 2>&1 || { grep -m 10 '%Error' $(@D)/build.log; exit 1; }
+
+.PHONY: signoff-bench-rtl
+test-signoff: signoff-bench-rtl
+
+signoff-bench-rtl: $(SIGNOFF_BENCH)/gate_top_tb
+	@status=0; \
+	for steps in replay link; do \
+	    log=$(SIGNOFF_BENCH)/$$steps.log; \
+	    timeout 600 $< $$([ $$steps = link ] && echo +link) > $$log 2>&1 || true; \
+	    grep '^FAIL' $$log || true; \
+	    echo "gate-level testbench on the RTL, $$steps: $$(tail -n 1 $$log)"; \
+	    tail -n 1 $$log | grep -q '^[0-9]* passed, 0 failed$$' || status=1; \
+	done; \
+	exit $$status
 
 # ---- checks on faulty inputs -----------------------------------------------
 # Every check above is run once on a planted fault and must fail. The gate
