@@ -29,6 +29,37 @@ module gate_top_tb;
                 $fflush;
             end
 
+    // ---- state after a failed step ------------------------------------------------
+    // Registers, the HyperRAM device's counts and a DMA read of the replayed
+    // slot, printed for diagnosis only.
+    task automatic report_state(input integer slot, input integer frame);
+        reg [31:0] status, replay_control, replay_status, hram_status, torn, dropped, usb_counts;
+        reg [1:0]  dma_result;
+        bit        ok;
+        integer    i, differ;
+        begin
+            host_read(16'h0004, status, ok);
+            host_read(16'h021A, replay_control, ok);
+            host_read(16'h021D, replay_status, ok);
+            host_read(16'h0201, hram_status, ok);
+            host_read(16'h0012, torn, ok);
+            host_read(16'h0011, dropped, ok);
+            host_read(16'h02FF, usb_counts, ok);
+            $display("  state: STATUS %03x, REPLAY_CONTROL %0x, REPLAY_STATUS %08x, HRAM_STATUS %02x, TORN %0d, DROPPED %0d, USB_COUNTS %08x",
+                     status[9:0], replay_control[1:0], replay_status, hram_status[7:0], torn, dropped, usb_counts);
+            $display("  device: %0d transactions, %0d memory reads, %0d memory writes, %0d register writes, %0d errors, %0d bytes read",
+                     hram_device.transactions, hram_device.memory_reads, hram_device.memory_writes,
+                     hram_device.register_writes, hram_device.errors, hram_device.bytes_read);
+            host_dma(1'b0, 8'(slot), 16'd0, ROWS * ANTENNAS, dma_result, ok);
+            differ = 0;
+            for (i = 0; i < ROWS * ANTENNAS; i = i + 1)
+                if (dma_words[i] !== link_sample(frame, i))
+                    differ = differ + 1;
+            $display("  DMA read of slot %0d: done %0d, status %0d, %0d of %0d words differ, first %08x", slot, ok,
+                     dma_result, differ, ROWS * ANTENNAS, dma_words[0]);
+        end
+    endtask
+
     // ---- scenario ------------------------------------------------------------
     // One matrix loaded by DMA is replayed, which needs no link training.
     // +link first trains the sample link and waits for +frames=N link
@@ -151,6 +182,8 @@ module gate_top_tb;
         host_write(CONTROL, 32'd3, ok);
         host_write(REPLAY_CONTROL, 32'd1, ok2);
         ok = ok && ok2;
+        host_read(REGION_STATUS, value, ok2);
+        check(ok && ok2 && value[1:0] == 2'd0, "replay start accepted", $sformatf("REGION_STATUS %0x", value[1:0]));
         mark = $realtime;
         while (sink_replay_pending() != 0 && sink_bad == bad_before && $realtime < mark + 500 * US)
             #(1 * US);
@@ -161,6 +194,8 @@ module gate_top_tb;
                  sink_frames_replayed(), sink_bad - bad_before, value[31:16], index, ($realtime - mark) / US);
         check(ok && ok2 && sink_frames_replayed() == 1 && sink_bad == bad_before && value[31:16] == 1,
               "replayed weights match the model", text);
+        if (failed != 0)
+            report_state(REPLAY_SLOT, REPLAY_FRAME);
 
         // ---- back to the link ----
         if (link_steps) begin
