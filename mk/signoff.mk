@@ -323,7 +323,7 @@ signoff: signoff-gate-top
 
 signoff-gate-top: $(SIGNOFF_TOP_GATE)/gate_top_tb
 	@mkdir -p $(SIGNOFF_BUILD)/logs
-	@timeout 14400 $< > $(SIGNOFF_BUILD)/logs/gate_top.log 2>&1 || true; \
+	@timeout 3600 $< > $(SIGNOFF_BUILD)/logs/gate_top.log 2>&1 || true; \
 	    { grep -E '^(PASS|FAIL)' $(SIGNOFF_BUILD)/logs/gate_top.log || true; }; \
 	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate_top.log,gate-level qrd_top)
 
@@ -376,10 +376,15 @@ signoff-gate-faulty: $(SIGNOFF_GATE)/Vqrd_subsystem
 	    ! grep -q '^[0-9]* passed, 0 failed$$' $(SIGNOFF_BUILD)/logs/gate_faulty.log
 
 # The whole image's netlist takes the same multiplier fault, and its run
-# stops at the first bad weight frame.
+# stops at the first bad weight frame. A failure means something only when
+# the same build passes without the fault, so that run comes first, and a
+# failing one makes this step fail, which the self-check counts as missed.
 signoff-gate-top-faulty: $(SIGNOFF_TOP_GATE)/gate_top_tb
 	@mkdir -p $(SIGNOFF_BUILD)/logs
-	@SIGNOFF_FAULT=multiplier timeout 14400 $< > $(SIGNOFF_BUILD)/logs/gate_top_faulty.log 2>&1 || true; \
+	@timeout 3600 $< > $(SIGNOFF_BUILD)/logs/gate_top_baseline.log 2>&1 || true; \
+	    tail -n 1 $(SIGNOFF_BUILD)/logs/gate_top_baseline.log | grep -q '^[0-9]* passed, 0 failed$$' \
+	    || { echo "without the fault: $$(tail -n 1 $(SIGNOFF_BUILD)/logs/gate_top_baseline.log)"; exit 1; }
+	@SIGNOFF_FAULT=multiplier timeout 3600 $< > $(SIGNOFF_BUILD)/logs/gate_top_faulty.log 2>&1 || true; \
 	    { grep -m 3 '^FAIL' $(SIGNOFF_BUILD)/logs/gate_top_faulty.log || true; }; \
 	    tail -n 1 $(SIGNOFF_BUILD)/logs/gate_top_faulty.log; \
 	    ! grep -q '^[0-9]* passed, 0 failed$$' $(SIGNOFF_BUILD)/logs/gate_top_faulty.log
