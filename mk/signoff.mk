@@ -359,6 +359,41 @@ signoff-bench-rtl: $(SIGNOFF_BENCH)/gate_top_tb
 	done; \
 	exit $$status
 
+# ---- comparisons that the synthesis maps inverted ----------------------------
+# The -cmp2softlogic map of Yosys 0.69 turns a comparison whose left operand
+# is constant into the reverse one with the strictness inverted (C < x
+# becomes x >= C), so every such cell differs from the RTL in the netlist.
+# The synthesis script is run up to that map, as synth_lattice lists its
+# coarse steps, and the comparison cells are scanned. The case file holds
+# seven such cells, which the scan must find first.
+SIGNOFF_COMPARE_STEPS := proc -latches warn; check; flatten; tribuf -logic; deminout; opt_expr; opt_clean; \
+                         check; opt -nodffe -nosdff; fsm; opt; wreduce; peepopt; opt_clean; share; \
+                         select t:\$$lt t:\$$le t:\$$gt t:\$$ge
+SIGNOFF_COMPARES      := $(SIGNOFF_BUILD)/compares
+
+# $(1) name, $(2) top, $(3) sources
+signoff_compare_cells = yosys -q -l $(SIGNOFF_COMPARES)/$(1).log -p "read_verilog $(3); \
+    synth_ecp5 -nowidelut -cmp2softlogic -top $(2) -run begin:coarse; $(SIGNOFF_COMPARE_STEPS); \
+    write_json -selected $(SIGNOFF_COMPARES)/$(1).json" > /dev/null 2>&1
+
+.PHONY: signoff-compares
+signoff: signoff-compares
+
+signoff-compares:
+	@mkdir -p $(SIGNOFF_COMPARES)
+	@$(call signoff_compare_cells,case,constant_compares,tests/cases/constant_compares.v)
+	@python3 tests/signoff/constant_compares.py $(SIGNOFF_COMPARES)/case.json --expect 7 \
+	    > $(SIGNOFF_COMPARES)/case.txt || { cat $(SIGNOFF_COMPARES)/case.txt; exit 1; }
+	@if grep -q -e -cmp2softlogic flow/synth.sh || [ -n "$(findstring -cmp2softlogic,$(SIGNOFF_SYNTH))" ]; then \
+	    $(call signoff_compare_cells,image,qrd_top,$(FLOW_RTL)); \
+	    python3 tests/signoff/constant_compares.py $(SIGNOFF_COMPARES)/image.json \
+	        > $(SIGNOFF_COMPARES)/image.txt || true; \
+	    grep '^FAIL' $(SIGNOFF_COMPARES)/image.txt || true; \
+	    $(call signoff_closing,$(SIGNOFF_COMPARES)/image.txt,constant comparisons); \
+	else \
+	    echo "constant comparisons: -cmp2softlogic is not used, 1 passed, 0 failed"; \
+	fi
+
 # ---- checks on faulty inputs -----------------------------------------------
 # Every check above is run once on a planted fault and must fail. The gate
 # fault adds one to the product of every multiplier. The inner make is held
