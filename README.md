@@ -14,7 +14,11 @@ above. It lints every RTL file and document, runs the model's tests, the unit an
 subsystem testbenches against the bit-exact model, the trace port and HyperRAM
 controller tests, the link tests, the top-level short-frame test with a HyperRAM
 device model, synthesizes the whole image and checks that it fits the device. It
-took 8.3 minutes on a clean clone of 5936bfc.
+took 8.3 minutes on a clean clone of 5936bfc. Since then `make test` also runs
+`make test-signoff` (the four-state reset run of the whole image, and the whole
+image's gate-level testbench on the RTL) and `make test-build-guard` (every
+deletion stays inside build/), which took 122 s on two cores on a clean clone of
+52a0e37.
 
 ## Layout
 
@@ -36,10 +40,10 @@ took 8.3 minutes on a clean clone of 5936bfc.
 
 | Target | What it does | Where |
 |---|---|---|
-| `make test` | lint, model tests, unit and subsystem tests, trace port, HyperRAM controller, link and short top-level tests, synthesis and fit | CI |
+| `make test` | lint, model tests, unit and subsystem tests, trace port, HyperRAM controller, link and short top-level tests, four-state reset run of the whole image, the whole image's gate-level testbench on the RTL, deletion guard, synthesis and fit | CI |
 | `make full` | full-length runs: every case at full size on both cell views, exhaustive reciprocal square root, long wrapped-against-unwrapped runs, accuracy distribution | outside CI |
 | `make pnr` | place and route of the image on four seeds, receive I/O trial, unit timing out of context | outside CI |
-| `make signoff` | four-state reset run, line coverage, gate-level smoke test | outside CI |
+| `make signoff` | four-state reset runs of the subsystem, link units and whole image, line coverage, gate-level smoke tests of the subsystem and of the whole image's netlist with their planted faults, comparisons that synthesis maps inverted | outside CI |
 | `make model` | Murphi models of the buffer hand-off and the HyperRAM slot holds (needs the Debian package rumur) | outside CI |
 | `make results` | every target above, with `ooc-hyperram`, `ooc-qrd_engine`, `rounding-floor` and `memory-area`, which none of them calls | outside CI |
 
@@ -105,8 +109,10 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
 | Routing demand after the bank slices and anchors | peak tile demand 442 to 219, default router 134,879 to 75,502 arcs left at about the same time | 776a735 and c1dee36, runs/full_image/record.md |
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
-| Line coverage, 90 percent target | top-level testbench 95.0 percent of the image's RTL lines (3,592 of 3,782), subsystem testbench 98.9 percent; the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | b767d1c, runs/signoff/record.md section 7 |
-| Four-state reset runs and gate-level smoke test | no unknown control output; netlist solves a 13 x 5 case bit for bit | c7028af, runs/signoff/record.md |
+| Line coverage, 90 percent target | top-level testbench 96.1 percent of the image's RTL lines (3,827 of 3,984, 57 of 57 steps); subsystem testbench 98.9 percent (b767d1c); the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | 7782ac4, `make signoff-coverage-top`, runs/signoff/record.md section 8.3 |
+| Four-state reset runs | no unknown control output; the whole image's run (2 of 2) is in CI | c7028af and 6606f63, runs/signoff/record.md sections 1 and 8 |
+| Gate-level smoke test of the subsystem | netlist solves a 13 x 5 case bit for bit (22 of 22); the netlist carries the capture writer's inverted comparison of known issue 13, which this case does not reach | 52a0e37, `make signoff-gate`, runs/signoff/record.md section 8 |
+| Deletion guard | every rule deletes through mk/build_guard.sh; a rule pointed at /bin stops before rm; 24 of 24 checks, 16 fail with a guard that accepts everything | 6606f63, `make test-build-guard`, runs/signoff/record.md section 8.2 |
 | Planted faults | 3 of 3 caught | d62b5bd, runs/faults/record.md |
 | Column scale of each pivot in CI (`make engine-scale`) | 9 cases, 90 of 90 checks; planted neighbour and column-0 scale faults fail 27 and 15 checks | 1887827, runs/area/engine_control.md |
 | Murphi models (`make model`) | 32 of 32: the buffer hand-off models and the HyperRAM slot hold models (messages, 6.1 million states in 69 s, and the slot manager pipeline) as built, with the rules of their findings, and every planted fault caught | e7111be, formal/README.md |
@@ -215,3 +221,18 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     so every seed summary of `make pnr-flow` fails it until the fix is made.
 12. The EHXPLLL simulation model gives no clocks under Verilator 5.046, so the
     top-level testbench uses its own PLL model.
+13. The gate-level smoke test of the whole image fails on the flow's netlist
+    (`make signoff-gate-top`, 7 of 9 on b5f9d3c) because the replay start is
+    refused. The `-cmp2softlogic` map of Yosys 0.69 inverts every comparison
+    whose left operand is constant (`C < x` becomes `x >= C`).
+    `make signoff-compares` lists 24 such cells in the image, from
+    rtl/platform/slot_manager.v lines 229 and 231 and
+    rtl/subsystem/capture_writer.v line 465. In the netlist a replay list is
+    refused unless entries past its length are valid, and the scale of a
+    segment's first column goes to the column eight further on. The same RTL
+    synthesized without the option passes (9 of 9, and 12 of 12 with the link
+    steps) and fails with a planted multiplier fault. The fix (flow/synth.sh and
+    the subsystem netlist without the option, or those three comparisons written
+    with the constant on the right) is not made. Every image synthesized since
+    766b2d8 carries the capture writer's fault, and every one since 48e87d6 the
+    slot manager's too (runs/signoff/record.md section 8.4).
