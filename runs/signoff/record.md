@@ -289,3 +289,180 @@ The files of the top-level run below 90 percent are listed below.
 | rtl/platform/link_supervisor.v | 88.9 |
 | rtl/subsystem/register_block.v | 89.4 |
 
+
+## 8 Sign-off of the complete image
+
+The runs of this section were made on the branch rebased onto 886b622, whose RTL
+they all share, with Yosys 0.69, Verilator 5.046 and Icarus Verilog 13.0 on at
+most three cores. The runs that decide the release items are listed below, each
+with the commit whose files it used.
+
+| Item | Command | Commit | Wall time | Result line |
+|---|---|---|---|---|
+| Top-level steps after the rebase | `make test-top` | 6606f63 | 517 s | `test-top: 57 passed, 0 failed` |
+| Four-state reset run of qrd_top | `make signoff-reset-top` | 6606f63 | 17 s | `reset top: 2 passed, 0 failed` |
+| Deletion guard | `make test-build-guard` | 6606f63 | under 1 s | `test-build-guard: 24 passed, 0 failed` |
+| CI steps of this branch, clean clone | `make test-signoff test-build-guard` | 52a0e37 | 122 s | `reset top: 2 passed, 0 failed`, replay and link `9 passed, 0 failed` and `12 passed, 0 failed`, `test-build-guard: 24 passed, 0 failed` |
+| Line coverage, top-level testbench | `make signoff-coverage-top` | 7782ac4 | 481 s | `coverage run top_tb: 57 passed, 0 failed`, 96.1 percent, `1 passed, 0 failed` |
+| Synthesis of the image | `make synth` | 6606f63 | 418 s | 59,029 LUT4, 47,820 TRELLIS_FF, 6,170 CCU2C |
+| Gate-level smoke test of qrd_top | `make signoff-gate-top` | b5f9d3c | 583 s | `gate-level qrd_top: 7 passed, 2 failed` |
+| Gate-level smoke test of the subsystem | `make signoff-gate` | 52a0e37 | 730 s | `gate-level random_m13_n5_r3.case: 22 passed, 0 failed` |
+| Comparisons mapped inverted | `make signoff-compares` | 374b0c8 | 47 s | `constant comparisons: 207 passed, 24 failed` |
+| Planted faults of every sign-off check | `make signoff-selfcheck` | 852427a | 937 s | `selfcheck: 6 passed, 2 failed` |
+
+### 8.1 Rebase and the top-level bench
+
+The three commits of this branch were replayed onto 886b622 without a conflict
+(c136509, d8c0691 and c727cdb became 50cf5d6, fe388ef and 6606f63). The move of
+the board models, host and weight sink into tests/top/top_bench.vh was then
+redone on the top_tb.v of 886b622. The block from the first DPI import to the end
+of load_references was cut from that file and compared with top_bench.vh, and
+the include was put in its place. The block is unchanged on 886b622, because its
+new steps (the SR-8 read time-out, the SR-10 record cut and the loop bit of the
+held-slot step) all come after it. The result equals the rebased files, and
+top_tb.v with top_bench.vh put back in its place equals the top_tb.v of 886b622
+line for line. `make test-top` then passed all 57 steps.
+
+### 8.2 Checks in CI
+
+`make test` now runs `make test-signoff` and `make test-build-guard`. The first
+holds the four-state reset run of qrd_top (section 1) and `signoff-bench-rtl`,
+which builds the gate-level testbench of section 8.4 on the RTL and runs it
+twice, replay alone and with the link steps. That keeps the bench in step with
+top_bench.vh, so the long netlist run fails only on the netlist. Each check was
+seen to fail on a bad input, as listed below.
+
+| Check | Bad input | Result |
+|---|---|---|
+| `test-build-guard` | a guard that accepts every path (`BUILD_GUARD=/bin/true`) | `8 passed, 16 failed` |
+| rules that delete | `SIGNOFF_BUILD=/bin` on the model library rule and on the `$(@D)` rule of the top-level coverage build | `build_guard: refusing '/bin/coverage-top-e42daa0f15d3' (/usr/bin/coverage-top-e42daa0f15d3)`, make stopped before rm, /bin still 1,264 entries |
+| `signoff-bench-rtl` (7782ac4) | fp_mul with round_up tied low (truncation) | replay `7 passed, 1 failed`, link `8 passed, 3 failed` |
+| `signoff-bench-rtl` (7782ac4) | fp_mul rounding ties up instead of to even | replay `8 passed, 0 failed`, link `8 passed, 3 failed` |
+| `signoff-reset-top` | dut.tracer.word_head left off a copy of the list under build/ (852427a) | `FAIL unknown state outside the datapath: dut.tracer.word_head (32 of 32 bits)`, `reset top: 1 passed, 1 failed` |
+
+Note that the replay alone did not see the rounding of ties. Its one 16 x 4
+matrix meets no tie in a product, so it is a smoke test and proves no rounding
+mode. The link frames caught both rounding faults.
+
+### 8.3 Line coverage
+
+The method of section 7 was kept. The top-level testbench of 7782ac4 closed with
+57 passed and 0 failed, and it reached 3,827 of the 3,984 line points of the
+image's RTL, 96.1 percent against the target of 90. The files below 90 percent
+are listed below.
+
+| File | Hit | Lines | Percent |
+|---|---|---|---|
+| rtl/platform/usb_bus_master.v | 92 | 117 | 78.6 |
+| rtl/subsystem/secded72_decode.v | 10 | 12 | 83.3 |
+| rtl/subsystem/fp_add.v | 41 | 48 | 85.4 |
+| rtl/platform/stream_register.v | 12 | 14 | 85.7 |
+| rtl/platform/lvds_rx_frame.v | 113 | 131 | 86.3 |
+| rtl/subsystem/fp_mul.v | 36 | 41 | 87.8 |
+| rtl/platform/link_registers.v | 32 | 36 | 88.9 |
+| rtl/platform/link_supervisor.v | 56 | 63 | 88.9 |
+
+### 8.4 Gate-level smoke test of the whole image
+
+The netlist is the image flow's own synthesis result (flow/synth.sh, the JSON
+that nextpnr reads), written out as Verilog with the two edits of mk/signoff.mk
+for simulation. tests/signoff/gate_top_tb.v includes the board models of
+top_bench.vh and reads every state through the registers. It loads the
+references and one 16 x 4 matrix by DMA and replays it, which needs no link
+training. The replay was chosen as the step because it is the shortest that
+proves a matrix bit exact. On the RTL it ends after 47 us of simulated time,
+against about 420 us with `+link`, which first trains the link (lock at 322 us)
+and checks three link matrices. The build and run figures are given below.
+
+| Step | Figure |
+|---|---|
+| Netlist | 59,029 LUT4, 47,820 TRELLIS_FF, 6,170 CCU2C, 394 TRELLIS_DPR16X4, 208 DP16KD, 108 MULT18X18D |
+| Verilog netlist written | 9 s, 48 MB |
+| Verilation on 3 jobs | 556 s wall (convert 376 s, C++ at -O0 133 s), 4.1 GB peak |
+| Verilation on 1 job | 876 s wall |
+| Simulation rate | about 1 us of simulated time per second (531 us in 545 s) |
+| Replay step on a netlist that passes | 47 s |
+| Link steps and replay on a netlist that passes | 458 s |
+
+The run fails on the flow's netlist. The replay start is refused, so no frame
+is read or solved, while the same bench passes on the RTL:
+
+    PASS replay matrix loaded by DMA: 64 words into slot 40, REGION_STATUS 0
+    FAIL replay start accepted: REGION_STATUS 2 (at 30.9 us)
+    FAIL replayed weights match the model: 0 replayed frame bit exact, 0 bad, frames sent 0, SOLVED 0, 500.8 us after the start (at 531.7 us)
+      state: STATUS 000, REPLAY_CONTROL 0, REPLAY_STATUS 00000000, HRAM_STATUS 14, TORN 0, DROPPED 560, USB_COUNTS 00000039
+      device: 4 transactions, 0 memory reads, 2 memory writes, 2 register writes, 0 errors, 0 bytes read
+      DMA read of slot 40: done 1, status 0, 0 of 64 words differ, first 3673ff79
+
+The cause is the `-cmp2softlogic` option of synth_ecp5, which flow/synth.sh uses
+since 766b2d8 and the subsystem netlist of section 4 since 77b3ac7. Its map
+(cmp2softlogic.v of Yosys 0.69) turns a comparison whose left operand is
+constant into the reverse comparison with the strictness inverted, so `C < x`
+becomes `x >= C` and `C <= x` becomes `x > C`. A four-bit module gave the
+results below in Icarus on the Yosys ECP5 models, 3 of 16 values wrong with the
+option and none without.
+
+| Expression | x | RTL | Netlist with -cmp2softlogic |
+|---|---|---|---|
+| `4'd0 < x` | 0 | 0 | 1 |
+| `4'd1 <= x` | 1 | 1 | 0 |
+| `4'd3 < x` | 3 | 0 | 1 |
+
+`make signoff-compares` runs synth_ecp5 up to that map and lists the comparison
+cells. The image has 231, of which 207 map correctly and 24 have a constant left
+operand and are inverted. They come from loops whose index is the left operand,
+as listed below.
+
+| File, line | Cells | Effect in the netlist |
+|---|---|---|
+| rtl/platform/slot_manager.v 229 (`entry[3:0] < length[6:3]`) | 8 | `group_below[0]` is constant 1, and a group of eight entries counts as needed whole up to the group of the length |
+| rtl/platform/slot_manager.v 231 (`entry[2:0] < length[2:0]`) | 8 | one entry past the length counts as needed |
+| rtl/subsystem/capture_writer.v 465 (`slot[2:0] < segment_column[2:0]`) | 8 | the scale of a segment's first column is kept for the column eight further on, so the deficiency threshold of both columns is wrong |
+
+Together the two slot manager faults refuse a list unless entries past its
+length are valid (all of entries 0 to 7 for a list of one entry). By reading the
+RTL, the capture writer's fault changes only the column scales, so the weights
+change only where a pivot's residual lies between the right and the wrong
+threshold. That is why the link frames and the subsystem case still match the
+model, and no gate-level case has such a pivot.
+
+Three trials show that the bench and the models are sound and where the fix
+lies. The same RTL was synthesized with the flow's settings less
+`-cmp2softlogic` (58,988 LUT4 and 6,577 CCU2C, 414 s, built in 678 s on 2 jobs),
+and the three comparisons were written with the constant on the right in copies
+under build/ and synthesized with the flow's settings (366 s, built in 542 s on
+3 jobs). The results are given below.
+
+| Netlist | Run | Wall time | Result line |
+|---|---|---|---|
+| flow | replay | 583 s | `7 passed, 2 failed` (start refused) |
+| flow | `+link` | 969 s | `10 passed, 2 failed` (three link matrices bit exact, replay start refused) |
+| without `-cmp2softlogic` | replay | 47 s | `9 passed, 0 failed`, replayed frame 50000 bit exact 16.8 us after the start |
+| without `-cmp2softlogic` | `+link` | 458 s | `12 passed, 0 failed`, six link frames and the replayed one bit exact |
+| without `-cmp2softlogic` | replay, every MULT18X18D product one too large | 56 s | `8 passed, 1 failed`, `sequence 0 is not replayed frame 50000` |
+| without `-cmp2softlogic` | `make signoff-gate-top-faulty` | 102 s | the run without the fault passed, the fault run `8 passed, 1 failed` |
+| comparisons rewritten, flow settings | `make signoff-compares` | 47 s | `231 passed, 0 failed` |
+| comparisons rewritten, flow settings | replay | 46 s | `9 passed, 0 failed` |
+| comparisons rewritten, flow settings | `+link` | 467 s | `12 passed, 0 failed` |
+
+The fix is either flow/synth.sh and the subsystem netlist without
+`-cmp2softlogic`, or the three comparisons written with the constant on the
+right in slot_manager.v and in the silicon RTL of capture_writer.v. Neither is
+made here, so `make signoff-gate-top` and `make signoff-compares` stay listed
+misses. Every image synthesized by flow/synth.sh since 766b2d8 carries the
+capture writer's fault, the routed seeds of 776a735 and e54b8cb among them, and
+every one since 48e87d6 the slot manager's as well.
+
+### 8.5 Misses and what was not run
+
+The open items of this section are listed below.
+
+| Item | Status | Reason |
+|---|---|---|
+| Gate-level smoke test of qrd_top | missed, `7 passed, 2 failed` | `-cmp2softlogic` inverts 24 comparisons (section 8.4); the netlist without the option passes |
+| `signoff-compares` | fails, `207 passed, 24 failed` | the same 24 comparisons, fixed only in copies under build/ |
+| Self-check of the whole image's gate test (`signoff-gate-top-faulty`) | missed in `make signoff-selfcheck` (`without the fault: 7 passed, 2 failed`) | the run without the fault fails, so a failing fault run shows nothing; on the netlist without the option the fault was caught |
+| Self-check of the link units' reset run | missed in `make signoff-selfcheck` (`MISSED reset_link_units: the check passed`) | the planted fault (the transmitter's shift registers without their reset) no longer shows: the serializer loads them before they reach the line, so no output is unknown and they are known by the end of the run; the planted fault was not changed |
+| Gate-level smoke test of the subsystem | passes on 52a0e37 | its netlist carries the capture writer's fault, which its random 13 x 5 case does not reach |
+| `make signoff` as one run | not run | its steps were run one by one as listed above; `signoff-coverage` (subsystem bench), `signoff-reset-subsystem` and `signoff-reset-platform` were not rerun |
+| CI as a whole on a clean clone | not run | only the steps of this branch (`make test-signoff`, `make test-build-guard`) ran on a clean clone |
