@@ -309,6 +309,7 @@ with the commit whose files it used.
 | Gate-level smoke test of the subsystem | `make signoff-gate` | 52a0e37 | 730 s | `gate-level random_m13_n5_r3.case: 22 passed, 0 failed` |
 | Comparisons mapped inverted | `make signoff-compares` | 374b0c8 | 47 s | `constant comparisons: 207 passed, 24 failed` |
 | Planted faults of every sign-off check | `make signoff-selfcheck` | 852427a | 937 s | `selfcheck: 6 passed, 2 failed` |
+| Other reset runs and subsystem coverage | `make -k signoff-reset signoff-coverage` | 6d84cc6 | 214 s | four reset runs `2 passed, 0 failed` each, 15 coverage runs with no failure, subsystem 98.9 percent (1,594 of 1,611), `1 passed, 0 failed` |
 
 ### 8.1 Rebase and the top-level bench
 
@@ -464,5 +465,5 @@ The open items of this section are listed below.
 | Self-check of the whole image's gate test (`signoff-gate-top-faulty`) | missed in `make signoff-selfcheck` (`without the fault: 7 passed, 2 failed`) | the run without the fault fails, so a failing fault run shows nothing; on the netlist without the option the fault was caught |
 | Self-check of the link units' reset run | missed in `make signoff-selfcheck` (`MISSED reset_link_units: the check passed`) | the planted fault (the transmitter's shift registers without their reset) no longer shows: the serializer loads them before they reach the line, so no output is unknown and they are known by the end of the run; the planted fault was not changed |
 | Gate-level smoke test of the subsystem | passes on 52a0e37 | its netlist carries the capture writer's fault, which its random 13 x 5 case does not reach |
-| `make signoff` as one run | not run | its steps were run one by one as listed above; `signoff-coverage` (subsystem bench), `signoff-reset-subsystem` and `signoff-reset-platform` were not rerun |
+| `make signoff` as one run | not run | every one of its steps was run on its own, as listed above |
 | CI as a whole on a clean clone | not run | only the steps of this branch (`make test-signoff`, `make test-build-guard`) ran on a clean clone |
