@@ -427,7 +427,7 @@ change only where a pivot's residual lies between the right and the wrong
 threshold. That is why the link frames and the subsystem case still match the
 model, and no gate-level case has such a pivot.
 
-Three trials show that the bench and the models are sound and where the fix
+Two trials show that the bench and the models are sound and where the fix
 lies. The same RTL was synthesized with the flow's settings less
 `-cmp2softlogic` (58,988 LUT4 and 6,577 CCU2C, 414 s, built in 678 s on 2 jobs),
 and the three comparisons were written with the constant on the right in copies
