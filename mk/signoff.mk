@@ -62,6 +62,11 @@ signoff-reset-platform:
 # black box, so its model is read for the state list as well.
 SIGNOFF_TOP_RTL := $(SIGNOFF_PLATFORM) $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA)
 
+# Short enough for CI, where it runs on every change.
+.PHONY: test-signoff
+test: test-signoff
+test-signoff: signoff-reset-top
+
 signoff-reset-top:
 	@$(call signoff_reset_run,top,reset_top_tb,tests/signoff/top_unknown.txt,qrd_top:dut,\
 	    $(SIGNOFF_TOP_RTL) rtl/sim/ecp5/BB.v,tests/signoff/reset_top_tb.v $(SIGNOFF_TOP_RTL) $(SIGNOFF_MODELS))
@@ -72,7 +77,7 @@ SIGNOFF_MODEL_LIB     := $(SIGNOFF_BUILD)/model-$(call signoff_hash,$(SIGNOFF_MO
                            model/softfloat32.h model/qrd_model.h)/libqrdmodel.a
 
 $(SIGNOFF_MODEL_LIB):
-	rm -rf $(SIGNOFF_BUILD)/model-* && mkdir -p $(@D)
+	$(call build_remove,$(SIGNOFF_BUILD)/model-*) && mkdir -p $(@D)
 	for source in $(SIGNOFF_MODEL_SOURCES); do \
 	    gcc -std=c11 -O2 -ffp-contract=off -DQRD_SOFT -Imodel -c $$source \
 	        -o $(@D)/$$(basename $$source .c).o; \
@@ -93,7 +98,7 @@ SIGNOFF_VFLAGS     := --cc --exe --build -j $(SIGNOFF_JOBS) -Wno-fatal -Wno-lint
                       -Wno-MULTITOP --x-assign unique --x-initial unique
 
 $(SIGNOFF_COVERAGE)/%/Vqrd_subsystem: $(SIGNOFF_MODEL_LIB)
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator $(SIGNOFF_VFLAGS) -O2 --coverage-line --top-module qrd_subsystem --Mdir $(@D) \
 	    -o Vqrd_subsystem -CFLAGS "$(SIGNOFF_CXXFLAGS) -DVIEW_$(shell echo $* | tr a-z A-Z)" \
 	    -y rtl/subsystem -y rtl/cells/$* rtl/subsystem/qrd_subsystem.v tests/signoff/coverage_hook.sv \
@@ -151,7 +156,7 @@ SIGNOFF_PIVOT_LATENCY = $(shell sed -n 's/.*localparam[^=]*PIVOT_LATENCY *= *\([
                           rtl/subsystem/pivot_unit.v 2>/dev/null | head -1)
 
 $(SIGNOFF_COVERAGE)/pivot/Vpivot_unit: $(SIGNOFF_MODEL_LIB)
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator $(SIGNOFF_VFLAGS) -O2 --coverage-line --top-module pivot_unit --Mdir $(@D) \
 	    +define+COVERAGE_TOP=pivot_unit -o Vpivot_unit -CFLAGS "$(SIGNOFF_CXXFLAGS) -DCOVERAGE_WRAP_PIVOT" \
 	    -LDFLAGS "-Wl,--wrap=_ZN11Vpivot_unitD1Ev" \
@@ -185,7 +190,7 @@ signoff-coverage: $(SIGNOFF_COVERAGE)/merged.info $(SIGNOFF_COVERAGE)/with_units
 # ---- line coverage of the top-level testbench -------------------------------
 # The top-level testbench's own build, again with line coverage. It leaves
 # through its test_exit() call, which the hook wraps to write the counts.
-SIGNOFF_TOP_TB_IN  := $(sort $(wildcard tests/top/*.v tests/top/*.cpp tests/link/*.v tests/link/*.cpp \
+SIGNOFF_TOP_TB_IN  := $(sort $(wildcard tests/top/*.v tests/top/*.vh tests/top/*.cpp tests/link/*.v tests/link/*.cpp \
                         tests/link/*.h tests/hram/hyperram_model.v) $(SIGNOFF_TOP_RTL) $(SIGNOFF_MODELS) $(SIGNOFF_MODEL_SOURCES) \
                         tests/signoff/coverage_hook.cpp)
 SIGNOFF_TOP_COVER  := $(SIGNOFF_BUILD)/coverage-top-$(call signoff_hash,$(SIGNOFF_TOP_TB_IN))
@@ -195,10 +200,10 @@ SIGNOFF_TOP_SIM    := $(filter-out %/EHXPLLL.v,$(SIGNOFF_MODELS))
 signoff: signoff-coverage-top
 
 $(SIGNOFF_TOP_COVER)/top_tb: $(SIGNOFF_MODEL_LIB)
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	test -f tests/top/top_tb.v
 	verilator --binary --timing --build -j $(SIGNOFF_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
-	    --coverage-line --top-module top_tb --Mdir $(@D) -o top_tb \
+	    --coverage-line --top-module top_tb --Mdir $(@D) -o top_tb -Itests/top \
 	    -CFLAGS "$(SIGNOFF_CXXFLAGS) -I$(CURDIR)/tests/link -I$(CURDIR)/tests/top -DCOVERAGE_WRAP_TEST_EXIT" \
 	    -LDFLAGS "-Wl,--wrap=test_exit" $(CURDIR)/tests/signoff/coverage_hook.cpp \
 	    tests/top/top_tb.v tests/top/pll_model.v tests/link/lvds_source.v tests/hram/hyperram_model.v \
@@ -230,7 +235,7 @@ signoff-netlist: $(SIGNOFF_NETLIST)
 # checksums kept beside the netlist, because the RTL may change during the
 # run.
 $(SIGNOFF_NETLIST):
-	rm -rf $(SIGNOFF_BUILD)/netlist-* && mkdir -p $(@D).tmp/rtl
+	$(call build_remove,$(SIGNOFF_BUILD)/netlist-*) && mkdir -p $(@D).tmp/rtl
 	cp $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA) $(@D).tmp/rtl/
 	cd $(@D).tmp/rtl && sha1sum *.v > ../rtl.sha1
 	yosys -q -l $(@D).tmp/synth.log -p "read_verilog $(@D).tmp/rtl/*.v; \
@@ -254,7 +259,7 @@ SIGNOFF_GATE        := $(SIGNOFF_NETLIST_DIR)/gate-$(call signoff_hash,$(SIGNOFF
 SIGNOFF_GATE_JOBS   ?= 14
 
 $(SIGNOFF_GATE)/Vqrd_subsystem: $(SIGNOFF_NETLIST) $(SIGNOFF_MODEL_LIB)
-	rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
 	verilator $(SIGNOFF_VFLAGS) -DNO_INCLUDES -DSIGNOFF_FAULT_HOOK --top-module qrd_subsystem \
 	    --Mdir $(@D) -o Vqrd_subsystem -MAKEFLAGS "-j $(SIGNOFF_GATE_JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	    -CFLAGS "$(subst -O2,-O0,$(SIGNOFF_CXXFLAGS)) -DVIEW_FPGA" \
@@ -268,12 +273,133 @@ signoff-gate: $(SIGNOFF_GATE)/Vqrd_subsystem
 	    { grep '^FAIL' $(SIGNOFF_BUILD)/logs/gate.log | head -12 || true; }; \
 	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate.log,gate-level $(notdir $(SIGNOFF_CASE)))
 
+# ---- gate-level smoke test of the whole image -------------------------------
+# The netlist is the image flow's own (flow/synth.sh, the JSON that nextpnr
+# reads), written out as Verilog. The testbench has the top-level board
+# models and replays one matrix loaded by DMA, which needs no link training.
+# Yosys models LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 and the USB pins'
+# $$_TBUF_ cells. DP16KD and MULT18X18D come from tests/signoff/models, the
+# I/O and clock primitives from rtl/sim/ecp5 and the PLL from the testbench.
+#
+# Two edits are made for simulation only. The flatten pass leaves $$scopeinfo
+# cells, which carry no logic, and they are deleted. Verilator cannot build
+# the Yosys TRELLIS_IO model, which compares T with z, so the HyperRAM pads
+# (TRELLIS_IO with DIR BIDIR, mapped from BB) go back to BB, whose ports are
+# the same, and use the project's BB model.
+SIGNOFF_TOP_WRITE       := delete t:\$$scopeinfo; \
+                           select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d; \
+                           chtype -set BB t:TRELLIS_IO; setparam -unset DIR t:BB
+SIGNOFF_TOP_NETLIST_DIR := $(SIGNOFF_BUILD)/top-netlist-$(FLOW_SYNTH_KEY)-$(shell echo '$(SIGNOFF_TOP_WRITE)' \
+                             | sha1sum | cut -c1-8)
+SIGNOFF_TOP_NETLIST     := $(SIGNOFF_TOP_NETLIST_DIR)/qrd_top.v
+
+$(SIGNOFF_TOP_NETLIST): $(FLOW_NETLIST)
+	$(call build_remove,$(SIGNOFF_BUILD)/top-netlist-*) && mkdir -p $(@D).tmp
+	yosys -q -l $(@D).tmp/write.log -p "read_json $<; $(SIGNOFF_TOP_WRITE); \
+	    tee -q -o $(@D).tmp/stat.txt stat; write_verilog -noattr $(@D).tmp/qrd_top.v" > /dev/null
+	mv $(@D).tmp $(@D)
+
+SIGNOFF_TOP_GATE_TB   := tests/signoff/gate_top_tb.v tests/top/pll_model.v tests/link/lvds_source.v \
+                         tests/hram/hyperram_model.v
+SIGNOFF_TOP_GATE_CPP  := tests/top/top_dpi.cpp tests/link/link_dpi.cpp tests/signoff/gate_fault.cpp
+SIGNOFF_TOP_GATE_LIBS := $(SIGNOFF_GATE_MODELS) $(SIGNOFF_OWN_MODELS) \
+                         $(filter-out %/EHXPLLL.v,$(SIGNOFF_MODELS))
+SIGNOFF_TOP_GATE      := $(SIGNOFF_TOP_NETLIST_DIR)/gate-$(call signoff_hash,$(SIGNOFF_TOP_GATE_TB) \
+                           tests/top/top_bench.vh $(SIGNOFF_TOP_GATE_CPP) $(SIGNOFF_TOP_GATE_LIBS) \
+                           tests/link/line_code.h $(SIGNOFF_MODEL_SOURCES))
+
+$(SIGNOFF_TOP_GATE)/gate_top_tb: $(SIGNOFF_TOP_NETLIST) $(SIGNOFF_MODEL_LIB)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
+	verilator --binary --timing --build -j $(SIGNOFF_GATE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	    -DNO_INCLUDES -DSIGNOFF_FAULT_HOOK --top-module gate_top_tb --Mdir $(@D) -o gate_top_tb \
+	    -Itests/top -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    -CFLAGS "$(subst -O2,-O0,$(SIGNOFF_CXXFLAGS)) -I$(CURDIR)/tests/link -I$(CURDIR)/tests/top" \
+	    $(SIGNOFF_TOP_GATE_TB) $(CURDIR)/$(SIGNOFF_TOP_NETLIST) $(SIGNOFF_TOP_GATE_LIBS) \
+	    -v $(SIGNOFF_YOSYS_DAT)/simcells.v $(addprefix $(CURDIR)/,$(SIGNOFF_TOP_GATE_CPP)) \
+	    $(CURDIR)/$(SIGNOFF_MODEL_LIB) > $(@D).log 2>&1 || { grep -m 10 '%Error' $(@D).log; exit 1; }
+
+.PHONY: signoff-gate-top
+signoff: signoff-gate-top
+
+signoff-gate-top: $(SIGNOFF_TOP_GATE)/gate_top_tb
+	@mkdir -p $(SIGNOFF_BUILD)/logs
+	@timeout 3600 $< > $(SIGNOFF_BUILD)/logs/gate_top.log 2>&1 || true; \
+	    { grep -E '^(PASS|FAIL)' $(SIGNOFF_BUILD)/logs/gate_top.log || true; }; \
+	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate_top.log,gate-level qrd_top)
+
+# ---- the whole image's gate-level testbench on the RTL -----------------------
+# The netlist build is too long for CI, so CI runs the same testbench on the
+# RTL, replay alone and with the link steps, which keeps it in step with the
+# board models. SIGNOFF_BENCH_RTL can point the build at a copy of the RTL.
+SIGNOFF_BENCH_RTL := $(SIGNOFF_TOP_RTL)
+SIGNOFF_BENCH_IN  := $(SIGNOFF_TOP_GATE_TB) tests/top/top_bench.vh tests/top/top_dpi.cpp tests/link/link_dpi.cpp \
+                     tests/link/line_code.h $(SIGNOFF_BENCH_RTL) $(SIGNOFF_TOP_SIM) $(SIGNOFF_MODEL_SOURCES)
+SIGNOFF_BENCH     := $(SIGNOFF_BUILD)/bench-rtl-$(call signoff_hash,$(SIGNOFF_BENCH_IN))
+
+$(SIGNOFF_BENCH)/gate_top_tb: $(SIGNOFF_MODEL_LIB)
+	$(call build_remove,$(@D)) && mkdir -p $(@D)
+	verilator --binary --timing --build -j $(SIGNOFF_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module gate_top_tb --Mdir $(@D) -o gate_top_tb -Itests/top \
+	    -CFLAGS "$(SIGNOFF_CXXFLAGS) -I$(CURDIR)/tests/link -I$(CURDIR)/tests/top" \
+	    $(SIGNOFF_TOP_GATE_TB) $(SIGNOFF_BENCH_RTL) $(SIGNOFF_TOP_SIM) \
+	    $(CURDIR)/tests/top/top_dpi.cpp $(CURDIR)/tests/link/link_dpi.cpp $(CURDIR)/$(SIGNOFF_MODEL_LIB) \
+	    > $(@D)/build.log 2>&1 || { grep -m 10 '%Error' $(@D)/build.log; exit 1; }
+
+.PHONY: signoff-bench-rtl
+test-signoff: signoff-bench-rtl
+
+signoff-bench-rtl: $(SIGNOFF_BENCH)/gate_top_tb
+	@status=0; \
+	for steps in replay link; do \
+	    log=$(SIGNOFF_BENCH)/$$steps.log; \
+	    timeout 600 $< $$([ $$steps = link ] && echo +link) > $$log 2>&1 || true; \
+	    grep '^FAIL' $$log || true; \
+	    echo "gate-level testbench on the RTL, $$steps: $$(tail -n 1 $$log)"; \
+	    tail -n 1 $$log | grep -q '^[0-9]* passed, 0 failed$$' || status=1; \
+	done; \
+	exit $$status
+
+# ---- comparisons that the synthesis maps inverted ----------------------------
+# The -cmp2softlogic map of Yosys 0.69 turns a comparison whose left operand
+# is constant into the reverse one with the strictness inverted (C < x
+# becomes x >= C), so every such cell differs from the RTL in the netlist.
+# The synthesis script is run up to that map, as synth_lattice lists its
+# coarse steps, and the comparison cells are scanned. The case file holds
+# seven such cells, which the scan must find first.
+SIGNOFF_COMPARE_STEPS := proc -latches warn; check; flatten; tribuf -logic; deminout; opt_expr; opt_clean; \
+                         check; opt -nodffe -nosdff; fsm; opt; wreduce; peepopt; opt_clean; share; \
+                         select t:\$$lt t:\$$le t:\$$gt t:\$$ge
+SIGNOFF_COMPARES      := $(SIGNOFF_BUILD)/compares
+
+# $(1) name, $(2) top, $(3) sources
+signoff_compare_cells = yosys -q -l $(SIGNOFF_COMPARES)/$(1).log -p "read_verilog $(3); \
+    synth_ecp5 -nowidelut -cmp2softlogic -top $(2) -run begin:coarse; $(SIGNOFF_COMPARE_STEPS); \
+    write_json -selected $(SIGNOFF_COMPARES)/$(1).json" > /dev/null 2>&1
+
+.PHONY: signoff-compares
+signoff: signoff-compares
+
+signoff-compares:
+	@mkdir -p $(SIGNOFF_COMPARES)
+	@$(call signoff_compare_cells,case,constant_compares,tests/cases/constant_compares.v)
+	@python3 tests/signoff/constant_compares.py $(SIGNOFF_COMPARES)/case.json --expect 7 \
+	    > $(SIGNOFF_COMPARES)/case.txt || { cat $(SIGNOFF_COMPARES)/case.txt; exit 1; }
+	@if grep -q -e -cmp2softlogic flow/synth.sh || [ -n "$(findstring -cmp2softlogic,$(SIGNOFF_SYNTH))" ]; then \
+	    $(call signoff_compare_cells,image,qrd_top,$(FLOW_RTL)); \
+	    python3 tests/signoff/constant_compares.py $(SIGNOFF_COMPARES)/image.json \
+	        > $(SIGNOFF_COMPARES)/image.txt || true; \
+	    grep '^FAIL' $(SIGNOFF_COMPARES)/image.txt || true; \
+	    $(call signoff_closing,$(SIGNOFF_COMPARES)/image.txt,constant comparisons); \
+	else \
+	    echo "constant comparisons: -cmp2softlogic is not used, 1 passed, 0 failed"; \
+	fi
+
 # ---- checks on faulty inputs -----------------------------------------------
 # Every check above is run once on a planted fault and must fail. The gate
 # fault adds one to the product of every multiplier. The inner make is held
 # to the same netlist, because the RTL may have changed since this one
 # started.
-.PHONY: signoff-selfcheck signoff-gate-faulty
+.PHONY: signoff-selfcheck signoff-gate-faulty signoff-gate-top-faulty
 signoff: signoff-selfcheck
 
 signoff-gate-faulty: $(SIGNOFF_GATE)/Vqrd_subsystem
@@ -284,10 +410,25 @@ signoff-gate-faulty: $(SIGNOFF_GATE)/Vqrd_subsystem
 	    tail -n 1 $(SIGNOFF_BUILD)/logs/gate_faulty.log; \
 	    ! grep -q '^[0-9]* passed, 0 failed$$' $(SIGNOFF_BUILD)/logs/gate_faulty.log
 
-signoff-selfcheck: $(SIGNOFF_GATE)/Vqrd_subsystem
+# The whole image's netlist takes the same multiplier fault, and its run
+# stops at the first bad weight frame. A failure means something only when
+# the same build passes without the fault, so that run comes first, and a
+# failing one makes this step fail, which the self-check counts as missed.
+signoff-gate-top-faulty: $(SIGNOFF_TOP_GATE)/gate_top_tb
+	@mkdir -p $(SIGNOFF_BUILD)/logs
+	@timeout 3600 $< > $(SIGNOFF_BUILD)/logs/gate_top_baseline.log 2>&1 || true; \
+	    tail -n 1 $(SIGNOFF_BUILD)/logs/gate_top_baseline.log | grep -q '^[0-9]* passed, 0 failed$$' \
+	    || { echo "without the fault: $$(tail -n 1 $(SIGNOFF_BUILD)/logs/gate_top_baseline.log)"; exit 1; }
+	@SIGNOFF_FAULT=multiplier timeout 3600 $< > $(SIGNOFF_BUILD)/logs/gate_top_faulty.log 2>&1 || true; \
+	    { grep -m 3 '^FAIL' $(SIGNOFF_BUILD)/logs/gate_top_faulty.log || true; }; \
+	    tail -n 1 $(SIGNOFF_BUILD)/logs/gate_top_faulty.log; \
+	    ! grep -q '^[0-9]* passed, 0 failed$$' $(SIGNOFF_BUILD)/logs/gate_top_faulty.log
+
+signoff-selfcheck: $(SIGNOFF_GATE)/Vqrd_subsystem $(SIGNOFF_TOP_GATE)/gate_top_tb
 	@mkdir -p $(SIGNOFF_BUILD)/logs
 	@tests/signoff/selfcheck.sh $(SIGNOFF_BUILD)/faults \
 	    "$(MAKE) --no-print-directory signoff-gate-faulty SIGNOFF_NETLIST_DIR=$(SIGNOFF_NETLIST_DIR)" \
+	    "$(MAKE) --no-print-directory signoff-gate-top-faulty SIGNOFF_TOP_NETLIST_DIR=$(SIGNOFF_TOP_NETLIST_DIR)" \
 	    > $(SIGNOFF_BUILD)/logs/selfcheck.log 2>&1 || true; \
 	    { grep -v '^[0-9]* passed' $(SIGNOFF_BUILD)/logs/selfcheck.log || true; }; \
 	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/selfcheck.log,selfcheck)
