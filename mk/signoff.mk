@@ -378,6 +378,7 @@ signoff_compare_cells = yosys -q -l $(SIGNOFF_COMPARES)/$(1).log -p "read_verilo
 
 .PHONY: signoff-compares
 signoff: signoff-compares
+test-signoff: signoff-compares
 
 signoff-compares:
 	@mkdir -p $(SIGNOFF_COMPARES)
