@@ -116,15 +116,24 @@ test-top: $(PVERIFY_TOP_BIN)
 
 # ---- full size, outside CI ---------------------------------------------------------
 # 256 x 32 matrices back to back at the full link rate, with 8 and with 12
-# reference columns.
+# reference columns, both sizes at once. A size passes only when its run
+# exits with status 0 and its last line counts no failure.
 full-top: $(PVERIFY_TOP_BIN)
 	@mkdir -p $(PVERIFY_BUILD)/logs
-	@passed=0; failed=0; \
+	@for references in 8 12; do \
+	    log=$(PVERIFY_BUILD)/logs/top_full_r$$references; \
+	    rm -f $$log.log $$log.status; \
+	    { status=0; timeout 7200 $(PVERIFY_TOP_BIN) +full +references=$$references > $$log.log 2>&1 \
+	          || status=$$?; echo $$status > $$log.status; } & \
+	done; wait; \
+	passed=0; failed=0; \
 	for references in 8 12; do \
-	    log=$(PVERIFY_BUILD)/logs/top_full_r$$references.log; \
-	    if timeout 7200 $(PVERIFY_TOP_BIN) +full +references=$$references > $$log 2>&1; \
+	    log=$(PVERIFY_BUILD)/logs/top_full_r$$references; \
+	    status=$$(cat $$log.status 2>/dev/null || echo none); \
+	    grep -E '^(PASS|FAIL)' $$log.log || true; \
+	    if [ "$$status" = 0 ] && tail -n 1 $$log.log | grep -q '^[1-9][0-9]* passed, 0 failed$$'; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	    grep -E '^(PASS|FAIL)' $$log; echo "r = $$references: $$(tail -1 $$log)"; \
+	    echo "r = $$references: $$(tail -n 1 $$log.log 2>/dev/null) (exit $$status)"; \
 	done; \
 	echo "full-top: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
