@@ -117,9 +117,10 @@ was not reached, and LOST_FRAMES must rise by exactly the number of start words 
 the monitor saw flushed.
 
 `make full-top` runs 256 x 32 matrices back to back at the full link rate, with 8
-and with 12 references, and ends with the HyperRAM steps above at that size (replay
-of 256 x 40 and 256 x 44 matrices bit exact, trace records read back, a ring wrap
-with host DMA and the HyperRAM data rate). It pauses the link and checks the rule above exactly, with
+and with 12 references, side by side with a time-out of 7,200 s each. It ends with
+the HyperRAM steps above from "HyperRAM ready and identified" to "HyperRAM protocol"
+at that size (replay of 256 x 40 and 256 x 44 matrices bit exact, trace records read
+back, a ring wrap with host DMA and the HyperRAM data rate). It pauses the link and checks the rule above exactly, with
 none torn and none lost, then checks that a clock dropout of 100 ns, 1 us or 5 us at
 the start (symbol 32), middle or end of a frame in capture tears that frame and counts
 it (DR-04), that the solves go on after the dropouts, and that the rule holds again
@@ -192,3 +193,56 @@ array. The figures below are checked, and each violation is counted and printed.
 HyperRAM steps (`+hram_only`) with a read bit flipped in the device
 (`+hram_fault_read`), and passes only when a step reports FAIL. `make full-hram`
 runs the unit test with 600 bursts a phase.
+
+## 4. Full-size runs
+
+`make full-top` was run on 886b622 with both sizes side by side, the binary of that
+commit started with the commands that the target gives from c54febf on. The run at
+r = 8 ended with 39 passed and 1 failed after 4,261 s of wall time, and the run at
+r = 12 with 38 passed and 2 failed after 4,868 s. The target therefore fails. Two
+runs of `make full-hram-top` were on the machine at the same time.
+
+The result of each step at each size is given below.
+
+| Step | r = 8 (256 x 40) | r = 12 (256 x 44) |
+|---|---|---|
+| register read, size, references, training, first weights | 5 of 5, locked 319.7 us after reset | 5 of 5, locked 319.7 us after reset |
+| full rate, every frame counted | pass, none torn, none lost | pass, none torn, none lost |
+| dropouts of 100 ns, 1 us and 5 us at symbols 32, 1,024 and 2,040 (DR-04) | 9 of 9 torn and counted, relock 309.5 to 320.0 us after the return | 9 of 9, relock 309.5 to 320.0 us |
+| solves go on after the dropouts, every frame counted | 2 of 2 | 2 of 2 |
+| HyperRAM steps up to the records after the wrap | 16 of 16 | 16 of 16 |
+| copy clears the ring slot's status block | pass | FAIL |
+| looped one-slot list with recording | pass, 20 of 20 reads rejected | pass, 20 of 20 |
+| looped two-slot list with recording (SR-12) | FAIL | FAIL |
+| HyperRAM protocol | 26,919 transactions, 13,478 doubled, longest CS# low 0.880 us, no error | 27,986, 13,949 doubled, 0.880 us, no error |
+| recorded solves with 1,024-word DMA_WRITEs (SR-7) | 5 solves of 50,807 cycles, equal to the unrecorded one | 5 solves of 59,274 cycles, equal to the unrecorded one |
+| records of those solves | 3 of 3, no word differs | 3 of 3, no word differs |
+| weight link line code | no line error, 1 clock start | no line error, 1 clock start |
+
+The frame accounting was exact at every check, as the table below shows. The replay
+terms are REPLAY_STATUS[31:16] and [15:8].
+
+| Check | r = 8 | r = 12 |
+|---|---|---|
+| before the dropouts | 6 + 108 + 0 = 114 = 114 - 0 | 6 + 135 + 0 = 141 = 141 - 0 |
+| after the dropouts | 10 + 156 + 9 = 175 = 175 - 0 | 10 + 191 + 9 = 210 = 210 - 0 |
+| after replay | 17 + 361 + 9 = 387 = 384 - 0 + 3 + 0 | 18 + 421 + 9 = 448 = 445 - 0 + 3 + 0 |
+
+Each line reads SOLVED + DROPPED + TORN against FRAMES_SEEN - LOST_FRAMES, with the
+replayed frames added after replay.
+
+The two misses stay listed. The looped two-slot list fails at both sizes as in the
+runs of `make full-hram-top`, with every one of the 30 attempts rejected at its
+first read (r = 8 shown):
+
+    FAIL looped two-slot list with recording, record readable: record of slot 40 read whole at attempt 30, 5 frames replayed, 0 bad; slot 40: status block 00000000, DMA status 3, sequence 0 not matched (at 77673.8 us)
+
+The copy step fails at r = 12 only. Its own checks held (402 of 1,353 reads accepted,
+no word other than zero), but the record that it then reads back carries a sequence
+number that the weight sink had not yet matched, because the record was complete
+before its 388-word weight frame had left the link. The cause and the testbench fix
+are given in the run record HyperRAM trace, replay and host DMA in the whole image.
+
+At full size the run returns after the line code check, so the SR-16, SR-8 and SR-10
+steps, the resets of each domain, the holds, the ECC and early end of frame steps and
+the host transfer count run only with short frames.
