@@ -60,3 +60,64 @@ The recorded-solve step fails on the RTL before 9b42e22 at r = 12 with 60,249 to
 at full size before; at full size none of the host's 30 attempts read a whole
 record of the slot, and the cause has not been looked at.
 
+
+## Full size with read segments of 16 words and write segments of 32
+
+`make full-hram-top` was run on a clean clone of 886b622, in which the HyperRAM port
+cuts reads into segments of 16 words and writes into segments of 32. The two sizes
+ran side by side in 4,343 s of wall time, while the two sizes of `make full-top` ran
+on the same binary. The run at r = 8 ended with 27 passed and 1 failed, and the run
+at r = 12 with 26 passed and 2 failed, so the target fails.
+
+The result of each step is given below.
+
+| Step | r = 8 (256 x 40) | r = 12 (256 x 44) |
+|---|---|---|
+| register read, size, references, training, first weights | 5 of 5 | 5 of 5 |
+| ready and identified, DMA round trip, regions set | 3 of 3 | 3 of 3 |
+| slot 190, range past the slot end, write into the ring, write to a held slot | rejected, 40 of 40 writes to the held slot | rejected, 40 of 40 |
+| matrices loaded by DMA | 3 of 8,192 words | 3 of 8,192 words |
+| replayed weights equal to the model | 3 of 3 bit exact, DROPPED 85 to 218 | 3 of 3 bit exact, DROPPED 105 to 251 |
+| link weights again, frame accounting after replay | 12 + 290 + 0 = 302 = 299 - 0 + 3 + 0 | 12 + 335 + 0 = 347 = 344 - 0 + 3 + 0 |
+| trace records, record of a replayed matrix in its slot | 3 records and slot 41, no word differs | 3 records and slot 41, no word differs |
+| ring of two slots skipped | TRACE_SKIPPED 0 to 3, no record | TRACE_SKIPPED 0 to 4, no record |
+| ring wrap with host DMA reads, records after the wrap | TRACE_WRAPS 1 to 2, 103 reads equal, 3 records equal | TRACE_WRAPS 1 to 2, 124 reads equal, 3 records equal |
+| copy clears the ring slot's status block | pass, 323 of 1,162 reads accepted, all zero | FAIL, 399 of 1,346 reads accepted, all zero, record read back too early |
+| looped one-slot list with recording | 20 of 20 reads rejected | 20 of 20 reads rejected |
+| looped two-slot list with recording (SR-12) | FAIL | FAIL |
+| HyperRAM protocol | 26,920 transactions, 13,417 doubled, longest CS# low 0.880 us, no error | 27,983, 14,040 doubled, 0.880 us, no error |
+| recorded solves with 1,024-word DMA_WRITEs (SR-7) | 5 of 50,807 cycles, as unrecorded, 105 writes exact | 5 of 59,274 cycles, as unrecorded, 126 writes exact |
+| records of those solves, weight link line code | 2 of 2 | 2 of 2 |
+
+Each frame accounting entry reads SOLVED + DROPPED + TORN against FRAMES_SEEN -
+LOST_FRAMES + REPLAY_STATUS[31:16] + REPLAY_STATUS[15:8]. The recorded solves take
+50,807 cycles at r = 8 and 59,274 at r = 12 from the engine start to the last trailer
+word, against the limit of 60,000, the same counts as on d241002. The solve cycle
+word of the weight frame trailer reads 7 cycles fewer (50,800 and 59,267). The
+longest CS# low time, 0.880 us, is the write segment of 32 words with doubled
+latency that the specification (section 11.7) gives, inside the 1 us tCSM.
+
+The testbench's HyperRAM figures are compared below with those of the 128-word
+segments on 4c9e101. Each is the data moved over the step's window, with the share of
+the window in which CS# was low.
+
+| Traffic | 4c9e101, r = 8 | 4c9e101, r = 12 | 886b622, r = 8 | 886b622, r = 12 |
+|---|---|---|---|---|
+| trace of link matrices with host DMA reads | 104.6 MB/s, CS# low 58.7 percent | 101.2 MB/s, 57.0 percent | 93.4 MB/s, 81.4 percent | 91.7 MB/s, 80.8 percent |
+| 1,024-word DMA_READs in that window | 126 | 149 | 103 | 124 |
+| replay of host-loaded matrices | 30.1 MB/s, 16.9 percent | 26.0 MB/s, 14.5 percent | 28.7 MB/s, 28.2 percent | 24.9 MB/s, 24.6 percent |
+| longest CS# low time | 2.90 us | 2.90 us | 0.880 us | 0.880 us |
+
+The window of the ring step ends after one wrap and five records, which the solve
+rate sets, so it lasts about as long on both commits. The trace kept up, with no copy
+skipped, every record equal to the model and no weight frame bad, and it needs about
+41 MB/s at one solve per 1.05 ms (specification, section 11.3). The host's reads in
+that window fell by 18 percent at r = 8 and 17 percent at r = 12, and CS# was low for
+81 percent of it. With the shorter segments the HyperRAM is therefore close to full
+in this step, and the host DMA rate is what gives way.
+
+The replay figure is an average over the window from the start of the list to its
+last weight frame, which the solves set, so it does not measure the 98 MB/s that the
+specification (section 11.7) gives for 256-word reads. Taken over the time with CS#
+low alone it comes to 102 MB/s at r = 8 and 101 MB/s at r = 12. No step measures the
+130 MB/s of 256-word writes.
