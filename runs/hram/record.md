@@ -121,3 +121,59 @@ last weight frame, which the solves set, so it does not measure the 98 MB/s that
 specification (section 11.7) gives for 256-word reads. Taken over the time with CS#
 low alone it comes to 102 MB/s at r = 8 and 101 MB/s at r = 12. No step measures the
 130 MB/s of 256-word writes.
+
+The looped two-slot list (SR-12) fails at both sizes, as it did on d241002. Each of
+the 30 attempts was rejected with status 3 at its first read, the status block, so
+no part of a record of slot 40 was read. It stays a listed miss, and its cause was
+not looked at in this run.
+
+    FAIL looped two-slot list with recording, record readable: record of slot 40 read whole at attempt 30, 5 frames replayed, 0 bad; slot 40: status block 00000000, DMA status 3, sequence 0 not matched (at 68273.2 us)
+
+The copy step fails at r = 12 only, and it had passed at both sizes before. Its own
+checks held. What failed is the read-back of the second copy's record that follows
+them, in which the testbench compares the record with the weight frame of the same
+sequence number.
+
+    FAIL copy clears the ring slot's status block: slot 20, old sequence 999; 399 of 1346 reads between copy start and record accepted, 0 non-zero words; after the record: slot 20: status block 0c000496, DMA status 0, sequence 1174 not matched (at 62811.4 us)
+      weight frame at 62811 us: link frame 1175, reference set 1, sequence 1174, deficient 2, 59267 cycles
+
+The status block read back was the right one (sequence 1174, link frame 1175), but
+the weight sink matched that frame only after the read. The step reads the record as
+soon as TRACE_RECORDS has counted it, and the weight transmitter sends a frame only
+once its last word is in the weight FIFO (specification, section 9), so the 388 words
+of an r = 12 frame reach the sink well after the last trailer word. The step failed
+in the same way at r = 12 in `make full-top` (sequence 1275, at 74249.9 us).
+
+To time this, a copy of the testbench outside the repository printed each
+record_done of the trace writer, each last trailer word taken and each frame end at
+the weight sink. It was run with `+full +hram_only` at both sizes on the RTL of
+886b622 and stopped after the copy step. The times are given below, from the last
+trailer word of the recorded solve.
+
+| Figure | r = 8 | r = 12 |
+|---|---|---|
+| weight frame end at the sink | 10.5 us | 15.6 us |
+| record_done, no DMA_WRITE running | 9.7 to 10.3 us (one at 12.6 us) | 12.6 to 13.2 us |
+| record_done with 1,024-word DMA_WRITEs running | 13.6 to 13.9 us | not reached |
+| records complete before the sink had their frame | 20 of 26, by 0.2 to 0.8 us | 15 of 15, by 2.5 to 3.1 us |
+
+At r = 8 the lead of the record is shorter than the host's reads of TRACE_RECORDS
+and of the status block, so the step passes. At r = 12 the host can read the record
+first. The 32-word write segments probably finish a record's last bursts sooner than
+the 128-word ones, because a segment starts as soon as its 32 words are in the write
+FIFO. That was not measured on the older RTL.
+
+The fix proposed is in the testbench. After reading a status block that is not zero,
+check_record should wait up to 40 us for the weight sink to match its sequence
+number before comparing, which covers the 15.6 us of the largest frame. With that
+wait the copy of the testbench passed the step at r = 12: the status block was read
+0.507 us before its weight frame was matched, and the record then equalled the
+samples and the model with no word different. The fix has not been made in
+`tests/top/top_tb.v`. No RTL change is needed, because nothing in the specification
+orders a record against the end of its weight frame on the link.
+
+At full size the scenario returns after the line code check, so the SR-16, SR-8 and
+SR-10 steps, the host transfer count and the resets of each domain run only with
+short frames. The testbench does not measure the record queue's occupancy, so these
+runs do not show whether its worst case (a read burst in flight at the last R entry)
+was reached.
