@@ -60,7 +60,6 @@ The recorded-solve step fails on the RTL before 9b42e22 at r = 12 with 60,249 to
 at full size before; at full size none of the host's 30 attempts read a whole
 record of the slot, and the cause has not been looked at.
 
-
 ## Full size with read segments of 16 words and write segments of 32
 
 `make full-hram-top` was run on a clean clone of 886b622, in which the HyperRAM port

@@ -116,18 +116,19 @@ hold the start words left in the FIFO and in the packer. A step fails when its h
 was not reached, and LOST_FRAMES must rise by exactly the number of start words that
 the monitor saw flushed.
 
-`make full-top` runs 256 x 32 matrices back to back at the full link rate, with 8
-and with 12 references, side by side with a time-out of 7,200 s each. It ends with
-the HyperRAM steps above from "HyperRAM ready and identified" to "HyperRAM protocol"
-at that size (replay of 256 x 40 and 256 x 44 matrices bit exact, trace records read
-back, a ring wrap with host DMA and the HyperRAM data rate). It pauses the link and checks the rule above exactly, with
-none torn and none lost, then checks that a clock dropout of 100 ns, 1 us or 5 us at
-the start (symbol 32), middle or end of a frame in capture tears that frame and counts
-it (DR-04), that the solves go on after the dropouts, and that the rule holds again
-after them. The capture writer trails the source by about ten symbol times, so each
-dropout waits until the writer's row is not ahead of the source's position, which
-places it in the frame that the source is sending rather than the one before. The run
-ends with the line code check, in which the board reset gives the only clock start.
+`make full-top` runs 256 x 32 matrices back to back at the full link rate, with 8 and
+with 12 references, side by side with a time-out of 7,200 s each. It ends with the
+HyperRAM steps above from "HyperRAM ready and identified" to "HyperRAM protocol" at
+that size (replay of 256 x 40 and 256 x 44 matrices bit exact, trace records read
+back, a ring wrap with host DMA and the HyperRAM data rate). It pauses the link and
+checks the rule above exactly, with none torn and none lost, then checks that a clock
+dropout of 100 ns, 1 us or 5 us at the start (symbol 32), middle or end of a frame in
+capture tears that frame and counts it (DR-04), that the solves go on after the
+dropouts, and that the rule holds again after them. The capture writer trails the
+source by about ten symbol times, so each dropout waits until the writer's row is not
+ahead of the source's position, which places it in the frame that the source is
+sending rather than the one before. The run ends with the line code check, in which
+the board reset gives the only clock start.
 
 At full size the HyperRAM steps are followed by recorded solves with host DMA.
 Recording is switched on while 1,024-word DMA_WRITEs to slot 100, outside the ring
@@ -199,8 +200,8 @@ runs the unit test with 600 bursts a phase.
 `make full-top` was run on 886b622 with both sizes side by side, the binary of that
 commit started with the commands that the target gives from c54febf on. The run at
 r = 8 ended with 39 passed and 1 failed after 4,261 s of wall time, and the run at
-r = 12 with 38 passed and 2 failed after 4,868 s. The target therefore fails. Two
-runs of `make full-hram-top` were on the machine at the same time.
+r = 12 with 38 passed and 2 failed after 4,868 s. The target therefore fails. Both
+runs of `make full-hram-top` shared the machine with them.
 
 The result of each step at each size is given below.
 
