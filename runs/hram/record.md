@@ -128,10 +128,10 @@ not looked at in this run.
 
     FAIL looped two-slot list with recording, record readable: record of slot 40 read whole at attempt 30, 5 frames replayed, 0 bad; slot 40: status block 00000000, DMA status 3, sequence 0 not matched (at 68273.2 us)
 
-The copy step fails at r = 12 only, and it had passed at both sizes before. Its own
-checks held. What failed is the read-back of the second copy's record that follows
-them, in which the testbench compares the record with the weight frame of the same
-sequence number.
+The copy step fails at r = 12 only, and it passed at both sizes in the run on
+d241002. Its own checks held. What failed is the read-back of the second copy's
+record that follows them, in which the testbench compares the record with the weight
+frame of the same sequence number.
 
     FAIL copy clears the ring slot's status block: slot 20, old sequence 999; 399 of 1346 reads between copy start and record accepted, 0 non-zero words; after the record: slot 20: status block 0c000496, DMA status 0, sequence 1174 not matched (at 62811.4 us)
       weight frame at 62811 us: link frame 1175, reference set 1, sequence 1174, deficient 2, 59267 cycles
