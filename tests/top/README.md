@@ -201,7 +201,9 @@ runs the unit test with 600 bursts a phase.
 commit started with the commands that the target gives from c54febf on. The run at
 r = 8 ended with 39 passed and 1 failed after 4,261 s of wall time, and the run at
 r = 12 with 38 passed and 2 failed after 4,868 s. The target therefore fails. Both
-runs of `make full-hram-top` shared the machine with them.
+runs of `make full-hram-top` shared the machine with them. `make full-top` on c54febf
+then rebuilt the binary and gave the same PASS and FAIL lines at both sizes, word for
+word, in 5,304 s with the build.
 
 The result of each step at each size is given below.
 
