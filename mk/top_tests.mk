@@ -10,7 +10,7 @@ PVERIFY_VFLAGS  := --build -j $(PVERIFY_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-styl
 PVERIFY_CFLAGS  := -O2 -std=c++17 -ffp-contract=off -I$(CURDIR)/tests/link -I$(CURDIR)/tests/top \
                    -I$(CURDIR)/model
 
-.PHONY: test-link test-top full-top full-hram-top
+.PHONY: test-link test-top full-top full-hram-top full-looped-top
 test: test-link test-top
 full: full-top full-hram-top
 
@@ -149,3 +149,22 @@ full-hram-top: $(PVERIFY_TOP_BIN)
 	echo "full-hram-top: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ---- looped replay lists alone at full size ---------------------------------
+# The one-slot and two-slot looped lists with recording (SR-12) after the
+# first weights, both sizes at once.
+full-looped-top: $(PVERIFY_TOP_BIN)
+	@mkdir -p $(PVERIFY_BUILD)/logs
+	@for references in 8 12; do \
+	    timeout 3600 $(PVERIFY_TOP_BIN) +full +looped_only +references=$$references \
+	        > $(PVERIFY_BUILD)/logs/top_looped_full_r$$references.log 2>&1 & \
+	done; wait; \
+	passed=0; failed=0; \
+	for references in 8 12; do \
+	    log=$(PVERIFY_BUILD)/logs/top_looped_full_r$$references.log; \
+	    grep -E '^(PASS|FAIL)' $$log; \
+	    if tail -n 1 $$log | grep -q '^[1-9][0-9]* passed, 0 failed$$'; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    echo "r = $$references: $$(tail -n 1 $$log)"; \
+	done; \
+	echo "full-looped-top: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -822,12 +822,134 @@ module top_tb;
         end
     endtask
 
+    // Regions, matrices and sample count that the looped lists need when
+    // they run alone (+looped_only).
+    task automatic set_up_looped_lists;
+        reg [31:0] value;
+        bit        ok, ok2;
+        integer    i;
+        realtime   deadline;
+        begin
+            deadline = $realtime + 500 * US;
+            value = 0;
+            while (!value[4] && $realtime < deadline) begin
+                #(5 * US);
+                host_read(HRAM_STATUS, value, ok);
+            end
+            host_write(REPLAY_FIRST, REPLAY_BASE, ok);
+            host_write(REPLAY_LAST, REPLAY_BASE + 5, ok2);
+            ok = ok && ok2;
+            host_write(TRACE_LAST, RING_LAST, ok2);
+            ok = ok && ok2;
+            host_write(TRACE_FIRST, RING_FIRST, ok2);
+            ok = ok && ok2;
+            for (i = 0; i < 2; i = i + 1) begin
+                load_matrix(REPLAY_BASE + i, REPLAY_FRAME_BASE + i, ok2);
+                ok = ok && ok2;
+            end
+            host_write(REPLAY_SAMPLES, ROWS * ANTENNAS - 1, ok2);
+            ok = ok && ok2;
+            host_read(REGION_STATUS, value, ok2);
+            check(ok && ok2 && value[1:0] == 2'd0, "looped lists set up alone",
+                  $sformatf("2 matrices of %0d words in slots %0d and %0d, REGION_STATUS %0x", ROWS * ANTENNAS,
+                            REPLAY_BASE, REPLAY_BASE + 1, value[1:0]));
+        end
+    endtask
+
+    // ---- looped replay lists with recording (SR-12) ---------------------------------
+    task automatic check_looped_lists;
+        reg [31:0] value, earlier;
+        reg [1:0]  status;
+        bit        ok, ok2, good;
+        integer    i, sequence_number, tries, rejected, replayed_before, bad_before, nonzero, replayed;
+        string     text, detail;
+        realtime   deadline;
+        begin
+            // With one slot looping, a DMA_READ of the slot is rejected while
+            // REPLAY or RECORD holds it, and one that falls between two holds
+            // returns the last complete record. With two slots, the record of
+            // the slot not being replayed can be read whole.
+            pause_link(ok);
+            bad_before = sink_bad;
+            replayed_before = sink_frames_replayed();
+            for (i = 0; i < 400; i = i + 1)
+                top_expect_replay(REPLAY_FRAME_BASE + 1);
+            host_write(REPLAY_LIST, REPLAY_BASE + 1, ok2);
+            ok = ok && ok2;
+            host_write(REPLAY_LENGTH, 1, ok2);
+            ok = ok && ok2;
+            host_write(CONTROL, 32'd7, ok2);
+            ok = ok && ok2;
+            source.sending = 1'b1;
+            host_write(DMA_STATUS, 32'h7, ok2);
+            host_write(REPLAY_CONTROL, 32'd3, ok2);
+            ok = ok && ok2;
+            wait_replayed(replayed_before, bad_before, 2);
+            rejected = 0;
+            nonzero = 0;
+            for (tries = 0; tries < 20; tries = tries + 1) begin
+                host_dma(1'b0, 8'(REPLAY_BASE + 1), 16'(RECORD), 8, status, ok2);
+                if (ok2 && status == 2'd3) begin
+                    rejected = rejected + 1;
+                    for (i = 0; i < 8; i = i + 1)
+                        if (dma_words[i] != 32'd0)
+                            nonzero = nonzero + 1;
+                end else if (!ok2 || status != 2'd0 || dma_words[0] == 32'd0 ||
+                             sink_sequence_frame(dma_words[0][15:0]) != REPLAY_FRAME_BASE + 1)
+                    nonzero = nonzero + 1;
+            end
+            host_read(DMA_STATUS, value, ok2);
+            host_write(REPLAY_CONTROL, 32'd0, ok2);
+            #(full_size ? 3000 * US : 100 * US);
+            replayed = sink_frames_replayed() - replayed_before;
+            sink_replay_clear();
+            $sformat(text, "%0d of 20 DMA_READs rejected, %0d wrong words or records, DMA_STATUS %0x, %0d frames replayed, %0d bad",
+                     rejected, nonzero, value[2:0], replayed, sink_bad - bad_before);
+            check(ok && rejected > 0 && nonzero == 0 && value[2] && replayed >= 2 && sink_bad == bad_before,
+                  "looped one-slot list with recording holds DMA_READ off", text);
+
+            host_write(DMA_STATUS, 32'h7, ok);
+            replayed_before = sink_frames_replayed();
+            for (i = 0; i < 400; i = i + 1)
+                top_expect_replay(REPLAY_FRAME_BASE + i % 2);
+            host_write(REPLAY_LIST, REPLAY_BASE, ok2);
+            ok = ok && ok2;
+            host_write(REPLAY_LIST + 16'd1, REPLAY_BASE + 1, ok2);
+            ok = ok && ok2;
+            host_write(REPLAY_LENGTH, 2, ok2);
+            ok = ok && ok2;
+            host_read(16'h0013, earlier, ok2);
+            host_write(REPLAY_CONTROL, 32'd3, ok2);
+            ok = ok && ok2;
+            wait_replayed(replayed_before, bad_before, 3);
+            good = 0;
+            for (tries = 0; tries < 30 && !good; tries = tries + 1) begin
+                check_record(REPLAY_BASE, 1'b0, sequence_number, good, detail);
+                good = good && sink_sequence_frame(sequence_number) == REPLAY_FRAME_BASE &&
+                       sequence_number > earlier[15:0];
+            end
+            host_write(REPLAY_CONTROL, 32'd0, ok2);
+            #(full_size ? 3000 * US : 100 * US);
+            replayed = sink_frames_replayed() - replayed_before;
+            sink_replay_clear();
+            host_write(REPLAY_LENGTH, REPLAY_FRAMES, ok2);
+            ok = ok && ok2;
+            host_write(CONTROL, 32'd1, ok2);
+            ok = ok && ok2;
+            host_write(DMA_STATUS, 32'h7, ok2);
+            source.sending = 1'b1;
+            $sformat(text, "record of slot %0d read whole at attempt %0d, %0d frames replayed, %0d bad; %s",
+                     REPLAY_BASE, tries, replayed, sink_bad - bad_before, detail);
+            check(ok && good && sink_bad == bad_before, "looped two-slot list with recording, record readable",
+                  text);
+        end
+    endtask
+
     task automatic run_hram_steps;
         reg [31:0] value, earlier, later, records_before, next_slot;
         reg [1:0]  status;
         bit        ok, ok2, good;
         integer    i, j, slot, sequence_number, tries, rejected, replayed_before, bad_before, frame;
-        integer    nonzero, replayed;
         realtime   deadline;
         string     text, detail;
         longint    bytes_before, busy_before;
@@ -1132,84 +1254,8 @@ module top_tb;
             check_copy_clears_status(good, text);
             check(good, "copy clears the ring slot's status block", text);
 
-            // ---- looped replay list with recording ----
-            // With one slot looping, a DMA_READ of the slot is rejected while
-            // REPLAY or RECORD holds it, and one that falls between two holds
-            // returns the last complete record. With two slots, the record of
-            // the slot not being replayed can be read whole.
-            pause_link(ok);
-            bad_before = sink_bad;
-            replayed_before = sink_frames_replayed();
-            for (i = 0; i < 400; i = i + 1)
-                top_expect_replay(REPLAY_FRAME_BASE + 1);
-            host_write(REPLAY_LIST, REPLAY_BASE + 1, ok2);
-            ok = ok && ok2;
-            host_write(REPLAY_LENGTH, 1, ok2);
-            ok = ok && ok2;
-            host_write(CONTROL, 32'd7, ok2);
-            ok = ok && ok2;
-            source.sending = 1'b1;
-            host_write(DMA_STATUS, 32'h7, ok2);
-            host_write(REPLAY_CONTROL, 32'd3, ok2);
-            ok = ok && ok2;
-            wait_replayed(replayed_before, bad_before, 2);
-            rejected = 0;
-            nonzero = 0;
-            for (tries = 0; tries < 20; tries = tries + 1) begin
-                host_dma(1'b0, 8'(REPLAY_BASE + 1), 16'(RECORD), 8, status, ok2);
-                if (ok2 && status == 2'd3) begin
-                    rejected = rejected + 1;
-                    for (i = 0; i < 8; i = i + 1)
-                        if (dma_words[i] != 32'd0)
-                            nonzero = nonzero + 1;
-                end else if (!ok2 || status != 2'd0 || dma_words[0] == 32'd0 ||
-                             sink_sequence_frame(dma_words[0][15:0]) != REPLAY_FRAME_BASE + 1)
-                    nonzero = nonzero + 1;
-            end
-            host_read(DMA_STATUS, value, ok2);
-            host_write(REPLAY_CONTROL, 32'd0, ok2);
-            #(full_size ? 3000 * US : 100 * US);
-            replayed = sink_frames_replayed() - replayed_before;
-            sink_replay_clear();
-            $sformat(text, "%0d of 20 DMA_READs rejected, %0d wrong words or records, DMA_STATUS %0x, %0d frames replayed, %0d bad",
-                     rejected, nonzero, value[2:0], replayed, sink_bad - bad_before);
-            check(ok && rejected > 0 && nonzero == 0 && value[2] && replayed >= 2 && sink_bad == bad_before,
-                  "looped one-slot list with recording holds DMA_READ off", text);
-
-            host_write(DMA_STATUS, 32'h7, ok);
-            replayed_before = sink_frames_replayed();
-            for (i = 0; i < 400; i = i + 1)
-                top_expect_replay(REPLAY_FRAME_BASE + i % 2);
-            host_write(REPLAY_LIST, REPLAY_BASE, ok2);
-            ok = ok && ok2;
-            host_write(REPLAY_LIST + 16'd1, REPLAY_BASE + 1, ok2);
-            ok = ok && ok2;
-            host_write(REPLAY_LENGTH, 2, ok2);
-            ok = ok && ok2;
-            host_read(16'h0013, earlier, ok2);
-            host_write(REPLAY_CONTROL, 32'd3, ok2);
-            ok = ok && ok2;
-            wait_replayed(replayed_before, bad_before, 3);
-            good = 0;
-            for (tries = 0; tries < 30 && !good; tries = tries + 1) begin
-                check_record(REPLAY_BASE, 1'b0, sequence_number, good, detail);
-                good = good && sink_sequence_frame(sequence_number) == REPLAY_FRAME_BASE &&
-                       sequence_number > earlier[15:0];
-            end
-            host_write(REPLAY_CONTROL, 32'd0, ok2);
-            #(full_size ? 3000 * US : 100 * US);
-            replayed = sink_frames_replayed() - replayed_before;
-            sink_replay_clear();
-            host_write(REPLAY_LENGTH, REPLAY_FRAMES, ok2);
-            ok = ok && ok2;
-            host_write(CONTROL, 32'd1, ok2);
-            ok = ok && ok2;
-            host_write(DMA_STATUS, 32'h7, ok2);
-            source.sending = 1'b1;
-            $sformat(text, "record of slot %0d read whole at attempt %0d, %0d frames replayed, %0d bad; %s",
-                     REPLAY_BASE, tries, replayed, sink_bad - bad_before, detail);
-            check(ok && good && sink_bad == bad_before, "looped two-slot list with recording, record readable",
-                  text);
+            // ---- looped replay lists with recording ----
+            check_looped_lists;
 
             // ---- device protocol ----
             $sformat(text, "%0d transactions, %0d doubled, longest CS# low %0.3f us, %0d protocol errors: %s",
@@ -1798,6 +1844,15 @@ module top_tb;
         host_read(16'h0011, value, ok2);
         $sformat(text, "%0d frames bit exact, %0d bad, DROPPED %0d", sink_frames_good(), sink_bad, value);
         check(ok && sink_bad == 0 && value > 0, "weights match the model", text);
+
+        // +looped_only goes from the first weights to the looped replay
+        // lists alone.
+        if ($test$plusargs("looped_only")) begin
+            set_up_looped_lists;
+            check_looped_lists;
+            $display("%0d passed, %0d failed", passed, failed);
+            test_exit(failed != 0);
+        end
 
         // +recorded_only goes from the first weights straight to the
         // recorded solves.
