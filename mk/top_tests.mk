@@ -151,7 +151,7 @@ full-hram-top: $(PVERIFY_TOP_BIN)
 
 # ---- looped replay lists alone at full size ---------------------------------
 # The one-slot and two-slot looped lists with recording (SR-12) after the
-# first weights, both sizes at once.
+# first weights, both sizes at once. A run passes only with both steps passed.
 full-looped-top: $(PVERIFY_TOP_BIN)
 	@mkdir -p $(PVERIFY_BUILD)/logs
 	@for references in 8 12; do \
@@ -162,7 +162,8 @@ full-looped-top: $(PVERIFY_TOP_BIN)
 	for references in 8 12; do \
 	    log=$(PVERIFY_BUILD)/logs/top_looped_full_r$$references.log; \
 	    grep -E '^(PASS|FAIL)' $$log; \
-	    if tail -n 1 $$log | grep -q '^[1-9][0-9]* passed, 0 failed$$'; \
+	    if tail -n 1 $$log | grep -q '^[1-9][0-9]* passed, 0 failed$$' && \
+	        grep -q '^PASS looped one-slot list' $$log && grep -q '^PASS looped two-slot list' $$log; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	    echo "r = $$references: $$(tail -n 1 $$log)"; \
 	done; \

@@ -858,12 +858,12 @@ module top_tb;
 
     // ---- looped replay lists with recording (SR-12) ---------------------------------
     task automatic check_looped_lists;
-        reg [31:0] value, earlier;
+        reg [31:0] value, earlier, list_state;
         reg [1:0]  status;
         bit        ok, ok2, good;
         integer    i, sequence_number, tries, rejected, replayed_before, bad_before, nonzero, replayed;
         string     text, detail;
-        realtime   deadline;
+        realtime   mark, deadline, elapsed;
         begin
             // With one slot looping, a DMA_READ of the slot is rejected while
             // REPLAY or RECORD holds it, and one that falls between two holds
@@ -922,14 +922,38 @@ module top_tb;
             host_write(REPLAY_CONTROL, 32'd3, ok2);
             ok = ok && ok2;
             wait_replayed(replayed_before, bad_before, 3);
+
+            // The slot's next frame is read as soon as its solve releases the
+            // column buffer, and its next solve holds it again, so the slot is
+            // free once in every two solves. The host retries for two solves at
+            // the 60,000-cycle limit.
             good = 0;
-            for (tries = 0; tries < 30 && !good; tries = tries + 1) begin
+            tries = 0;
+            mark = $realtime;
+            deadline = $realtime + 2400 * US;
+            while (!good && $realtime < deadline) begin
                 check_record(REPLAY_BASE, 1'b0, sequence_number, good, detail);
                 good = good && sink_sequence_frame(sequence_number) == REPLAY_FRAME_BASE &&
                        sequence_number > earlier[15:0];
+                tries = tries + 1;
             end
-            host_write(REPLAY_CONTROL, 32'd0, ok2);
-            #(full_size ? 3000 * US : 100 * US);
+            elapsed = $realtime - mark;
+
+            // The list is ended through its loop bit, so that it stops at entry
+            // 0. Cleared run would leave the index where it stopped, and the
+            // three-entry lists of the later replay steps would start there.
+            host_write(REPLAY_CONTROL, 32'd1, ok2);
+            ok = ok && ok2;
+            deadline = $realtime + (full_size ? 6000 : 500) * US;
+            value = 1;
+            while (value[0] && $realtime < deadline) begin
+                #(5 * US);
+                host_read(REPLAY_CONTROL, value, ok2);
+            end
+            host_read(REPLAY_STATUS, list_state, ok2);
+            ok = ok && ok2;
+            pause_link(ok2);
+            ok = ok && ok2;
             replayed = sink_frames_replayed() - replayed_before;
             sink_replay_clear();
             host_write(REPLAY_LENGTH, REPLAY_FRAMES, ok2);
@@ -938,10 +962,10 @@ module top_tb;
             ok = ok && ok2;
             host_write(DMA_STATUS, 32'h7, ok2);
             source.sending = 1'b1;
-            $sformat(text, "record of slot %0d read whole at attempt %0d, %0d frames replayed, %0d bad; %s",
-                     REPLAY_BASE, tries, replayed, sink_bad - bad_before, detail);
-            check(ok && good && sink_bad == bad_before, "looped two-slot list with recording, record readable",
-                  text);
+            $sformat(text, "record of slot %0d read whole: %0d, at attempt %0d, %0.1f us after the first, %0d frames replayed, %0d bad, list ended at entry %0d; %s",
+                     REPLAY_BASE, good, tries, elapsed / US, replayed, sink_bad - bad_before, list_state[5:0], detail);
+            check(ok && good && sink_bad == bad_before && !value[0] && list_state[5:0] == 6'd0,
+                  "looped two-slot list with recording, record readable", text);
         end
     endtask
 
