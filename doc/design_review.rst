@@ -360,8 +360,20 @@ The findings of both reviews are listed in the table below.
        and is corrected; the one-slot step now requires every read to be
        rejected with DMA_STATUS[2] or to return the complete record of the
        replayed frame, and at least one rejection. At full size (make full-hram-top,
-       working tree after d241002) the two-slot step fails at r = 8 and
-       r = 12, with no whole record of slot 40 in 30 attempts, and is open.
+       working tree after d241002) the two-slot step failed at r = 8 and
+       r = 12, with no whole record of slot 40 in 30 attempts. The limit was
+       the step's own: the host reads the slot just after the weight frame of
+       its solve, when the replay reader starts the slot's next frame, and
+       the 30 attempts ended 22 us after the first, inside that read's hold
+       of 402 us (r = 8) and 412 us (r = 12). The slot is then free for 643
+       and 813 us until its next solve, once in every two solves (make
+       full-looped-top on the working tree of 0ed2e8c with a monitor of the
+       slot holds). The host now retries for two solves at the 60,000-cycle
+       limit, and the list is ended through its loop bit and must end at
+       entry 0. make full-looped-top on 0ed2e8c: whole record at attempt 503
+       (r = 8) and 495 (r = 12), 491 and 511 us after the first. Passes.
+       Given a looped list of slot 40 alone, the step fails at r = 8 with no
+       whole record in 2.4 ms (3,212 attempts).
    * - SR-13
      - DOMAIN_RESET = 1 resets the core domain alone (specification, section 10)
        and test-top uses it, but the clock and reset plan (section 3) says that a

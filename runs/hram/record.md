@@ -60,3 +60,60 @@ The recorded-solve step fails on the RTL before 9b42e22 at r = 12 with 60,249 to
 at full size before; at full size none of the host's 30 attempts read a whole
 record of the slot, and the cause has not been looked at.
 
+## The two-slot list at full size (SR-12)
+
+The two-slot step failed at full size because its limit of 30 read attempts held
+only for short frames. The step reads the record of slot 40 as soon as the weight
+frame of that slot's solve has arrived. The solve has then released its column
+buffer, so the replay reader has already started the slot's next frame and holds
+the slot for the read of its 8,192 words. A rejected DMA_READ of the status block
+takes about 0.75 us, so the 30 attempts had ended 22 us after the first, every
+one inside that hold and rejected with status 3. The slot is free from the end of the
+read until its next solve starts, once in every two solves. With short frames the
+read takes a few microseconds. The record was read there at the fifth attempt
+before the 16-word read segments of e53e331, and at the twentieth, 41.4 us after
+the first, on 0ed2e8c (`make test-top`), so the old limit was close to failing in
+CI as well.
+
+This was shown by `make full-looped-top` on a working tree equal in function to
+0ed2e8c, with a monitor of the slot manager's hold requests for slot 40 and a line
+for every attempt. The r = 8 log reads as follows (attempts 2 to 29 and 31 to 501
+left out).
+
+    DIAG 13805.16 us: REPLAY hold of slot 40 requested
+    DIAG attempt 1 ended at 13833.27 us (0.80 after the first began): 0, slot 40: status block 00000000, DMA status 3, sequence 0 not matched
+    DIAG 13834.48 us: RECORD hold of slot 40 released
+    DIAG attempt 30 ended at 13854.67 us (22.20 after the first began): 0, slot 40: status block 00000000, DMA status 3, sequence 0 not matched
+    DIAG 14207.14 us: REPLAY hold of slot 40 released
+    DIAG attempt 502 ended at 14207.57 us (375.10 after the first began): 0, slot 40: status block 00000000, DMA status 3, sequence 0 not matched
+    DIAG attempt 503 ended at 14323.87 us (491.40 after the first began): 1, slot 40: sequence 252, frame 50000, 0 words differ
+
+The hold times of slot 40 in that run are given below. The period of the list is
+two solves, taken between weight frames.
+
+| Figure | r = 8 | r = 12 |
+|---|---|---|
+| REPLAY hold for the read of the slot's next frame | 402.0 us | 411.7 us |
+| slot free from the end of that read to its next solve | 643.1 us | 813.4 us |
+| period of the list, two solves | 2,032 us | 2,371 us |
+
+The host now retries for two solves at the 60,000-cycle limit (2.4 ms), which is
+longer than the period, so the free time of the slot always falls inside it. The
+step also ends the list through its loop bit and requires it to end at entry 0.
+Clearing the run bit, as before, left the list index at 0 or 1 depending on the
+timing, and the three-entry lists of the later replay steps would have started
+from there.
+
+| Run | r = 8 | r = 12 |
+|---|---|---|
+| 30 attempts (d241002 with the testbench of 5936bfc before its last two edits, `make full-hram-top`) | FAIL, no whole record in 30 attempts | FAIL, no whole record in 30 attempts |
+| two solves (0ed2e8c, `make full-looped-top`) | PASS, whole record at attempt 503, 491.4 us after the first | PASS, at attempt 495, 510.8 us after the first |
+
+`make full-looped-top` on 0ed2e8c closed with 8 passed and 0 failed at each size
+in 17 minutes of wall time, the build included, and `make test-top` on 0ed2e8c
+with 57 passed and 0 failed in 5 minutes. The step was also seen to fail on a bad
+input: in a copy of the testbench of 0ed2e8c that gives the step a looped list of
+slot 40 alone, it read no whole record in 3,212 attempts over 2,400.3 us (r = 8
+only, `+full +looped_only`, 7 passed and 1 failed). The REPLAY hold of about 400 us is
+longer than the estimate of about 340 us for a full-size read in the specification
+(section 11.4), and the difference was not examined.

@@ -60,8 +60,8 @@ in order.
 | trace past one ring wrap with host DMA | TRACE_WRAPS rises while DMA reads return the replay matrix, no copy skipped, no weight frame bad; HyperRAM data rate and CS# low time printed |
 | trace records after the wrap         | the last 3 records equal the samples and the model   |
 | copy clears the ring slot's status block | with the link paused and then resumed with trace on, every DMA_READ of the second copy's status block that is accepted after TRACE_NEXT has passed the slot and answered before TRACE_RECORDS counts its record returns zeros, at least one such read is accepted, and the record then read back is the new matrix's |
-| looped one-slot list with recording rejects DMA_READ | after 2 replayed weight frames, 20 of 20 DMA_READs of the slot's status block get status 3 with zeros, DMA_STATUS[2] set, at least 2 frames replayed bit exact in the loop |
-| looped two-slot list with recording, record readable | the record of the first slot, from a frame replayed in this loop, is read whole within 30 attempts while the list runs, no weight frame bad |
+| looped one-slot list with recording holds DMA_READ off | after 2 replayed weight frames, each of 20 DMA_READs of the slot's status block is rejected with status 3 and zeros or returns the complete record of the replayed frame, at least one is rejected, DMA_STATUS[2] set, at least 2 frames replayed bit exact in the loop |
+| looped two-slot list with recording, record readable | the record of the first slot, from a frame replayed in this loop, is read whole while the list runs, within two solves at the 60,000-cycle limit (2.4 ms), no weight frame bad; the loop bit is then cleared, and the list must end at entry 0 |
 | HyperRAM protocol                    | no error flagged by the device model                 |
 | replay frames torn by failed reads, counted | with RESET# held low through HRAM_CONTROL[1] while the list of three slots runs: REPLAY_STATUS[15:8] up by 3 and [31:16] unchanged, TORN up by 3, no weight frame, REPLAY_CONTROL[0] cleared at the list end, the controller ready again, no device protocol error, the rule below holds exactly (SR-16) |
 | replay frame with a read time-out torn and counted | the device gives no strobe for the first of the four read segments of the first frame of a list of three (SR-8): exactly one silent read, REPLAY_STATUS[15:8] up by 1 and [31:16] up by 2, TORN up by 1, SOLVED up by 2, the other two frames replayed bit exact and no other weight frame, no device protocol error, the rule below holds exactly |
@@ -138,6 +138,16 @@ equal the samples and the model. The engine start is taken from the engine itsel
 because no port shows it. `make full-hram-top` runs the HyperRAM steps and this step
 at r = 8 and at r = 12, without the link dropouts of `make full-top`, and
 `+full +recorded_only` runs this step alone after the first weights.
+
+The two-slot step reads the first slot just after the weight frame of its solve,
+when the replay reader starts that slot's next frame. At full size the read holds
+the slot for about 400 us, so the host retries for two solves at the 60,000-cycle
+limit, which always contain the time between the end of that read and the slot's
+next solve.
+`make full-looped-top` runs the two looped-list steps alone at r = 8 and at r = 12
+(`+full +looped_only`). After the first weights it sets the regions and loads the
+two slots (step "looped lists set up alone"), and a run passes only when both
+looped-list steps pass.
 
 ## 2. Link unit tests
 
