@@ -373,7 +373,8 @@ The findings of both reviews are listed in the table below.
        entry 0. make full-looped-top on 0ed2e8c: whole record at attempt 503
        (r = 8) and 495 (r = 12), 491 and 511 us after the first. Passes.
        Given a looped list of slot 40 alone, the step fails at r = 8 with no
-       whole record in 2.4 ms (3,212 attempts).
+       whole record in 2.4 ms (3,212 attempts). make full-hram-top on a clean
+       clone of 482fb85: the step passes at both sizes (attempts 501 and 502).
    * - SR-13
      - DOMAIN_RESET = 1 resets the core domain alone (specification, section 10)
        and test-top uses it, but the clock and reset plan (section 3) says that a

@@ -117,3 +117,26 @@ slot 40 alone, it read no whole record in 3,212 attempts over 2,400.3 us (r = 8
 only, `+full +looped_only`, 7 passed and 1 failed). The REPLAY hold of about 400 us is
 longer than the estimate of about 340 us for a full-size read in the specification
 (section 11.4), and the difference was not examined.
+
+`make full-hram-top` on a clean clone of 482fb85 took 78 minutes and closed with
+28 passed and 0 failed at r = 8, and 27 passed and 1 failed at r = 12. The
+two-slot step passed at both sizes within the whole HyperRAM sequence (whole record
+at attempt 501, 490.1 us after the first, and at attempt 502, 513.1 us after the
+first). Recorded solves with DMA_WRITEs running kept 50,807 and 59,274 cycles, and
+the device model flagged no protocol error in 27,641 and 28,747 transactions, with
+CS# low for at most 0.880 us. `make full-looped-top` and `make test-top` on the
+same clone gave the results of 0ed2e8c (2 of 2 runs, 57 of 57 steps).
+
+The step that failed at r = 12 is "copy clears the ring slot's status block". Its
+record check ran at 62,811.4 us, in the same microsecond as the weight frame of
+that record (sequence 1174) reached the weight link sink:
+
+    FAIL copy clears the ring slot's status block: slot 20, old sequence 999; 399 of 1346 reads between copy start and record accepted, 0 non-zero words; after the record: slot 20: status block 0c000496, DMA status 0, sequence 1174 not matched (at 62811.4 us)
+      weight frame at 62811 us: link frame 1175, reference set 1, sequence 1174, deficient 2, 59267 cycles
+
+TRACE_RECORDS rises when the record's status block is written, which can come
+before the sink has decoded the weight frame from the weight link. The status
+block itself was complete and not zero, so this looks like a race in the testbench
+between the record count and the sink, not a fault in the image. The step runs
+before the looped lists, and the commits of this branch change nothing that runs
+before them. It is left as a listed miss and has not been fixed.
