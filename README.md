@@ -177,12 +177,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    * The review of the HyperRAM design (SR-7 to SR-16, doc/design_review.rst) is
      fixed. The crossing bounds of SR-15 are checked by the route report but have
      not been run on the complete image, which has not been routed.
-   * In `make full-hram-top` the looped two-slot list step (SR-12) fails at full
-     size: no whole record of its slot was read in 30 attempts, at r = 8 and at
-     r = 12 (27 of 28 steps each, d241002 with the testbench of 5936bfc before its
-     last two edits). It passes with short frames in CI; the cause is not
-     investigated. The same run measured recorded solves with DMA_WRITEs running at
-     exactly the unrecorded counts, 50,807 (r = 8) and 59,274 (r = 12) cycles (SR-7).
+   * In `make full-hram-top` on a clean clone of 482fb85 the step "copy clears the
+     ring slot's status block" fails at r = 12 (27 of 28 steps, 28 of 28 at
+     r = 8). Its record check ran in the same microsecond as the record's weight
+     frame reached the testbench's weight sink, which looks like a race in the
+     testbench (runs/hram/record.md). The looped two-slot list step (SR-12), which
+     failed at full size within its old limit of 30 attempts, passes at both sizes.
+     Recorded solves with DMA_WRITEs running keep the unrecorded counts, 50,807
+     (r = 8) and 59,274 (r = 12) cycles (SR-7).
    * The SR-8 and SR-10 cases run in the trace port testbench; no top-level step
      plants a read time-out or an hram reset timed to a record burst.
    * A slot replayed under a SIZE with the same m x n but another shape is solved
