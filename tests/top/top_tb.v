@@ -292,6 +292,7 @@ module top_tb;
         reg [1:0] status;
         reg [31:0] first_status [0:7];
         bit ok;
+        realtime deadline;
         begin
             good = 0;
             sequence_number = -1;
@@ -300,6 +301,14 @@ module top_tb;
             for (i = 0; i < 8; i = i + 1)
                 first_status[i] = dma_words[i];
             sequence_number = first_status[0][15:0];
+
+            // A record can be complete before the sink has its weight frame,
+            // which leaves the transmitter only once the whole frame is in the
+            // weight FIFO (15.6 us after the last trailer word at r = 12).
+            deadline = $realtime + 40 * US;
+            while (ok && status == 2'd0 && first_status[0] != 32'd0 &&
+                   sink_sequence_words(sequence_number) < 4 && $realtime < deadline)
+                #(1 * US);
             frame = sink_sequence_frame(sequence_number);
             words = sink_sequence_words(sequence_number);
             if (!ok || status != 2'd0 || first_status[0] == 32'd0 || frame < 0 || words < 4) begin
