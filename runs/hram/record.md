@@ -138,5 +138,8 @@ TRACE_RECORDS rises when the record's status block is written, which can come
 before the sink has decoded the weight frame from the weight link. The status
 block itself was complete and not zero, so this looks like a race in the testbench
 between the record count and the sink, not a fault in the image. The step runs
-before the looped lists, and the commits of this branch change nothing that runs
-before them. It is left as a listed miss and has not been fixed.
+before the looped lists, and the same step fails with the same line on 886b622,
+before the two-slot fix (r = 12, `+full +hram_only`). It is left as a listed miss
+and has not been fixed. The same run of 886b622 also failed the old two-slot step
+at full size as before ("record of slot 40 read whole at attempt 30 ... DMA status
+3") and was stopped after the HyperRAM protocol step.
