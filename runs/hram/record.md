@@ -244,4 +244,7 @@ the device model flagged no protocol error in 27,641 and 28,747 transactions, wi
 CS# low for at most 0.880 us. `make full-looped-top` and `make test-top` on the
 same clone gave the results of 0ed2e8c (2 of 2 runs, 57 of 57 steps).
 The step that failed at r = 12 in that run is the copy step of the section above,
-with the same cause.
+with the same cause. The same step fails with the same line on 886b622, before the
+two-slot fix (r = 12, `+full +hram_only`), and that run also failed the old
+two-slot step at full size ("record of slot 40 read whole at attempt 30 ... DMA
+status 3"). It was stopped after the HyperRAM protocol step.
