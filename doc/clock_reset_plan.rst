@@ -145,7 +145,10 @@ receiver, supervisor and transmitter after them. ``make pnr`` reports the larges
 routed delay between each pair of clocks and checks it against the period of the
 faster clock of the pair, which is the skew bound of the Gray-coded pointers and
 counters and covers every bound of the tables below. A path between two pins with
-no clock is listed without a bound.
+no clock is listed without a bound. On the routed image of ae12b88 (seed 11) every
+crossing is inside its bound, the closest being the receiver's reset pipe from
+core_clock to rx_clock at 6.81 ns against 8.00 ns (runs/full_image/record.md, tenth
+run).
 
 .. table:: Crossings
 
@@ -622,29 +625,32 @@ and must pass it and fail ten altered copies, among them an input register moved
 into the fabric, gearing in another I/O cell, an edge clock on a general wire and
 a USB PLL fed back before its buffer.
 
-The results on the routed images of e54b8cb are given below (runs/io_budget/record.md).
+The results on the routed images are given below (runs/io_budget/record.md and
+runs/full_image/record.md, tenth run).
 
-.. table:: Check results, e54b8cb
+.. table:: Check results on routed images
 
-   ====  ==========  ======================================================
-   Seed  Checks      Failed
-   ====  ==========  ======================================================
-   42    173 of 174  USB PLL feedback taken before the primary clock buffer
-   11    173 of 174  USB PLL feedback taken before the primary clock buffer
-   ====  ==========  ======================================================
+   ========  ====  ==========  ======================================================
+   Commit    Seed  Checks      Failed
+   ========  ====  ==========  ======================================================
+   e54b8cb   42    173 of 174  USB PLL feedback taken before the primary clock buffer
+   e54b8cb   11    173 of 174  USB PLL feedback taken before the primary clock buffer
+   ae12b88   11    176 of 176  none
+   ========  ====  ==========  ======================================================
 
 5.6 Known issues
 ----------------
 
 The issues below stand until the fix or the figure named is in place.
 
-1. The USB PLL takes its feedback from CLKOP before the primary clock buffer, so
-   the pin registers are clocked 2.000 to 3.500 ns (A) after the pin clock. The
-   input hold margin is -2.300 ns, the output setup margin 0.000 ns and the first
-   write word's margin -2.170 and -3.440 ns. A trial with a DCCA instantiated after the PLL and CLKFB on its
-   output routed the feedback from the primary clock network on dedicated wires
-   (runs/io_budget/record.md), which gives the first column of the USB margins.
-   ``clocks.v`` has not been changed.
+1. On the routed images of e54b8cb the USB PLL takes its feedback from CLKOP
+   before the primary clock buffer, so the pin registers are clocked 2.000 to
+   3.500 ns (A) after the pin clock, and the input hold margin is -2.300 ns.
+   Since 3b2864c ``clocks.v`` puts a DCCA after CLKOP and takes CLKFB from its
+   output, and the routed image of ae12b88 (seed 11) has the feedback on the
+   primary clock network, so the first column of the USB margins applies. The
+   routed delay of the data pins' output enable on that image was not read, so
+   the first write word's margin is not recomputed.
 2. With the feedback fixed, the first write word still has only 0.060 ns on
    seed 11, because the output enable of the data pins comes from a fabric
    register over 5.940 ns of routed delay. Driving the data pins one cycle before

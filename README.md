@@ -68,15 +68,23 @@ The solver subsystem is built at full size (8 lanes, 8 column banks, 256 x 44
 columns) and matches the bit-exact model bit for bit. The platform, with every pin,
 both PLLs, the LVDS links, the USB bridge with host DMA, and the HyperRAM controller,
 trace copier and replay path, runs end to end in the top-level testbench against a
-HyperRAM device model: replayed matrices give weights equal to the model bit for bit,
+HyperRAM device model. Replayed matrices give weights equal to the model bit for bit,
 at full size too, and trace records read back by DMA equal the captured samples and
-the model's R, Q^H B and weights (5936bfc, `make test-top`, 54 of 54; 4c9e101,
-`make full-hram-top`, runs/hram/record.md). The whole image, HyperRAM side included,
-packs into 92.0 percent of the LUT sites and all 208 block RAMs (2d5101c, `make fit`).
-It has not been routed yet. The image without the HyperRAM side was placed and routed
-on four seeds, each with a packed bitstream, and each missed one clock: rx on 776a735
-without anchors, tx on two seeds of e54b8cb with anchors (runs/full_image/record.md,
-seventh and eighth runs). No routed image meets every clock yet.
+the model's R, Q^H B and weights (`make test-top`, `make full-hram-top`,
+runs/hram/record.md). The whole image packs into 92 percent of the LUT sites, all 208
+block RAMs and 108 multipliers, and its synthesized netlist replays a matrix bit for
+bit in the gate-level test (6c7cda9, `make signoff-gate-top`).
+
+The complete image is placed with every block RAM and multiplier on a floorplan site
+(doc/floorplan.rst). `make pnr-flow` on a clean clone of ae12b88 routed seed 11 with
+every clock met: core 56.19 MHz (50), rx 135.01 (125), tx 172.62 (125), usb 138.48
+(100) and hram 157.75 (50), no hold violation, every clock crossing inside its bound,
+176 of 176 I/O checks and a packed bitstream (runs/full_image/record.md, tenth run).
+The netlist of ae12b88 differs from the RTL in 24 compare cells that Yosys maps
+wrongly (known issue 13), so that image is a timing result only.
+
+Release 1.0 is not made: its image must be routed from a netlist that equals the RTL,
+and the run of 1a082c7 that does so had not finished when this status was written.
 Every figure below names the commit and the record in runs/ that it comes from.
 
 ### Met
@@ -97,11 +105,11 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Receiver and transmitter logic at 167 MHz | 179.9-197.2 and 173.2-177.2 MHz on four seeds | 2986b92, runs/ooc/lvds_link.md |
 | Receive I/O on the real pins | places and routes, edge clock across banks 7 and 6 on dedicated routing | 6b115c8, runs/rx_io/record.md |
 | Link training and clock loss | lock 320 to 334 us after live data or the clock returns; loss flagged 0.17 us after the stop; a 48 ns stop retrains | 1a432ad, `make test-link` |
-| Top level, CI steps | 54 of 54 (5936bfc; 53 of 53 on 8cfc847): weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, and the HyperRAM steps below | 5936bfc and 8cfc847, `make test-top` on clean clones |
+| Top level, CI steps | 58 of 58: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, and the HyperRAM steps below | 1a082c7, `make test` on a clean clone |
 | Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 3 of 3 replayed matrices bit for bit, 5 trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, 23 of 23 steps at each size; trace with host DMA at 104.6 and 101.2 MB/s of the device's 200 MB/s; 0 protocol errors in 3,696 and 4,116 transactions | 4c9e101, `make full-hram-top`, runs/hram/record.md |
 | Replay and trace in the whole image (short frames) | matrices loaded by DMA and replayed give weights bit for bit, link frames dropped and counted; trace records read back by DMA equal the samples and the model's R, Q^H B and weights, also past three wraps of the ring with host DMA running (79.6 MB/s of data); slot 190, a range past the slot end, a write into the ring and a write to a slot held by replay rejected; no HyperRAM protocol error in 208 transactions | 7391b38, `make test-top` |
-| HyperRAM controller against the device model | 8 of 8 runs (8cfc847; 7 of 7 on 7391b38), a slow DDRDLLA lock with no transaction before it among them: bursts of 1 to 256 words at latency 6 and 4, segments within tCSM (CS# low at most 2.9 us), latency doubled by RWDS, identification and CR0, an hram reset in mid-burst with an access right after it, on Verilator and Icarus; four planted device faults caught | 7391b38, `make test-hram` |
-| I/O cell use and clock routing (`flow/io_check.py`) | rx trial 42 of 42 and HyperRAM trial 34 of 34 checks; on e54b8cb seeds 42 and 11 every port's gearing or I/O register sits in its pad's I/O logic and every edge clock is on dedicated wires (173 of 174, the USB PLL feedback fails, known issue 11) | 189931b, runs/io_budget/record.md |
+| HyperRAM controller against the device model | 8 of 8 runs, a slow DDRDLLA lock with no transaction before it among them: bursts of 1 to 256 words at latency 6 and 4, read segments of 16 and write segments of 32 words (CS# low at most 0.880 us against the 1 us tCSM), latency doubled by RWDS, identification and CR0, an hram reset in mid-burst with an access right after it, on Verilator and Icarus; four planted device faults caught | 886b622 and 1a082c7, `make test-hram` on clean clones |
+| I/O cell use and clock routing (`flow/io_check.py`) | rx trial 42 of 42 and HyperRAM trial 34 of 34 checks; on the routed complete image every port's gearing or I/O register sits in its pad's I/O logic, every edge clock is on dedicated wires and the USB PLL feedback comes from the pin registers' primary clock (176 of 176) | 189931b and ae12b88 seed 11, runs/io_budget/record.md, runs/full_image/record.md (tenth run) |
 | HyperRAM PHY and controller on the bank 3 pins | places and routes alone, core 162.97 MHz, hram 166.03 MHz, no hold violation, bitstream packs; out of context at 67 MHz: core 137.3 and 158.1, hram 155.9 and 155.1 MHz | 329416c, runs/hram_io/record.md, runs/ooc/hyperram.md |
 | Subsystem trace port | 291 checks (5936bfc; 258 on 7391b38) of every copied sample and streamed R word against the model, and of replay reads and record bursts that fail (SR-8, SR-10, SR-11); a held trace port delays the next solve (86 to 2,362 cycles) and never the current one; wrapped and unwrapped identical over 194,854 cycles with the trace port in use | 7391b38, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
 | Top level at full rate (`make full-top`) | 17 of 17 at r = 8 and at r = 12; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES exactly, none torn; nine DR-04 dropouts each torn, counted and relocked | f77ee0f, tests/top/README.md |
@@ -109,9 +117,11 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
 | Routing demand after the bank slices and anchors | peak tile demand 442 to 219, default router 134,879 to 75,502 arcs left at about the same time | 776a735 and c1dee36, runs/full_image/record.md |
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
-| Line coverage, 90 percent target | top-level testbench 96.1 percent of the image's RTL lines (3,827 of 3,984, 57 of 57 steps); subsystem testbench 98.9 percent (b767d1c); the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | 7782ac4, `make signoff-coverage-top`, runs/signoff/record.md section 8.3 |
+| Line coverage, 90 percent target | top-level testbench 96.1 percent of the image's RTL lines (3,830 of 3,986, 58 of 58 steps); subsystem testbench 98.9 percent (b767d1c); the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | 6c7cda9, `make signoff-coverage-top`, runs/signoff/record.md |
 | Four-state reset runs | no unknown control output; the whole image's run (2 of 2) is in CI | c7028af and 6606f63, runs/signoff/record.md sections 1 and 8 |
-| Gate-level smoke test of the subsystem | netlist solves a 13 x 5 case bit for bit (22 of 22); the netlist carries the capture writer's inverted comparison of known issue 13, which this case does not reach | 52a0e37, `make signoff-gate`, runs/signoff/record.md section 8 |
+| Gate-level smoke test of the whole image | the flow's netlist replays a matrix loaded by DMA bit for bit (9 of 9); 7 of 9 on b5f9d3c, whose netlist had the inverted compares of known issue 13 | 6c7cda9, `make signoff-gate-top`, runs/signoff/record.md section 8 |
+| Constant compares in the netlist (`make signoff-compares`, in CI) | 232 of 232 compares with no constant left operand; 24 failures on 374b0c8 and 7 of 7 found in tests/cases/constant_compares.v | 6c7cda9, runs/signoff/record.md section 8 |
+| Gate-level smoke test of the subsystem | netlist solves a 13 x 5 case bit for bit (22 of 22) | 6c7cda9, `make signoff-gate`, runs/signoff/record.md |
 | Deletion guard | every rule deletes through mk/build_guard.sh; a rule pointed at /bin stops before rm; 24 of 24 checks, 16 fail with a guard that accepts everything | 6606f63, `make test-build-guard`, runs/signoff/record.md section 8.2 |
 | Planted faults | 3 of 3 caught | d62b5bd, runs/faults/record.md |
 | Column scale of each pivot in CI (`make engine-scale`) | 9 cases, 90 of 90 checks; planted neighbour and column-0 scale faults fail 27 and 15 checks | 1887827, runs/area/engine_control.md |
@@ -125,34 +135,22 @@ Every figure below names the commit and the record in runs/ that it comes from.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. No routed image meets every clock yet, and the complete image with the HyperRAM
-   side has not been routed. Without that side, `make pnr-flow` routed two seeds
-   against the LPF: seed 11 of 776a735 (no anchors) misses rx at 110.71 MHz on the
-   link training logic spread over 124 tiles, and seed 42 of e54b8cb (anchors of
-   c1dee36) meets core, rx, usb and hram but misses tx at 102.50 MHz on the frame
-   counter's enable (12 cells, 7.20 ns of route), as does seed 11 at 106.93 MHz; the
-   other two seeds of e54b8cb were stopped by mistake (runs/full_image/record.md,
-   seventh and eighth runs). 33dfdab registers the training controls, the tx counters and
-   the bridge output, which lifted the units out of context (rx 200.1 and 194.2,
-   tx 194.5 and 194.9 MHz at 167 MHz), but no image with it has been routed. The
-   complete image of 329416c placed with core estimates of 35 to 39 MHz, from the
-   capture writer's ready crossing the die into the replay reader, which 7c10324
-   registers; the run of 7c10324 still had 41,000 to 121,000 arcs left after about
-   11,500 s of routing, clearing about 2.4 a second on the best seed, where the
-   82 percent image had finished by 10,604 s. Its routing demand estimate peaks at
-   262 against 219. 3998d6e
-   registers the replay reader's word load and the FIFO full flag, and 2d5101c cuts
-   the decoder's disparity check to one LUT; on one placement of 2d5101c the setup
-   estimate of flow/placed_timing.py has no rx endpoint over 8 ns and a core worst
-   path of 18.40 ns, inside the engine (runs/full_image/record.md). A full place and
-   route takes 3 to 4.5 hours a seed for the 82 percent image, not yet the 3 hours
-   wanted, and longer for the complete one.
+1. The routed image with every clock met (ae12b88, seed 11) was synthesized before
+   1a082c7, so its netlist differs from the RTL in the 24 compare cells of item 13
+   and is a timing result only. The same floorplan on the netlist of 1a082c7, which
+   equals the RTL in the gate-level test, was placed on four seeds and was still
+   routing when this status was written (runs/full_image/record.md, tenth run). A
+   seed took 1,471 s to pack and place and 12,094 s to route on a machine that also
+   ran eight other jobs, so a four-seed run started at the beginning of a session
+   lands about four hours later. Seeds 7, 23 and 42 of ae12b88 had 1,760 to 7,772
+   arcs left after about 12,400 s of routing when this was written.
 2. No region constraint is used: with nextpnr 0.11.1 the static placer's legaliser
    did not finish with regions, and the HeAP placer found no legal site for a carry
-   chain. Only the block RAMs of the rx bridge, the weight FIFO and the weight output
-   are fixed beside their pins (flow/anchors.py, c1dee36). The rest of the platform
-   logic is placed freely and spreads far from its pins, which sets the rx and tx
-   estimates of item 1 (doc/floorplan.rst).
+   chain. Every block RAM and multiplier has a fixed site instead (flow/anchors.py,
+   doc/floorplan.rst), and the logic follows them. The worst core path of the
+   routed image (17.80 ns, 185 tiles) runs from the capture writer's compares
+   through a LUT that Yosys shares with the receiver's read side, placed beside the
+   receiver's block RAMs at the left pins, and back to the writer.
 3. The constant nets are routed from one driver each across the die. On 776a735
    `$PACKER_GND_NET` had 2,979 sinks (2,125 of them distributed RAM address bits)
    and `$PACKER_VCC_NET` 384. Local constant drivers (flow/constants.py) moved
@@ -168,8 +166,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    context (3,000 planned). Per-unit counts after the cuts are in runs/area/. The
    HyperRAM side raised the packed image from 68,290 to 76,923 LUT sites (81.6 to
    92.0 percent, 776a735 and 7391b38); 48e87d6 cut 944 of them, and later fixes
-   and registers leave 76,940 (92.0 percent, 2d5101c). The complete image routes
-   several times slower than the 82 percent one (item 1).
+   and registers leave 76,940 (92.0 percent, 2d5101c); 1a082c7 packs 77,121
+   (92.2 percent). With every hard block on a floorplan site the complete image
+   routes in about the time of the 82 percent one (item 1).
 5. Block RAMs: all 208 against 142 planned (8cfc847). Each lane keeps its q cache
    and d store in five block RAMs (40 in all) instead of about 1,700 LUTs each, and
    each column bank buffer and the R store take one 2,048 x 9 block per 9 bits
@@ -180,30 +179,28 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 6. The whole subsystem out of context at 67 MHz was placed (92 percent, before the
    area cuts) but not routed (runs/ooc/qrd_subsystem.md), so its figure is open.
 7. HyperRAM side, open points:
-   * The review of the HyperRAM design (SR-7 to SR-16, doc/design_review.rst) is
-     fixed. The crossing bounds of SR-15 are checked by the route report but have
-     not been run on the complete image, which has not been routed.
    * In `make full-hram-top` on a clean clone of 482fb85 the step "copy clears the
-     ring slot's status block" fails at r = 12 (27 of 28 steps, 28 of 28 at
-     r = 8). Its record check ran in the same microsecond as the record's weight
-     frame reached the testbench's weight sink, which looks like a race in the
-     testbench (runs/hram/record.md). The looped two-slot list step (SR-12), which
-     failed at full size within its old limit of 30 attempts, passes at both sizes.
-     Recorded solves with DMA_WRITEs running keep the unrecorded counts, 50,807
-     (r = 8) and 59,274 (r = 12) cycles (SR-7).
-   * The SR-8 and SR-10 cases run in the trace port testbench; no top-level step
-     plants a read time-out or an hram reset timed to a record burst.
+     ring slot's status block" failed at r = 12 (27 of 28 steps, 28 of 28 at
+     r = 8), and `make full-top` on 886b622 and c54febf failed it in the same way.
+     The record was read back before the testbench's weight sink had its weight
+     frame, which leaves the transmitter only once the whole frame is in the
+     weight FIFO. f2912ae makes the record check wait up to 40 us for the sink.
+     `make full-hram-top` and `make full-top` on f2912ae were still running when
+     this was written.
+   * The HyperRAM figures of the clock and reset plan (section 5) are assumed,
+     since the project names no part. The 150 us power-up time is not waited for,
+     the DDRDLLA lock time (10 us) is assumed, and the word alignment of the read
+     gearing is shown only by the simulation models.
    * A slot replayed under a SIZE with the same m x n but another shape is solved
      from the wrong elements; the specification (section 11.4) makes that the host's
      rule.
-   * `make full-top` (the link dropouts with the HyperRAM steps at full size) has
-     not been run.
+   * At full size the top-level scenario returns after the line code check, so the
+     SR-16, SR-8 and SR-10 steps, the replay list index step and the resets of each
+     domain run only with short frames. The replay read of a full-size slot holds it
+     for about 400 us against the specification's estimate of about 340 us (section
+     11.4); the difference was not examined.
    * The board needs a second pin on the RWDS net (hram_rwds_sense, M17), because
      nextpnr takes DQSBUFM's DQSI only from a pad input with no other user.
-   * tCSM is taken as 4 us (assumed, industrial grade). A 105 degree part allows
-     1 us, which the 128-word segments exceed. The 150 us power-up time is not
-     waited for, the DDRDLLA lock time (10 us) is assumed, and the word alignment
-     of the read gearing is shown only by the simulation models.
 8. The clock loss is flagged 170 ns after the last edge, inside the 10 us limit but
    above the plan's 80 ns, because of the counter's synchronizer and sampling.
 9. The accuracy bar cannot tell the model from the float32 reference on int16 data:
@@ -214,27 +211,31 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the HyperRAM DQS path or the board side of the USB bridge. Each external interface
     has a budget in doc/clock_reset_plan.rst section 5, and every HyperRAM and USB
     bridge figure, the DELAYF step and the gearing handover windows in it are
-    assumed. The USB PLL takes its feedback before its primary clock buffer on the
-    routed images of e54b8cb, so the pin registers are clocked late; with the assumed
-    figures the USB input hold margin is -2.3 ns and the first write word -2.2 and
-    -3.4 ns (seeds 42 and 11). A trial routed the feedback from the buffered clock
-    net when a DCCA is instantiated in `clocks.v`'s place, but `clocks.v` is not
-    changed (runs/io_budget/record.md). `flow/io_check.py` finds this on both seeds,
-    so every seed summary of `make pnr-flow` fails it until the fix is made.
+    assumed. The USB PLL takes its feedback after a DCCA since 3b2864c, and
+    `flow/io_check.py` passes 176 of 176 checks on the routed seed 11 of ae12b88,
+    the feedback among them; the USB margins of section 5.4 were not recomputed on
+    that image.
 12. The EHXPLLL simulation model gives no clocks under Verilator 5.046, so the
     top-level testbench uses its own PLL model.
-13. The gate-level smoke test of the whole image fails on the flow's netlist
-    (`make signoff-gate-top`, 7 of 9 on b5f9d3c) because the replay start is
-    refused. The `-cmp2softlogic` map of Yosys 0.69 inverts every comparison
-    whose left operand is constant (`C < x` becomes `x >= C`).
-    `make signoff-compares` lists 24 such cells in the image, from
-    rtl/platform/slot_manager.v lines 229 and 231 and
-    rtl/subsystem/capture_writer.v line 465. In the netlist a replay list is
-    refused unless entries past its length are valid, and the scale of a
-    segment's first column goes to the column eight further on. The same RTL
-    synthesized without the option passes (9 of 9, and 12 of 12 with the link
-    steps) and fails with a planted multiplier fault. The fix (flow/synth.sh and
-    the subsystem netlist without the option, or those three comparisons written
-    with the constant on the right) is not made. Every image synthesized since
-    766b2d8 carries the capture writer's fault, and every one since 48e87d6 the
-    slot manager's too (runs/signoff/record.md section 8.4).
+13. The `-cmp2softlogic` map of Yosys 0.69, which flow/synth.sh uses, inverts the
+    strictness of a compare whose left operand is constant (`C < x` becomes
+    `x >= C`). Every netlist since 766b2d8 had such cells from
+    rtl/subsystem/capture_writer.v (a segment's column group, so deficiency
+    thresholds were taken from the wrong column), and every one since 48e87d6 also
+    from rtl/platform/slot_manager.v (a replay list was refused unless entries past
+    its length were valid). The gate-level test of the whole image found it (7 of 9
+    on b5f9d3c). 1a082c7 writes those compares with the constant on the right, and
+    `make signoff-compares` in CI fails on any compare with a constant left operand.
+    The routed images of 776a735, e54b8cb and ae12b88 carry the fault and are timing
+    results only.
+14. Weaknesses of the checks, found while they were written or run:
+    * Two top-level steps ("single-bit error injected and corrected" and "weights
+      match the model at the new size") compare the whole run's bad weight frames
+      with zero, so an earlier bad frame also fails them.
+    * The gate-level test of the whole image replays one 16 x 4 matrix, which did not
+      catch a planted rounding fault in the multiplier; its link steps (`+link`) did.
+    * In `make signoff-selfcheck` the planted fault of the link units' reset run (the
+      transmitter shift registers without their reset) no longer shows, because the
+      serializer loads those registers before they reach the line (52a0e37).
+      `make signoff-selfcheck` on 6c7cda9, with the whole image's gate-level fault
+      run, was still running when this was written.

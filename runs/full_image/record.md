@@ -720,3 +720,112 @@ them. Trial C keeps the capture writer's length logic 218 tiles from its descrip
 each lane's logic lies in a region about 25 tiles square beside its multipliers
 (lane 0: X 6 to 31, Y 9 to 32; central 80 percent of its cells), and the tree,
 accumulator and banks 0, 1 and 6 fill the band between the lane rows.
+
+## Tenth run: the floorplan of trial B routed by `make pnr-flow`
+
+### First attempt, 886b622
+
+`make pnr-flow` on a clean clone of 886b622 stopped in every seed before placement:
+`flow/anchors.py` found a multiplier in no group. Yosys names a flattened
+multiplier after a net that it drives, and one of the trace writer's three
+(`rtl/platform/trace_writer.v` line 276) was named after a net of the weight FIFO,
+`transmitter.core.weight_fifo.write_reset_pipe_...`, which no HyperRAM pattern
+matched. ae12b88 matches the HyperRAM multipliers by their source file as well. A
+placement run with the new script fixed all 316 block RAMs and multipliers.
+
+### ae12b88
+
+`make pnr-flow` on a clean clone of ae12b88 (77,021 TRELLIS_COMB, 92 percent, 208
+of 208 block RAMs, 108 multipliers) placed the four seeds side by side in about 35
+minutes, on a machine that also ran simulations. The placer's estimates after
+placement, in MHz, were:
+
+| Seed | Wire length | core | rx | tx | usb | hram |
+|---|---|---|---|---|---|---|
+| 7 | 668,490 | 44.39 | 112.87 | 166.61 | 94.50 | 146.91 |
+| 11 | 670,067 | 43.89 | 102.15 | 177.62 | 91.13 | 152.28 |
+| 23 | 671,498 | 48.94 | 105.49 | 168.18 | 94.00 | 133.53 |
+| 42 | 668,880 | 44.87 | 102.80 | 153.75 | 95.45 | 133.53 |
+
+The router cleared arcs as fast as on the anchored 82 percent image of c1dee36 for
+the first 2,400 s, and then slowed to about 3 arcs a second. Arcs left by router
+time (of 328,992):
+
+| Seed | 600 s | 1,200 s | 1,800 s | 2,400 s | 3,600 s | 4,800 s | 6,000 s | 7,200 s | 8,400 s |
+|---|---|---|---|---|---|---|---|---|---|
+| 7 | 207,439 | 143,633 | 105,579 | 77,952 | 49,829 | 37,797 | 29,811 | 25,270 | 21,076 |
+| 11 | 215,438 | 149,347 | 110,124 | 76,816 | 50,858 | 35,405 | 29,178 | 24,883 | 20,407 |
+| 23 | 212,543 | 182,339 | 161,846 | 125,827 | 69,272 | 44,889 | 35,135 | 29,163 | 25,424 |
+| 42 | 207,323 | 146,235 | 103,329 | 76,448 | 47,882 | 37,705 | 31,522 | 25,549 | 20,633 |
+| c1dee36 anchors, seed 42 | 205,374 | 151,676 | 111,813 | 75,502 | | | | | |
+
+A placement of seed 7 (`--no-route`, the same netlist and options) gives a core
+estimate of 19.42 ns in `flow/placed_timing.py`, with no endpoint over 20 ns. The
+worst paths run from the capture writer's source register through its length and
+column compares, `capture_abort` and a LUT of the receiver's read side at X 27
+(named after `receiver.open_after`), and back to the writer's enables at X 59 to
+63, 168 to 174 tiles in all. The receiver's bridge block RAMs are fixed at the left
+pins, so the logic that Yosys shares between the bridge read side and the writer
+sits beside them, 30 to 37 tiles from the writer.
+
+### The netlist of ae12b88 is not the RTL
+
+While this run was routing, the gate-level test of the whole image
+(runs/signoff/record.md section 8) showed that `synth_ecp5 -cmp2softlogic` of Yosys
+0.69 inverts the strictness of a compare whose left operand is constant
+(`C < x` becomes `x >= C`). The image had 24 such cells, from
+`rtl/platform/slot_manager.v` (the replay start check) and
+`rtl/subsystem/capture_writer.v` (a segment's column group). 1a082c7 puts the loop
+index on the right of those compares, and 6c7cda9 runs the scan in CI. The routed
+images of ae12b88 and of every earlier commit since 766b2d8 are therefore timing
+results only. Their logic differs from the RTL in those cells.
+
+### 1a082c7
+
+`make pnr-flow` on a clean clone of 1a082c7 (77,121 TRELLIS_COMB) was started
+while ae12b88 was routing, eight nextpnr processes side by side. The estimates after
+placement were:
+
+| Seed | Wire length | core | rx | tx | usb | hram |
+|---|---|---|---|---|---|---|
+| 7 | 673,472 | 48.06 | 110.55 | 136.22 | 101.65 | 124.36 |
+| 11 | 672,242 | 49.07 | 104.80 | 121.91 | 99.21 | 134.54 |
+| 23 | 670,234 | 44.35 | 104.12 | 132.96 | 98.54 | 133.74 |
+| 42 | 669,341 | 51.93 | 106.18 | 177.84 | 100.38 | 121.55 |
+
+### ae12b88 routed
+
+Seed 11 routed first, in 12,094 s after 1,471 s of packing and placement, and
+its bitstream packed. Its summary reads:
+
+    clock                        target MHz   Fmax MHz  setup ns   hold ns  result
+    core_clock                        50.00      56.19     2.203     0.483  met
+    hram_clock                        50.00     157.75    13.661     0.709  met
+    receiver.rx_clock                125.00     135.01     0.593     0.533  met
+    transmitter.tx_clock             125.00     172.62     2.207     0.709  met
+    usb_core_clock                   100.00     138.48     2.779     0.710  met
+
+    hold violations reported by nextpnr   0
+    176 of 176 I/O checks passed
+    33 passed, 0 failed
+
+Every clock crossing is inside its bound, the largest being core to rx at 6.81 ns
+against 8.00 ns (the reset pipe of the receiver, 120 tiles). The USB PLL feedback
+now comes from the pin registers' primary clock (3b2864c), which `flow/io_check.py`
+failed on both routed seeds of e54b8cb. tx, which missed on e54b8cb at 102.50 and
+106.93 MHz, is at 172.62 MHz with the registers of 33dfdab. The worst paths are:
+
+    core_clock: 17.80 ns, logic 3.76 ns in 17 cells, route 14.04 ns in 18 nets over 185 tiles
+      from subsystem.writer.source_TRELLIS_FF_Q
+      to   subsystem.writer.length_..._TRELLIS_FF_Q
+      longest net 2.29 ns over 40 tiles: receiver.open_after_LUT4_D_Z_TRELLIS_FF_DI_Q[3]
+    receiver.rx_clock: 7.41 ns, logic 2.20 ns in 10 cells, route 5.21 ns in 11 nets over 13 tiles
+      from receiver.core.lanes[6].receiver.looked_up_...
+      to   receiver.core.lanes[6].receiver.lookup.code_error_TRELLIS_FF_DI
+    usb_core_clock: 7.22 ns, logic 1.22 ns in 4 cells, route 6.00 ns in 5 nets over 112 tiles
+      from usb_rxf_n$tr_io$IOL
+      to   usb.state_TRELLIS_FF_Q_1
+
+The core path is the one that the placement estimate named (19.42 ns placed, 17.80
+ns routed). The rx path is the decoder's lookup stage alone, 13 tiles. The placement
+of seed 11 is runs/full_image/placement_ae12b88.png.
