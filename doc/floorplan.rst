@@ -130,6 +130,13 @@ complete image (peak 234, 99th percentile 185) close to that of the 82 percent i
 that routed (219 and 183). The arrangement above was the only one whose core clock
 estimate stayed above 50 MHz.
 
+With this floorplan the complete image routed on seeds 7, 11 and 42 of ae12b88 with
+every clock met, the core clock at 56.19 to 58.30 MHz, in 12,094 to 13,074 s of
+routing (tenth run of ``runs/full_image/record.md``). The worst core path runs
+from the capture writer's compares through a LUT shared with the receiver's read
+side, which lies beside the receiver's block RAMs at the left pins, and back to the
+writer, 185 tiles on seed 11.
+
 Keeping each platform block in a rectangle beside its pins was tried with a
 ``--pre-place`` script that calls nextpnr's region functions. With the static placer
 the strict legaliser did not finish in 25 minutes, and with the HeAP placer a carry
