@@ -122,7 +122,7 @@ full-top: $(PVERIFY_TOP_BIN)
 	@mkdir -p $(PVERIFY_BUILD)/logs
 	@for references in 8 12; do \
 	    log=$(PVERIFY_BUILD)/logs/top_full_r$$references; \
-	    rm -f $$log.log $$log.status; \
+	    $(call build_remove,$$log.log $$log.status); \
 	    { status=0; timeout 7200 $(PVERIFY_TOP_BIN) +full +references=$$references > $$log.log 2>&1 \
 	          || status=$$?; echo $$status > $$log.status; } & \
 	done; wait; \
