@@ -76,11 +76,13 @@ block RAMs and 108 multipliers, and its synthesized netlist replays a matrix bit
 bit in the gate-level test (6c7cda9, `make signoff-gate-top`).
 
 The complete image is placed with every block RAM and multiplier on a floorplan site
-(doc/floorplan.rst). `make pnr-flow` on a clean clone of ae12b88 routed seeds 7, 11
-and 42 with every clock met (seed 7, the committed seed: core 58.30 MHz against 50,
+(doc/floorplan.rst). `make pnr-flow` on a clean clone of ae12b88 routed all four
+seeds with every clock met (seed 7, the committed seed: core 58.30 MHz against 50,
 rx 142.98 against 125, tx 171.32 against 125, usb 131.68 against 100, hram 165.56
 against 50), no hold violation, every clock crossing inside its bound, 176 of 176
-I/O checks and a packed bitstream on each (runs/full_image/record.md, tenth run).
+I/O checks and a packed bitstream on each, each seed in 3.8 to 4.2 hours of wall
+time side by side (`make pnr-flow`: 2 passed, 0 failed; runs/full_image/record.md,
+tenth run).
 The netlist of ae12b88 differs from the RTL in 24 compare cells that Yosys maps
 wrongly (known issue 13), so that image is a timing result only.
 
@@ -114,7 +116,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | HyperRAM PHY and controller on the bank 3 pins | places and routes alone, core 162.97 MHz, hram 166.03 MHz, no hold violation, bitstream packs; out of context at 67 MHz: core 137.3 and 158.1, hram 155.9 and 155.1 MHz | 329416c, runs/hram_io/record.md, runs/ooc/hyperram.md |
 | Subsystem trace port | 291 checks (5936bfc; 258 on 7391b38) of every copied sample and streamed R word against the model, and of replay reads and record bursts that fail (SR-8, SR-10, SR-11); a held trace port delays the next solve (86 to 2,362 cycles) and never the current one; wrapped and unwrapped identical over 194,854 cycles with the trace port in use | 7391b38, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
 | Top level at full rate (`make full-top`) | 17 of 17 at r = 8 and at r = 12; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES exactly, none torn; nine DR-04 dropouts each torn, counted and relocked | f77ee0f, tests/top/README.md |
-| Complete image routed by `make pnr-flow` (timing result, known issue 13) | seeds 7, 11 and 42: core 58.30, 56.19 and 57.37 MHz (50), rx 142.98, 135.01 and 136.05 (125), tx 171.32, 172.62 and 175.72 (125), usb 131.68, 138.48 and 140.90 (100), hram 165.56, 157.75 and 161.03 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 1,371 to 1,471 s to pack and place and 12,094 to 13,074 s to route | ae12b88, runs/full_image/record.md (tenth run) |
+| Complete image routed by `make pnr-flow` (timing result, known issue 13) | four seeds, every clock met on each: core 58.30, 56.19, 60.75 and 57.37 MHz (50) on seeds 7, 11, 23 and 42, rx 142.98, 135.01, 131.82 and 136.05 (125), tx 171.32, 172.62, 188.96 and 175.72 (125), usb 131.68, 138.48, 122.99 and 140.90 (100), hram 165.56, 157.75, 151.31 and 161.03 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route | ae12b88, runs/full_image/record.md (tenth run) |
 | Image without the HyperRAM side, routed by `make pnr-flow` | seed 11: core 54.43 MHz (50), tx 130.12 (125), USB 130.72 (100), HyperRAM 212.09 (50), rx 110.71 (125, missed); hold bound 0.670 ns, no hold violation; bitstream packs | 776a735, runs/full_image/record.md (seventh run) |
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
 | Routing demand after the bank slices and anchors | peak tile demand 442 to 219, default router 134,879 to 75,502 arcs left at about the same time | 776a735 and c1dee36, runs/full_image/record.md |
@@ -142,10 +144,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    and is a timing result only. The same floorplan on the netlist of 1a082c7, which
    equals the RTL in the gate-level test, was placed on four seeds and was still
    routing when this status was written (runs/full_image/record.md, tenth run). A
-   seed took 1,471 s to pack and place and 12,094 s to route on a machine that also
-   ran eight other jobs, so a four-seed run started at the beginning of a session
-   lands about four hours later. Seed 23 of ae12b88 had 3,867 arcs left after
-   13,113 s of routing when this was written.
+   seed took 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route on
+   a machine that also ran eight other jobs, so a four-seed run started at the
+   beginning of a session lands about four hours later.
 2. No region constraint is used: with nextpnr 0.11.1 the static placer's legaliser
    did not finish with regions, and the HeAP placer found no legal site for a carry
    chain. Every block RAM and multiplier has a fixed site instead (flow/anchors.py,

@@ -830,14 +830,26 @@ The core path is the one that the placement estimate named (19.42 ns placed, 17.
 ns routed). The rx path is the decoder's lookup stage alone, 13 tiles. The placement
 of seed 11 is runs/full_image/placement_ae12b88.png.
 
-Seeds 7 and 42 routed next, every clock met on each:
+Seeds 7, 42 and 23 routed next, every clock met on each:
 
 | Seed | Pack and place | Route | core | rx | tx | usb | hram | Hold violations | I/O checks |
 |---|---|---|---|---|---|---|---|---|---|
 | 7 | 1,431 s | 12,894 s | 58.30 | 142.98 | 171.32 | 131.68 | 165.56 | 0 | 176 of 176 |
 | 11 | 1,471 s | 12,094 s | 56.19 | 135.01 | 172.62 | 138.48 | 157.75 | 0 | 176 of 176 |
+| 23 | 1,321 s | 13,674 s | 60.75 | 131.82 | 188.96 | 122.99 | 151.31 | 0 | 176 of 176 |
 | 42 | 1,371 s | 13,074 s | 57.37 | 136.05 | 175.72 | 140.90 | 161.03 | 0 | 176 of 176 |
 
 Clock figures are routed MHz against 50, 125, 125, 100 and 50. The worst hold slack
 bound is 0.483 ns on each, on the replay reader's FIFO read pointer. Each bitstream
 packed.
+
+The make target's combined summary reads:
+
+    seed 7      closed   33 passed, 0 failed
+    seed 11     closed   33 passed, 0 failed
+    seed 23     closed   33 passed, 0 failed
+    seed 42     closed   33 passed, 0 failed
+    2 passed, 0 failed
+
+Each seed took 3.8 to 4.2 hours of wall time with the four side by side and four
+more nextpnr processes and several simulations on the same 15 cores.
