@@ -82,8 +82,7 @@ rx 142.98 against 125, tx 171.32 against 125, usb 131.68 against 100, hram 165.5
 against 50), no hold violation, every clock crossing inside its bound, 176 of 176
 I/O checks and a packed bitstream on each, each seed in 3.8 to 4.2 hours of wall
 time side by side (`make pnr-flow`: 2 passed, 0 failed; runs/full_image/record.md,
-tenth run).
-The netlist of ae12b88 differs from the RTL in 24 compare cells that Yosys maps
+tenth run). The netlist of ae12b88 differs from the RTL in 24 compare cells that Yosys maps
 wrongly (known issue 13), so that image is a timing result only.
 
 Release 1.0 is not made: its image must be routed from a netlist that equals the RTL,
@@ -139,8 +138,8 @@ Every figure below names the commit and the record in runs/ that it comes from.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. The routed image with every clock met (ae12b88, seed 11) was synthesized before
-   1a082c7, so its netlist differs from the RTL in the 24 compare cells of item 13
+1. The routed image with every clock met (ae12b88, four seeds) was synthesized
+   before 1a082c7, so its netlist differs from the RTL in the 24 compare cells of item 13
    and is a timing result only. The same floorplan on the netlist of 1a082c7, which
    equals the RTL in the gate-level test, was placed on four seeds and was still
    routing when this status was written (runs/full_image/record.md, tenth run). A
