@@ -13,12 +13,11 @@ CI runs `.ci/run`, which installs the Debian packages it needs and calls the com
 above. It lints every RTL file and document, runs the model's tests, the unit and
 subsystem testbenches against the bit-exact model, the trace port and HyperRAM
 controller tests, the link tests, the top-level short-frame test with a HyperRAM
-device model, synthesizes the whole image and checks that it fits the device. It
-took 8.3 minutes on a clean clone of 5936bfc. Since then `make test` also runs
-`make test-signoff` (the four-state reset run of the whole image, and the whole
-image's gate-level testbench on the RTL) and `make test-build-guard` (every
-deletion stays inside build/), which took 122 s on two cores on a clean clone of
-52a0e37.
+device model, the four-state reset run of the whole image and its gate-level
+testbench on the RTL, the deletion guard check and the scan for compares that the
+synthesis maps wrongly, synthesizes the whole image and checks that it fits the
+device. `make -j4 test` passed on a clean clone of d60fba6 in 19.4 minutes, on a
+machine that was also running four place-and-route jobs and four simulations.
 
 ## Layout
 
