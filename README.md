@@ -39,7 +39,7 @@ machine that was also running four place-and-route jobs and four simulations.
 
 | Target | What it does | Where |
 |---|---|---|
-| `make test` | lint, model tests, unit and subsystem tests, trace port, HyperRAM controller, link and short top-level tests, four-state reset run of the whole image, the whole image's gate-level testbench on the RTL, deletion guard, synthesis and fit | CI |
+| `make test` | lint, model tests, unit and subsystem tests, trace port, HyperRAM controller, link and short top-level tests, four-state reset run of the whole image, the whole image's gate-level testbench on the RTL, deletion guard, constant compare scan, synthesis and fit | CI |
 | `make full` | full-length runs: every case at full size on both cell views, exhaustive reciprocal square root, long wrapped-against-unwrapped runs, accuracy distribution | outside CI |
 | `make pnr` | place and route of the image on four seeds, receive I/O trial, unit timing out of context | outside CI |
 | `make signoff` | four-state reset runs of the subsystem, link units and whole image, line coverage, gate-level smoke tests of the subsystem and of the whole image's netlist with their planted faults, comparisons that synthesis maps inverted | outside CI |
