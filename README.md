@@ -107,13 +107,13 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Receive I/O on the real pins | places and routes, edge clock across banks 7 and 6 on dedicated routing | 6b115c8, runs/rx_io/record.md |
 | Link training and clock loss | lock 320 to 334 us after live data or the clock returns; loss flagged 0.17 us after the stop; a 48 ns stop retrains | 1a432ad, `make test-link` |
 | Top level, CI steps | 58 of 58: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, and the HyperRAM steps below | 1a082c7, `make test` on a clean clone |
-| Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 3 of 3 replayed matrices bit for bit, 5 trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, 23 of 23 steps at each size; trace with host DMA at 104.6 and 101.2 MB/s of the device's 200 MB/s; 0 protocol errors in 3,696 and 4,116 transactions | 4c9e101, `make full-hram-top`, runs/hram/record.md |
+| Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 28 of 28 steps at each size; 3 of 3 replayed matrices bit for bit, trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, the looped two-slot list's record read whole (SR-12); trace with host DMA at 93.4 and 91.7 MB/s of the device's 200 MB/s with CS# low at most 0.880 us; recorded solves with DMA_WRITEs running at 50,807 and 59,274 cycles, as unrecorded; 0 protocol errors in 27,641 and 29,422 transactions | f2912ae, `make full-hram-top`, runs/hram/record.md |
 | Replay and trace in the whole image (short frames) | matrices loaded by DMA and replayed give weights bit for bit, link frames dropped and counted; trace records read back by DMA equal the samples and the model's R, Q^H B and weights, also past three wraps of the ring with host DMA running (79.6 MB/s of data); slot 190, a range past the slot end, a write into the ring and a write to a slot held by replay rejected; no HyperRAM protocol error in 208 transactions | 7391b38, `make test-top` |
 | HyperRAM controller against the device model | 8 of 8 runs, a slow DDRDLLA lock with no transaction before it among them: bursts of 1 to 256 words at latency 6 and 4, read segments of 16 and write segments of 32 words (CS# low at most 0.880 us against the 1 us tCSM), latency doubled by RWDS, identification and CR0, an hram reset in mid-burst with an access right after it, on Verilator and Icarus; four planted device faults caught | 886b622 and 1a082c7, `make test-hram` on clean clones |
 | I/O cell use and clock routing (`flow/io_check.py`) | rx trial 42 of 42 and HyperRAM trial 34 of 34 checks; on the routed complete image every port's gearing or I/O register sits in its pad's I/O logic, every edge clock is on dedicated wires and the USB PLL feedback comes from the pin registers' primary clock (176 of 176) | 189931b and ae12b88 seed 11, runs/io_budget/record.md, runs/full_image/record.md (tenth run) |
 | HyperRAM PHY and controller on the bank 3 pins | places and routes alone, core 162.97 MHz, hram 166.03 MHz, no hold violation, bitstream packs; out of context at 67 MHz: core 137.3 and 158.1, hram 155.9 and 155.1 MHz | 329416c, runs/hram_io/record.md, runs/ooc/hyperram.md |
 | Subsystem trace port | 291 checks (5936bfc; 258 on 7391b38) of every copied sample and streamed R word against the model, and of replay reads and record bursts that fail (SR-8, SR-10, SR-11); a held trace port delays the next solve (86 to 2,362 cycles) and never the current one; wrapped and unwrapped identical over 194,854 cycles with the trace port in use | 7391b38, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
-| Top level at full rate (`make full-top`) | 17 of 17 at r = 8 and at r = 12; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES exactly, none torn; nine DR-04 dropouts each torn, counted and relocked | f77ee0f, tests/top/README.md |
+| Top level at full rate (`make full-top`) | 40 of 40 at r = 8 and at r = 12, with the HyperRAM steps; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES + replayed frames exactly at every check; nine DR-04 dropouts each torn, counted and relocked 309.5 to 320.0 us after the return | f2912ae, tests/top/README.md section 4 |
 | Complete image routed by `make pnr-flow` (timing result, known issue 13) | four seeds, every clock met on each: core 58.30, 56.19, 60.75 and 57.37 MHz (50) on seeds 7, 11, 23 and 42, rx 142.98, 135.01, 131.82 and 136.05 (125), tx 171.32, 172.62, 188.96 and 175.72 (125), usb 131.68, 138.48, 122.99 and 140.90 (100), hram 165.56, 157.75, 151.31 and 161.03 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route | ae12b88, runs/full_image/record.md (tenth run) |
 | Image without the HyperRAM side, routed by `make pnr-flow` | seed 11: core 54.43 MHz (50), tx 130.12 (125), USB 130.72 (100), HyperRAM 212.09 (50), rx 110.71 (125, missed); hold bound 0.670 ns, no hold violation; bitstream packs | 776a735, runs/full_image/record.md (seventh run) |
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
@@ -180,14 +180,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 6. The whole subsystem out of context at 67 MHz was placed (92 percent, before the
    area cuts) but not routed (runs/ooc/qrd_subsystem.md), so its figure is open.
 7. HyperRAM side, open points:
-   * In `make full-hram-top` on a clean clone of 482fb85 the step "copy clears the
-     ring slot's status block" failed at r = 12 (27 of 28 steps, 28 of 28 at
+   * Fixed: in `make full-hram-top` on a clean clone of 482fb85 the step "copy
+     clears the ring slot's status block" failed at r = 12 (27 of 28 steps, 28 of 28 at
      r = 8), and `make full-top` on 886b622 and c54febf failed it in the same way.
      The record was read back before the testbench's weight sink had its weight
      frame, which leaves the transmitter only once the whole frame is in the
-     weight FIFO. f2912ae makes the record check wait up to 40 us for the sink.
-     `make full-hram-top` and `make full-top` on f2912ae were still running when
-     this was written.
+     weight FIFO. f2912ae makes the record check wait up to 40 us for the sink,
+     and both targets pass on it at both sizes (runs/hram/record.md,
+     tests/top/README.md section 4).
    * The HyperRAM figures of the clock and reset plan (section 5) are assumed,
      since the project names no part. The 150 us power-up time is not waited for,
      the DDRDLLA lock time (10 us) is assumed, and the word alignment of the read
@@ -238,5 +238,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     * In `make signoff-selfcheck` the planted fault of the link units' reset run (the
       transmitter shift registers without their reset) no longer shows, because the
       serializer loads those registers before they reach the line (52a0e37).
-      `make signoff-selfcheck` on 6c7cda9, with the whole image's gate-level fault
-      run, was still running when this was written.
+      `make signoff-selfcheck` on 6c7cda9 catches the other 7 planted faults, the
+      whole image's gate-level multiplier fault among them (7 passed, 1 failed).

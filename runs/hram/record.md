@@ -248,3 +248,23 @@ with the same cause. The same step fails with the same line on 886b622, before t
 two-slot fix (r = 12, `+full +hram_only`), and that run also failed the old
 two-slot step at full size ("record of slot 40 read whole at attempt 30 ... DMA
 status 3"). It was stopped after the HyperRAM protocol step.
+
+## Full size with the record check waiting for the sink, f2912ae
+
+f2912ae makes the record check of the top-level testbench wait up to 40 us for the
+weight sink to hold the record's frame. `make full-hram-top` on a clean clone of
+f2912ae closed with 28 passed and 0 failed at each size, in 76.6 minutes of wall
+time (`full-hram-top: 2 passed, 0 failed`), while `make full-top` and four
+place-and-route jobs ran on the same machine. The figures are:
+
+| Step | r = 8 | r = 12 |
+|---|---|---|
+| replayed weights | 3 of 3 bit exact, 28.7 MB/s, CS# low 28.2 percent | 3 of 3 bit exact, 24.9 MB/s, CS# low 24.6 percent |
+| trace past a ring wrap with host DMA | 103 reads equal, 93.4 MB/s, CS# low 81.4 percent | 124 reads equal, 91.7 MB/s, CS# low 80.8 percent |
+| copy clears the ring slot's status block | pass, record of sequence 1042 whole | pass, record of sequence 1174 whole |
+| looped two-slot list (SR-12) | whole record at attempt 501, 490.1 us after the first | at attempt 499, 511.7 us after the first |
+| recorded solves with 1,024-word DMA_WRITEs (SR-7) | 5 of 50,807 cycles, as unrecorded | 5 of 59,274 cycles, as unrecorded |
+| HyperRAM protocol | 27,641 transactions, longest CS# low 0.880 us, no error | 29,422, 0.880 us, no error |
+
+The trace of a full-size solve needs about 41 MB/s at one solve per 1.05 ms
+(specification, section 11.3), so the 1 us tCSM costs no recorded solve.

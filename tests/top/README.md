@@ -208,6 +208,16 @@ runs the unit test with 600 bursts a phase.
 
 ## 4. Full-size runs
 
+`make full-top` on a clean clone of f2912ae, in which the record check waits up to
+40 us for the weight sink to hold the record's frame, passed at both sizes with 40 of
+40 steps each (`full-top: 2 passed, 0 failed`) in 82.8 minutes of wall time, while
+`make full-hram-top` and four place-and-route jobs shared the machine. The frame
+accounting after replay read 17 + 361 + 9 = 387 = 384 - 0 + 3 + 0 at r = 8 and
+18 + 421 + 9 = 448 = 445 - 0 + 3 + 0 at r = 12, the nine dropouts were each torn and
+counted with relock 309.5 to 320.0 us after the return, and the two steps that
+failed on 886b622 passed. The runs of 886b622 and c54febf that found those misses
+are given below.
+
 `make full-top` was run on 886b622 with both sizes side by side, the binary of that
 commit started with the commands that the target gives from c54febf on. The run at
 r = 8 ended with 39 passed and 1 failed after 4,261 s of wall time, and the run at
