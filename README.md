@@ -180,14 +180,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 6. The whole subsystem out of context at 67 MHz was placed (92 percent, before the
    area cuts) but not routed (runs/ooc/qrd_subsystem.md), so its figure is open.
 7. HyperRAM side, open points:
-   * Fixed: in `make full-hram-top` on a clean clone of 482fb85 the step "copy
-     clears the ring slot's status block" failed at r = 12 (27 of 28 steps, 28 of 28 at
-     r = 8), and `make full-top` on 886b622 and c54febf failed it in the same way.
-     The record was read back before the testbench's weight sink had its weight
-     frame, which leaves the transmitter only once the whole frame is in the
-     weight FIFO. f2912ae makes the record check wait up to 40 us for the sink,
-     and both targets pass on it at both sizes (runs/hram/record.md,
-     tests/top/README.md section 4).
    * The HyperRAM figures of the clock and reset plan (section 5) are assumed,
      since the project names no part. The 150 us power-up time is not waited for,
      the DDRDLLA lock time (10 us) is assumed, and the word alignment of the read

@@ -467,3 +467,25 @@ The open items of this section are listed below.
 | Gate-level smoke test of the subsystem | passes on 52a0e37 | its netlist carries the capture writer's fault, which its random 13 x 5 case does not reach |
 | `make signoff` as one run | not run | every one of its steps was run on its own, as listed above |
 | CI as a whole on a clean clone | not run | only the steps of this branch (`make test-signoff`, `make test-build-guard`) ran on a clean clone |
+
+### 8.6 After the fix
+
+1a082c7 writes the three compares with the constant on the right, and 6c7cda9 adds
+`make signoff-compares` to `make test-signoff`, so CI runs it. The sign-off steps
+were run again on a clean clone of 6c7cda9, which shares the netlist of 1a082c7
+(synth-acca0639c00e), on a machine that also ran place and route:
+
+| Command | Wall time | Result |
+|---|---|---|
+| `make signoff-compares` | 47 s | `constant comparisons: 232 passed, 0 failed` |
+| `make signoff-gate-top` | 11.6 minutes with the build | `gate-level qrd_top: 9 passed, 0 failed`, replayed frame bit exact 16.8 us after the start |
+| `make signoff-coverage-top` | 6.8 minutes | 58 of 58 steps, 96.1 percent (3,830 of 3,986 lines) |
+| `make signoff-gate` | 12.5 minutes | `gate-level random_m13_n5_r3.case: 22 passed, 0 failed` |
+| `make signoff-selfcheck` | 8.2 minutes | `selfcheck: 7 passed, 1 failed`, the whole image's multiplier fault caught (`0 replayed frame bit exact, 1 bad`), the link units' reset fault still missed |
+
+`make -j4 test` on a clean clone of d60fba6 passed (19.4 minutes), with
+`constant comparisons: 232 passed, 0 failed` and `test-build-guard: 24 passed, 0
+failed`. The first run of it, on d581338, failed the guard check on the new
+`make full-top` recipe, which deleted its logs without the guard (`23 passed, 1
+failed`); d60fba6 routes that deletion through the guard. The items of section 8.5
+that remain open are the link units' reset fault and `make signoff` as one run.
