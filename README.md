@@ -143,8 +143,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    equals the RTL in the gate-level test, was placed on four seeds and was still
    routing when this status was written (runs/full_image/record.md, tenth run). A
    seed took 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route on
-   a machine that also ran eight other jobs, so a four-seed run started at the
-   beginning of a session lands about four hours later.
+   a machine that also ran eight other jobs, so a four-seed run takes about four
+   hours of wall time.
 2. No region constraint is used: with nextpnr 0.11.1 the static placer's legaliser
    did not finish with regions, and the HeAP placer found no legal site for a carry
    chain. Every block RAM and multiplier has a fixed site instead (flow/anchors.py,

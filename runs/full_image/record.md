@@ -625,8 +625,8 @@ into the training lock and the rx reset pipe (8.3 to 8.9 ns, 10 cells). After ab
 | 42 | 131,611 | 76,237 | 53,804 | 44,022 | 41,063 |
 
 (e54b8cb seed 42, the 82 percent image, finished at 10,604 s.) In the last 1,200 s
-seed 42 cleared about 2.4 arcs a second, so none of the four would finish within the
-session, and no seed of the complete image has been routed. The routing demand
+seed 42 cleared about 2.4 arcs a second, so none of the four would finish in the time
+available, and no seed of the complete image has been routed. The routing demand
 estimate of the 7c10324 placement (`flow/congestion.py`) has a peak tile demand of
 262 and a 99th percentile of 206, against 219 and 183 for the routed anchored image
 of c1dee36; the hottest windows are the engine's rows in the middle of the die
