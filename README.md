@@ -51,8 +51,10 @@ build/ holds every output and is never committed.
 `make results` rebuilds every figure of the Met table below from the checked-out
 tree, except the ones listed here, which no target of this tree can make:
 
-* The two routed images without the HyperRAM side (776a735, e54b8cb). `make pnr-flow`
-  now routes the complete image, so these need a checkout of those commits.
+* The routed images of 776a735 and e54b8cb (without the HyperRAM side) and of
+  ae12b88 (the complete image before the compare fix of 1a082c7). `make pnr-flow`
+  routes the netlist of the checked-out tree, so these need a checkout of those
+  commits.
 * The routing demand figures, which `flow/congestion.py` computed by hand from the
   placements of 776a735 and c1dee36, the engine's TRELLIS_COMB count of the area
   cuts, counted by hand from an out-of-context pack log, and the platform alone
