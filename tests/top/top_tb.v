@@ -1728,12 +1728,15 @@ module top_tb;
         #(100 * US);
 
         // ---- ECC: single flipped bit corrected, double marks the solve invalid ----
+        bad_before = sink_bad;
         host_read(16'h0006, count_before, ok);
         host_write(16'h0008, 32'h0011_0005, ok2);
         wait_good_weights(3, 2000 * US, ok);
         host_read(16'h0006, count_after, ok2);
-        $sformat(text, "ECC_CORRECTED %0d to %0d, %0d bad weight frames", count_before, count_after, sink_bad);
-        check(ok && ok2 && count_after > count_before && sink_bad == 0, "single-bit error injected and corrected", text);
+        $sformat(text, "ECC_CORRECTED %0d to %0d, %0d bad weight frames", count_before, count_after,
+                 sink_bad - bad_before);
+        check(ok && ok2 && count_after > count_before && sink_bad == bad_before,
+              "single-bit error injected and corrected", text);
 
         bad_before = sink_bad;
         host_read(16'h0007, count_before, ok);
@@ -1954,6 +1957,7 @@ module top_tb;
         // next frame can wait in the FIFO until the hold flushes it. The
         // link pauses for the change of size, and the references are loaded
         // again for 12 columns.
+        bad_before = sink_bad;
         pause_link(ok);
         #(20 * US);
         REFERENCES = 12;
@@ -1964,8 +1968,8 @@ module top_tb;
         ok = ok && ok2;
         source.sending = 1'b1;
         wait_good_weights(2, 1000 * US, ok2);
-        $sformat(text, "%0d references, %0d bad weight frames", REFERENCES, sink_bad);
-        check(ok && ok2 && sink_bad == 0, "weights match the model at the new size", text);
+        $sformat(text, "%0d references, %0d bad weight frames", REFERENCES, sink_bad - bad_before);
+        check(ok && ok2 && sink_bad == bad_before, "weights match the model at the new size", text);
 
         host_read(16'h010C, count_before, ok);
         bad_before = sink_bad;

@@ -224,9 +224,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     The routed images of 776a735, e54b8cb and ae12b88 carry the fault and are timing
     results only.
 14. Weaknesses of the checks, found while they were written or run:
-    * Two top-level steps ("single-bit error injected and corrected" and "weights
-      match the model at the new size") compare the whole run's bad weight frames
-      with zero, so an earlier bad frame also fails them.
     * The gate-level test of the whole image replays one 16 x 4 matrix, which did not
       catch a planted rounding fault in the multiplier; its link steps (`+link`) did.
     * In `make signoff-selfcheck` the planted fault of the link units' reset run (the
