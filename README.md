@@ -16,8 +16,8 @@ controller tests, the link tests, the top-level short-frame test with a HyperRAM
 device model, the four-state reset run of the whole image and its gate-level
 testbench on the RTL, the deletion guard check and the scan for compares that the
 synthesis maps wrongly, synthesizes the whole image and checks that it fits the
-device. `make -j4 test` passed on a clean clone of d60fba6 in 19.4 minutes, on a
-machine that was also running four place-and-route jobs and four simulations.
+device. `make -j8 test` passed on a clean clone of 2e86ca3 in 15.2 minutes, on a
+machine that was also running four place-and-route jobs.
 
 ## Layout
 
@@ -108,7 +108,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Receiver and transmitter logic at 167 MHz | 179.9-197.2 and 173.2-177.2 MHz on four seeds | 2986b92, runs/ooc/lvds_link.md |
 | Receive I/O on the real pins | places and routes, edge clock across banks 7 and 6 on dedicated routing | 6b115c8, runs/rx_io/record.md |
 | Link training and clock loss | lock 320 to 334 us after live data or the clock returns; loss flagged 0.17 us after the stop; a 48 ns stop retrains | 1a432ad, `make test-link` |
-| Top level, CI steps | 58 of 58: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, and the HyperRAM steps below | 1a082c7, `make test` on a clean clone |
+| Top level, CI steps | 58 of 58: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, and the HyperRAM steps below | 1a082c7 and 2e86ca3, `make test` on clean clones |
 | Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 28 of 28 steps at each size; 3 of 3 replayed matrices bit for bit, trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, the looped two-slot list's record read whole (SR-12); trace with host DMA at 93.4 and 91.7 MB/s of the device's 200 MB/s with CS# low at most 0.880 us; recorded solves with DMA_WRITEs running at 50,807 and 59,274 cycles, as unrecorded; 0 protocol errors in 27,641 and 29,422 transactions | f2912ae, `make full-hram-top`, runs/hram/record.md |
 | Replay and trace in the whole image (short frames) | matrices loaded by DMA and replayed give weights bit for bit, link frames dropped and counted; trace records read back by DMA equal the samples and the model's R, Q^H B and weights, also past three wraps of the ring with host DMA running (79.6 MB/s of data); slot 190, a range past the slot end, a write into the ring and a write to a slot held by replay rejected; no HyperRAM protocol error in 208 transactions | 7391b38, `make test-top` |
 | HyperRAM controller against the device model | 8 of 8 runs, a slow DDRDLLA lock with no transaction before it among them: bursts of 1 to 256 words at latency 6 and 4, read segments of 16 and write segments of 32 words (CS# low at most 0.880 us against the 1 us tCSM), latency doubled by RWDS, identification and CR0, an hram reset in mid-burst with an access right after it, on Verilator and Icarus; four planted device faults caught | 886b622 and 1a082c7, `make test-hram` on clean clones |
