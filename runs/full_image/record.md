@@ -853,3 +853,33 @@ The make target's combined summary reads:
 
 Each seed took 3.8 to 4.2 hours of wall time with the four side by side and four
 more nextpnr processes and several simulations on the same 15 cores.
+
+## Eleventh run: the netlist of 1a082c7
+
+`make pnr-flow` on a clean clone of 1a082c7 (synth-acca0639c00e, the netlist that
+equals the RTL in the gate-level test) placed and routed the four seeds side by side,
+started while the tenth run was routing. Seeds 23 and 42 finished first, and both
+miss a link clock:
+
+| Seed | Pack and place | Route | core | rx | tx | usb | hram | Hold violations | I/O checks | Summary |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 23 | 1,472 s | 13,954 s | 57.62 | 124.64 (missed) | 123.18 (missed) | 131.84 | 146.31 | 0 | 176 of 176 | 31 passed, 2 failed |
+| 42 | 1,392 s | 13,934 s | 63.23 | 111.86 (missed) | 130.79 | 138.33 | 136.72 | 0 | 176 of 176 | 32 passed, 1 failed |
+
+Every crossing is inside its bound (the closest core to rx, 7.32 and 7.03 ns against
+8.00 ns) and both bitstreams packed. The failing paths are short but deep:
+
+    receiver.rx_clock: 8.94 ns, logic 2.92 ns in 14 cells, route 6.02 ns in 15 nets over 9 tiles
+      from receiver.core.frame.first_word_lost_..._TRELLIS_FF_CE
+      to   receiver.core.frame.first_word_lost_..._TRELLIS_FF_DI_Q_TRELLIS_FF_Q
+    transmitter.tx_clock: 8.12 ns, logic 2.38 ns in 11 cells, route 5.74 ns in 12 nets over 21 tiles
+      from transmitter.core.encode[1].byte_first_TRELLIS_FF_Q_DI_TRELLIS_FF_DI
+      to   transmitter.core.encode[1].looked_up_TRELLIS_FF_DI
+
+The compare fix changes only core-clock logic, but Yosys maps the flattened image
+anew, and in this mapping the frame logic of the receiver (`lvds_rx_frame`) is 14
+LUTs deep and the encoder's lookup 11, where the tenth run's worst rx and tx paths
+had 10 and 8 cells. On ae12b88 these paths did not limit the link clocks. The
+cause is logic depth inside one block, 7 to 21 tiles, so the fix is a register
+stage in the receiver's frame logic and in the encoder's lookup, not placement.
+Seeds 7 and 11 were still routing when this was written.
