@@ -87,10 +87,11 @@ tenth run). The netlist of ae12b88 differs from the RTL in 24 compare cells that
 wrongly (known issue 13), so that image is a timing result only.
 
 Release 1.0 is not made. Its image must be routed from a netlist that equals the RTL,
-and on the netlist of 1a082c7 seeds 23 and 42 miss rx (124.64 and 111.86 MHz against
-125) and seed 23 also tx (123.18), on paths 11 to 14 LUTs deep inside the receiver's
-frame logic and the encoder's lookup (known issue 1). Seeds 7 and 11 were still
-routing when this status was written.
+and on the netlist of 1a082c7 only the committed seed 7 meets every clock (core
+60.68, rx 125.69, tx 135.78, usb 136.24, hram 140.00 MHz, no hold violation). Seeds
+11, 23 and 42 miss rx (116.54, 124.64 and 111.86 MHz against 125) and seeds 11 and
+23 also tx (123.05 and 123.18), on paths 11 to 14 LUTs deep inside the receiver's
+frame logic and the encoder's lookup (known issue 1).
 Every figure below names the commit and the record in runs/ that it comes from.
 
 ### Met
@@ -145,14 +146,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 1. The routed image with every clock met (ae12b88, four seeds) was synthesized
    before 1a082c7, so its netlist differs from the RTL in the 24 compare cells of item 13
    and is a timing result only. The same floorplan on the netlist of 1a082c7, which
-   equals the RTL in the gate-level test, misses on seeds 23 and 42: rx at 124.64 and
-   111.86 MHz (125) on a path of 14 LUTs in the receiver's frame logic
-   (`lvds_rx_frame`, 9 tiles), and tx on seed 23 at 123.18 MHz (125) on 11 LUTs of
+   equals the RTL in the gate-level test, closes on the committed seed 7 only (rx
+   125.69 MHz). Seeds 11, 23 and 42 miss rx at 116.54, 124.64 and 111.86 MHz (125)
+   on a path of 14 LUTs in the receiver's frame logic (`lvds_rx_frame`, 7 to 9
+   tiles), and seeds 11 and 23 miss tx at 123.05 and 123.18 MHz (125) on 11 LUTs of
    the encoder's lookup. Yosys mapped those blocks deeper than on ae12b88 (10 and 8
    cells), so a register stage in each is the fix, and it is not made. Core, usb
    and hram are met with margin, there is no hold violation, every crossing is
-   inside its bound and both bitstreams pack. Seeds 7 and 11 were still routing
-   when this was written (runs/full_image/record.md, eleventh run). A
+   inside its bound and every bitstream packs (`make pnr-flow`: 1 passed, 1 failed;
+   runs/full_image/record.md, eleventh run). A
    seed took 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route on
    a machine that also ran eight other jobs, so a four-seed run takes about four
    hours of wall time.

@@ -882,4 +882,25 @@ LUTs deep and the encoder's lookup 11, where the tenth run's worst rx and tx pat
 had 10 and 8 cells. On ae12b88 these paths did not limit the link clocks. The
 cause is logic depth inside one block, 7 to 21 tiles, so the fix is a register
 stage in the receiver's frame logic and in the encoder's lookup, not placement.
-Seeds 7 and 11 were still routing when this was written.
+
+Seeds 7 and 11 finished last. Seed 7, the committed seed, meets every clock; seed 11
+misses rx and tx on the same two paths:
+
+| Seed | Pack and place | Route | core | rx | tx | usb | hram | Hold violations | I/O checks | Summary |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 7 | 1,332 s | 14,894 s | 60.68 | 125.69 | 135.78 | 136.24 | 140.00 | 0 | 176 of 176 | 33 passed, 0 failed |
+| 11 | 1,552 s | 14,994 s | 60.10 | 116.54 (missed) | 123.05 (missed) | 136.91 | 134.23 | 0 | 176 of 176 | 31 passed, 2 failed |
+
+The make target's combined summary reads:
+
+    seed 7      closed   33 passed, 0 failed
+    seed 11     FAILED   31 passed, 2 failed
+    seed 23     FAILED   31 passed, 2 failed
+    seed 42     FAILED   32 passed, 1 failed
+    FAIL another seed closes
+    1 passed, 1 failed
+
+Seed 7 holds rx by 0.69 MHz, so the image that equals the RTL closes on its
+committed seed only, and the release needs one more. The core clock has 10 to 26
+percent of margin on every seed (60.68 to 63.23 MHz), and the placement of seed 7 is
+runs/full_image/placement_1a082c7.png.
