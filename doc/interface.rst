@@ -8,9 +8,12 @@ nepheline-qrd Interface Datasheet
 The solver subsystem (qrd_subsystem) has one clock, the 50 MHz core clock, and one
 active-low reset. It takes sample words from the link and replay streams, sends
 weight frames on the weight stream and answers the register bus. Every stream uses
-valid and ready, and a word moves in a cycle in which both are high. The formats of
-the sample word and the weight frame are given in the specification (sections 5.2
-and 9).
+valid and ready, and a word moves in a cycle in which both are high. A hold of the
+rx domain flushes the receiver's output register, so link_valid can fall with a word
+offered and not taken, and that word is lost. A capture starts only in the cycle in
+which its start word is taken, so a flushed start word leaves the capture writer
+idle, and the receiver counts the frame in LOST_FRAMES. The formats of the sample
+word and the weight frame are given in the specification (sections 5.2 and 9).
 
 .. table:: Subsystem ports
 
@@ -224,7 +227,8 @@ keep their totals through every hold of the rx domain.
    0x10C            LOST_FRAMES      RO      0      frames counted in FRAMES_SEEN whose start-of-
                                                     frame word never reached the capture writer
                                                     (flushed by a hold, or lost whole at the FIFO
-                                                    write side); set at every hold (specification
+                                                    write side, also for want of room at its
+                                                    start); set at every hold (specification
                                                     section 5.6)
    0x10D            DOMAIN_RESET     WO      ..     [0] core, [1] rx (a retrain), [2] tx, [3] usb,
                                                     [4] hram; reads 0; the rules are below

@@ -615,7 +615,8 @@ below. The capture writer treats the abort word as a tear.
 * A violation on any lane, or a symbol time of no valid class.
 * A word that cannot be written because the bridge FIFO is full. The abort is
   written as soon as there is room, always ahead of the next data word, and frames
-  that start while it waits are lost whole and are counted in LOST_FRAMES.
+  that start while it waits are lost whole and are counted in LOST_FRAMES. Frames
+  of fewer than 8 columns never reach this case (section 6).
 * A hold of the rx domain by the supervisor (clock loss, link loss, retrain request
   or receiver disabled). The hold flushes the FIFO, so its read side presents an
   abort word of its own when the reader has a frame open.
@@ -689,18 +690,19 @@ of the forwarded clock, against the 10 us limit.
 
 The receiver counts every start of frame that it sees while locked in FRAMES_SEEN. A
 frame whose start-of-frame word never reaches the capture writer is counted in
-LOST_FRAMES. This happens when a hold flushes the word from the word packer or the
-bridge FIFO, when its first word cannot be written because the FIFO is full or an
-abort is waiting, or when a violation tears it before its first word is written. The
-last two are counted in the rx domain. At a hold, LOST_FRAMES is set to FRAMES_SEEN
-minus the start-of-frame words delivered, both frozen from the first cycle of the
-hold. Whenever the bridge is empty, and so after every hold, FRAMES_SEEN equals the
-start-of-frame words delivered plus LOST_FRAMES. With the link as the only source,
-SOLVED + DROPPED + TORN, plus any frame in capture or in the engine, then equals
-FRAMES_SEEN - LOST_FRAMES. A start counted about 70 ns or less before a hold is reset
-before it crosses to the core domain and appears in neither count. The top-level
-testbench checks the rule after holds with a start word in the bridge FIFO and in the
-packer.
+LOST_FRAMES. This happens when a hold flushes the word from the word packer, the
+bridge FIFO or the receiver's output register before the capture writer takes it,
+when the FIFO has fewer than 228 words free at its start (section 6), when its first
+word cannot be written because the FIFO is full or an abort is waiting, or when a
+violation tears it before its first word is written. The last three are counted in
+the rx domain. At a hold, LOST_FRAMES is set to FRAMES_SEEN minus the start-of-frame
+words delivered, both frozen from the first cycle of the hold. Whenever the bridge
+is empty, and so after every hold, FRAMES_SEEN equals the start-of-frame words
+delivered plus LOST_FRAMES. With the link as the only source, SOLVED + DROPPED +
+TORN, plus any frame in capture or in the engine, then equals FRAMES_SEEN -
+LOST_FRAMES. A start counted about 70 ns or less before a hold is reset before it
+crosses to the core domain and appears in neither count. The top-level testbench
+checks the rule after holds with a start word in the bridge FIFO and in the packer.
 
 6. Capture
 ==========
@@ -709,11 +711,19 @@ The capture writer reads the bridge FIFO word of the selected source, converts e
 int16 part exactly to binary32 and writes the elements in row-major order. The
 samples of one word that belong to one row are written in one cycle, because
 consecutive columns of a row fall in distinct banks. A word that spans two rows
-takes two cycles, so for n >= 8 the writer keeps up with the link, which delivers one
-word every two core cycles. For n < 8 a word can take up to eight cycles (n = 1),
-and a whole frame of at most 224 words fits in the bridge FIFO. Every start of
-frame seen on either input is numbered, captured, dropped or torn, from 0 after
-reset. The outcome of each event is given below.
+takes two cycles, so for n >= 8 the writer keeps up with the link, which delivers
+one word every two core cycles. For n < 8 a word can take up to eight cycles
+(n = 1), so the writer falls behind a link that sends such frames back to back, and
+the FIFO gains about 24 words in each frame time at 256 x 1. The receiver therefore
+opens a frame only when the bridge FIFO has at least 228 words free: the 224 words
+of the longest frame with n < 8 (256 x 7), the word that its start closes, the
+packer's output register, and two words written while the room flag is formed, which
+lags the pointers by three rx cycles. Such a frame then fits whole, and a start that
+finds less room is lost whole and counted in LOST_FRAMES (section 5.6). Every start
+of frame seen on either input is numbered, captured, dropped or torn, from 0 after
+reset. An idle writer takes a start word in the cycle in which it decides its
+outcome, so a capture never starts from a word that a hold flushes. The outcome of
+each event is given below.
 
 .. table:: Capture writer decisions
 

@@ -4,7 +4,8 @@
 
 module async_fifo #(
     parameter WIDTH         = 72,
-    parameter ADDRESS_WIDTH = 9
+    parameter ADDRESS_WIDTH = 9,
+    parameter ROOM          = 0
 ) (
     // The two resets must be asserted together: a side left out of reset
     // would keep a pointer that the other side no longer matches.
@@ -12,6 +13,7 @@ module async_fifo #(
     input  wire             write_reset_n,
     input  wire             write_valid,
     output wire             write_ready,
+    output wire             write_room,
     input  wire [WIDTH-1:0] write_data,
 
     input  wire             read_clock,
@@ -91,6 +93,35 @@ module async_fifo #(
     always @(posedge write_clock)
         if (write_accept)
             memory[write_address] <= write_data;
+
+    // ---- room flag -----------------------------------------------------------
+    // Write_room is set while at least ROOM words are free. It is formed in
+    // three register stages, so it lags the pointers by up to three write
+    // cycles and the writer must allow for the words written meanwhile.
+    generate
+        if (ROOM == 0) begin : no_room
+            assign write_room = 1'b1;
+        end else begin : room
+            reg [ADDRESS_WIDTH:0] read_binary_sync;
+            reg [ADDRESS_WIDTH:0] used_next;
+            reg                   room_register;
+            integer               bit_index;
+
+            always @(posedge write_clock or negedge write_reset_n)
+                if (!write_reset_n) begin
+                    read_binary_sync <= 0;
+                    used_next        <= 0;
+                    room_register    <= 1'b0;
+                end else begin
+                    for (bit_index = 0; bit_index <= ADDRESS_WIDTH; bit_index = bit_index + 1)
+                        read_binary_sync[bit_index] <= ^(read_gray_sync >> bit_index);
+                    used_next     <= write_binary_next - read_binary_sync;
+                    room_register <= used_next <= DEPTH + 1 - ROOM;
+                end
+
+            assign write_room = room_register;
+        end
+    endgenerate
 
     // ---- read side -----------------------------------------------------------
 

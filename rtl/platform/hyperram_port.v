@@ -2,6 +2,8 @@
 // hyperram_port.v  HyperRAM requester port, registers and clock crossing
 // ============================================================================
 
+/* verilator lint_off PINCONNECTEMPTY */
+
 module hyperram_port #(
     parameter READ_SEGMENT_WORDS  = 16,
     parameter WRITE_SEGMENT_WORDS = 32,
@@ -99,6 +101,7 @@ module hyperram_port #(
         .write_reset_n (fifo_reset_n),
         .write_valid   (command_push),
         .write_ready   (command_space),
+        .write_room    (),
         .write_data    (command_word),
         .read_clock    (hram_clock),
         .read_reset_n  (hram_run_n),
@@ -121,6 +124,7 @@ module hyperram_port #(
         .write_reset_n (fifo_reset_n),
         .write_valid   (data_push),
         .write_ready   (data_space),
+        .write_room    (),
         .write_data    (wr_data),
         .read_clock    (hram_clock),
         .read_reset_n  (hram_run_n),
@@ -143,6 +147,7 @@ module hyperram_port #(
         .write_reset_n (hram_run_n),
         .write_valid   (result_push),
         .write_ready   (result_space),
+        .write_room    (),
         .write_data    (result_word),
         .read_clock    (clock),
         .read_reset_n  (fifo_reset_n),

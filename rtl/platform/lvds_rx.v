@@ -115,6 +115,7 @@ module lvds_rx #(
 
     wire         write_valid;
     wire         write_ready;
+    wire         write_room;
     wire [287:0] write_word;
     wire         rx_locked;
     wire [3:0]   rx_train_state;
@@ -147,6 +148,7 @@ module lvds_rx #(
         .delay_direction (delay_direction),
         .write_valid     (write_valid),
         .write_ready     (write_ready),
+        .write_room      (write_room),
         .write_word      (write_word),
         .locked          (rx_locked),
         .train_state     (rx_train_state),
@@ -169,15 +171,22 @@ module lvds_rx #(
     wire [287:0] fifo_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // A frame opens only with 228 words free: the 224 words of a 256 x 7
+    // frame, the word that its start closes, the packer's output register and
+    // two words written while the room flag is formed.
+    localparam FRAME_ROOM = 228;
+
     (* keep_hierarchy *)
     async_fifo #(
         .WIDTH         (288),
-        .ADDRESS_WIDTH (9)
+        .ADDRESS_WIDTH (9),
+        .ROOM          (FRAME_ROOM)
     ) bridge (
         .write_clock   (rx_clock),
         .write_reset_n (bridge_reset_n),
         .write_valid   (write_valid),
         .write_ready   (write_ready),
+        .write_room    (write_room),
         .write_data    (write_word),
         .read_clock    (clock),
         .read_reset_n  (bridge_reset_n),

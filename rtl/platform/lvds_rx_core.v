@@ -21,6 +21,7 @@ module lvds_rx_core #(
 
     output wire          write_valid,
     input  wire          write_ready,
+    input  wire          write_room,
     output wire [287:0]  write_word,
 
     output wire          locked,
@@ -143,6 +144,7 @@ module lvds_rx_core #(
         .frame_violation (lane_violation[16]),
         .write_valid     (write_valid),
         .write_ready     (write_ready),
+        .write_room      (write_room),
         .write_word      (write_word),
         .link_fault      (link_fault),
         .violations      (violations),

@@ -17,6 +17,7 @@ module lvds_rx_frame (
 
     output wire         write_valid,
     input  wire         write_ready,
+    input  wire         write_room,
     output wire [287:0] write_word,
 
     output reg          link_fault,
@@ -128,6 +129,7 @@ module lvds_rx_frame (
     wire flush_eof   = is_start || is_idle;
     wire data_write  = symbol_event && flush && !abort_pending;
     wire data_lost   = symbol_event && flush && (abort_pending || !packer_ready);
+    wire start_refused = symbol_event && is_start && !write_room && !data_lost;
     wire abort_write = abort_pending && !symbol_event;
 
     wire         packer_valid = data_write || abort_write;
@@ -200,6 +202,13 @@ module lvds_rx_frame (
                     abort_pending <= 1'b1;
                 end
 
+                // A frame opens only with room in the FIFO for its longest
+                // form with n < 8, so such frames never overflow it.
+                if (start_refused) begin
+                    in_frame  <= 1'b0;
+                    have_word <= 1'b0;
+                end
+
                 // A word that cannot be written tears its frame, and the
                 // frame just started with it goes too.
                 if (data_lost) begin
@@ -237,7 +246,7 @@ module lvds_rx_frame (
             lost_step   <= 2'd0;
             lost        <= 16'd0;
         end else begin
-            lost_events <= {first_word_lost, start_lost};
+            lost_events <= {first_word_lost, start_lost || start_refused};
             lost_queue  <= lost_queue + {1'b0, lost_events[1]} + {1'b0, lost_events[0]}
                            - {1'b0, lost_queue != 2'd0};
             lost_step   <= {lost_step[0], lost_queue != 2'd0};

@@ -2,6 +2,8 @@
 // lvds_tx_core.v  weight FIFO, framer and 8b/10b line encoder
 // ============================================================================
 
+/* verilator lint_off PINCONNECTEMPTY */
+
 module lvds_tx_core (
     // core side
     input  wire        clock,
@@ -84,6 +86,7 @@ module lvds_tx_core (
         .write_reset_n (fifo_reset_n),
         .write_valid   (weight_valid && core_run && word_keep),
         .write_ready   (fifo_write_ready),
+        .write_room    (),
         .write_data    ({6'd0, weight_eof, weight_sof, weight_data}),
         .read_clock    (tx_clock),
         .read_reset_n  (fifo_reset_n),

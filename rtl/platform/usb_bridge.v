@@ -2,6 +2,8 @@
 // usb_bridge.v  USB 245 synchronous FIFO bridge to the register bus
 // ============================================================================
 
+/* verilator lint_off PINCONNECTEMPTY */
+
 module usb_bridge (
     // usb domain and pins
     input  wire        usb_clock,
@@ -169,6 +171,7 @@ module usb_bridge (
         .write_reset_n (usb_reset_n && reset_n),
         .write_valid   (skid_count != 4'd0),
         .write_ready   (command_ready),
+        .write_room    (),
         .write_data    (skid[skid_read]),
         .read_clock    (clock),
         .read_reset_n  (usb_reset_n && reset_n),
@@ -192,6 +195,7 @@ module usb_bridge (
         .write_reset_n (usb_reset_n && reset_n),
         .write_valid   (response_valid),
         .write_ready   (response_ready),
+        .write_room    (),
         .write_data    (response_word),
         .read_clock    (usb_clock),
         .read_reset_n  (usb_reset_n && reset_n),

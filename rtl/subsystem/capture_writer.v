@@ -172,16 +172,22 @@ module capture_writer (
     wire         other_valid    = running && (source ? link_valid : replay_valid);
     wire [287:0] other_word     = source ? link_word : replay_word;
 
-    wire word_sof   = selected_word[SOF];
-    wire word_eof   = selected_word[EOF];
-    wire word_abort = selected_word[ABORT];
-    wire [3:0] word_count = {1'b0, selected_word[258:256]} + 4'd1;
-
     // ---- frame position ----------------------------------------------------
+    // The start word is taken in the cycle that starts the capture, so a hold
+    // that flushes an offered start word leaves the writer idle. Its samples
+    // wait in the segment stage and its count and end flag here, because
+    // words of fewer than eight columns take several cycles.
     reg [7:0] row;
     reg [5:0] column_index;
     reg [2:0] offset;
     reg       first_word;
+    reg [2:0] first_count;
+    reg       first_eof;
+
+    wire word_sof   = selected_word[SOF];
+    wire word_eof   = first_word ? first_eof : selected_word[EOF];
+    wire word_abort = selected_word[ABORT];
+    wire [3:0] word_count = {1'b0, first_word ? first_count : selected_word[258:256]} + 4'd1;
 
     wire [3:0] word_remaining = word_count - {1'b0, offset};
     wire [5:0] row_remaining  = descriptor_columns - column_index;
@@ -196,9 +202,9 @@ module capture_writer (
     wire idle_word    = state == IDLE && selected_valid;
     wire start        = idle_word && word_sof && capture_enable && buffer_free;
     wire drop         = idle_word && word_sof && !start;
-    wire taking_word  = state == TAKING && selected_valid;
+    wire taking_word  = state == TAKING && (first_word || selected_valid);
     wire restart      = taking_word && word_sof && !first_word;
-    wire aborted      = taking_word && word_abort;
+    wire aborted      = taking_word && word_abort && !first_word;
     wire segment      = taking_word && !restart && !aborted;
     wire short_frame  = segment && word_done && word_eof && !frame_done;
 
@@ -206,8 +212,8 @@ module capture_writer (
     // on, and the samples past m x n are ignored.
     wire long_frame   = segment && frame_done && source && !(word_done && word_eof);
 
-    wire selected_pop = (idle_word && !start) || aborted ||
-                        (segment && (word_done || frame_done));
+    wire selected_pop = idle_word || aborted ||
+                        (segment && !first_word && (word_done || frame_done));
 
     assign link_ready   = source ? running : selected_pop;
     assign replay_ready = source ? selected_pop : running;
@@ -235,6 +241,8 @@ module capture_writer (
             column_index        <= 6'd0;
             offset              <= 3'd0;
             first_word          <= 1'b0;
+            first_count         <= 3'd0;
+            first_eof           <= 1'b0;
             reference_column    <= 4'd0;
             reference_group     <= 5'd0;
             drain_count         <= 2'd0;
@@ -254,6 +262,8 @@ module capture_writer (
                         column_index <= 6'd0;
                         offset       <= 3'd0;
                         first_word   <= 1'b1;
+                        first_count  <= selected_word[258:256];
+                        first_eof    <= selected_word[EOF];
                     end else begin
                         source <= source_select;
                     end
@@ -329,14 +339,16 @@ module capture_writer (
         else
             segment_valid <= segment;
 
-    always @(posedge clock)
+    always @(posedge clock) begin
         if (segment) begin
             segment_row     <= row;
             segment_column  <= column_index;
             segment_offset  <= offset;
             segment_length  <= length;
-            segment_samples <= selected_word[255:0];
         end
+        if (start || (segment && !first_word && offset == 3'd0))
+            segment_samples <= selected_word[255:0];
+    end
 
     // ---- reference stage ---------------------------------------------------
     reg       reference_valid;
