@@ -141,11 +141,13 @@ The subsystem registers are listed below.
    0x002            SIZE            RW      0x08200100  [8:0] m, [21:16] n, [27:24] r; a write with
                                                         any field out of range is ignored whole
    0x003            THRESHOLD       RW      32          [5:0] T
-   0x004            STATUS          RO,     0           [0] engine busy, [3:1] buffer 0 state, [6:4]
-                                    W1C                 buffer 1 state, [8] reference swap pending,
-                                                        [9] reference write rejected (sticky; a write
-                                                        of 1 to bit 9 clears it, and a rejection in
-                                                        the same cycle wins)
+   0x004            STATUS          RO,     0           [0] engine busy, from the cycle after a
+                                    W1C                 buffer enters SOLVE until the LAST registers
+                                                        change, [3:1] buffer 0 state, [6:4] buffer 1
+                                                        state, [8] reference swap pending, [9]
+                                                        reference write rejected (sticky; a write of
+                                                        1 to bit 9 clears it, and a rejection in the
+                                                        same cycle wins)
    0x005            REF_COMMIT      WO      ..          a write with bit 0 set commits the inactive
                                                         reference copy; reads 0
    0x006            ECC_CORRECTED   RO      0           [15:0] corrected words of the column buffers
