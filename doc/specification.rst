@@ -748,7 +748,10 @@ each event is given below.
 
 The input that is not the source is read and dropped at all times. The source
 (CONTROL[1]) is taken over only while the writer is idle, so a frame in progress on
-the old source is finished or torn first. The trace flag of a matrix is CONTROL[2] at
+the old source is finished or torn first. The writer takes over CONTROL[1] at the end
+of each idle cycle in which it starts no capture, so a start of frame in its first
+idle cycle after a capture, or in the first cycle in which CONTROL[1] holds its new
+value, is decided under the previous source. The trace flag of a matrix is CONTROL[2] at
 the start of capture, set only for link matrices, because a replayed matrix already
 has its copy in the HyperRAM. The record flag is CONTROL[2] at the start of capture
 for either source, and a replayed matrix takes its slot tag from its start-of-frame
