@@ -392,7 +392,9 @@ below, or that the order is free.
    READY
    Capture, start of frame on both  The selected source's frame is captured or dropped; the other
    sources in one cycle             is dropped and counted, and the selected one takes the lower
-                                    sequence number.
+                                    sequence number. A start on the selected input is numbered in
+                                    the first cycle in which it is offered to an idle writer, and
+                                    one on the other input when it is taken.
    HyperRAM slot, DMA header and    The DMA request is rejected (status 3, DMA_STATUS[2]) when
    COPY, RECORD or REPLAY hold      the slot is requested, granted or waiting, also in the
                                     same cycle. A holder that asks while DMA holds the slot
