@@ -304,10 +304,12 @@ The HyperRAM, slot and USB registers are listed below. Slot numbers are 0 to 189
                                                        slot, [2] slot busy; sticky, a write of 1
                                                        clears a bit
    0x0240 - 0x027F  REPLAY_LIST     RW     unknown     entry 0x0240 + e: [7:0] slot of list entry e
-   0x02FF           USB_COUNTS      RO     0           [15:0] request headers decoded other than
-                                                       NOP, [31:16] errors (partial words, bus
-                                                       timeouts, DMA status 2), both saturating
-                                                       and cleared by a usb or core reset
+   0x02FF           USB_COUNTS      RO     0           [15:0] request headers other than NOP,
+                                                       unsupported opcodes and the request that
+                                                       reads it included, [31:16] errors (partial
+                                                       words, bus timeouts, DMA status 2), both
+                                                       saturating and cleared by a usb or core
+                                                       reset
    ===============  ==============  =====  ==========  ==============================================
 
 A region is usable when its first slot is at most its last, and the trace ring
