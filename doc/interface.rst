@@ -486,6 +486,13 @@ set. A word with a byte enable clear is discarded and counted as an error. A req
 starts with a header word, and the bridge answers every request except NOP with a
 status word.
 
+No part is named for the chip, so the bridge assumes only the following cycle rules, all
+at rising edges of the chip's clock. The chip drives the data and byte enable pins
+while OE_N is low, and the bridge pulls OE_N low one cycle before RD_N. A word moves
+at every edge at which RXF_N and RD_N, or TXE_N and WR_N, are low, and at no other
+edge. The bridge holds WR_N low for one cycle per word and sends the word again when
+TXE_N was high at that edge.
+
 .. table:: Request header
 
    =======  ==========  ====================================================
