@@ -1480,9 +1480,15 @@ L to 4 or 6. An odd L would put single-latency data half a word off the x2 geari
 and 4 is the smallest count the device takes at 100 MHz (assumed, see the clock and
 reset plan, section 5), so other values are ignored. The controller writes CR0 before
 its next transaction after every reset of its domain, after RESET# has been released
-through HRAM_CONTROL[1], and after every write of HRAM_LATENCY. The value written is
-given below. A register write has no latency, and CR0 follows CA in the second half
-of the second word.
+through HRAM_CONTROL[1], and after every write of HRAM_LATENCY. A reset of the hram
+or core domain is followed by two CR0 writes, the first with L = 6 and variable
+latency, the controller's own reset setting, and the second with the setting of
+HRAM_LATENCY. The two values are equal after a core reset, which also resets
+HRAM_LATENCY. After a reset of the hram domain alone, a request or identification
+read that the port starts in the first core cycle in which it sees that domain out
+of reset runs between the two writes, with L = 6 and variable latency. The value
+written is given below. A register write has no latency, and CR0 follows CA in the
+second half of the second word.
 
 .. table:: CR0 value written
 
