@@ -704,6 +704,14 @@ LOST_FRAMES. A start counted about 70 ns or less before a hold is reset before i
 crosses to the core domain and appears in neither count. The top-level testbench
 checks the rule after holds with a start word in the bridge FIFO and in the packer.
 
+A violation in the start-of-frame symbol time hides the start, and the frame is
+neither counted in FRAMES_SEEN nor captured. Counting that symbol time as 1, the
+first word of a frame is written in symbol time 3, or in symbol time 2 when the frame
+has only one symbol time. A violation from symbol time 2 up to the one in which the
+first word is written loses the frame. A later one tears it, up to and including the
+symbol time after the frame's last, because the last word waits for that symbol time
+to learn its eof flag.
+
 6. Capture
 ==========
 
