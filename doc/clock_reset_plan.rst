@@ -231,7 +231,7 @@ flop. The core clock period is 20 ns and the rx and tx periods are 8 ns.
                                                         for the FIFO write side, read_reset_pipe
                                                         for its read side)
    17    PLLs    core    main and USB PLL lock          level, 2 flops                              none
-   18    rx      core    lost-frame count               16-bit Gray, one step per                   under 20 ns
+   18    rx      core    lost-frame count               16-bit Gray, one step per                   skew under 8 ns
                                                         rx cycle, 2 flops
    19    core    tx      tx reset (board, main PLL,     asynchronous assert,                        none
                          DOMAIN_RESET[2])               2-flop release (reset_pipe)
