@@ -37,8 +37,20 @@ signoff_reset_run = mkdir -p $(SIGNOFF_RESET)/logs && \
       { grep '^FAIL' $(SIGNOFF_RESET)/logs/$(1).log | head -12 || true; }; \
       $(call signoff_closing,$(SIGNOFF_RESET)/logs/$(1).log,reset $(1)); }
 
+# Icarus leaves an input that is not connected floating without a word, so
+# Verilator first fails the run on any qrd_subsystem port that the testbench
+# leaves out or connects empty.
+SIGNOFF_PINS_TB := tests/signoff/reset_subsystem_tb.v
+
 signoff-reset-subsystem:
-	@status=0; \
+	@mkdir -p $(SIGNOFF_RESET)/logs; status=0; \
+	verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING \
+	    -Wwarn-PINCONNECTEMPTY --top-module reset_subsystem_tb $(SIGNOFF_PINS_TB) \
+	    $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA) > $(SIGNOFF_RESET)/logs/subsystem_pins.log 2>&1 || status=1; \
+	if grep -E '^%(Error|Warning-PIN(MISSING|CONNECTEMPTY): $(SIGNOFF_PINS_TB))' \
+	        $(SIGNOFF_RESET)/logs/subsystem_pins.log; then status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "reset subsystem_pins: 1 passed, 0 failed"; \
+	else echo "reset subsystem_pins: 0 passed, 1 failed"; fi; \
 	$(call signoff_reset_run,subsystem_fpga,reset_subsystem_tb,tests/signoff/subsystem_unknown.txt,qrd_subsystem:dut,\
 	    $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA),tests/signoff/reset_subsystem_tb.v $(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA)) \
 	    || status=1; \

@@ -11,6 +11,7 @@ module reset_subsystem_tb;
     reg          bus_write = 1'b0;
     reg  [15:0]  bus_address = 16'd0;
     reg  [31:0]  bus_write_data = 32'bx;
+    reg          trace_ready = 1'b0;
 
     wire         link_ready;
     wire         replay_ready;
@@ -18,6 +19,12 @@ module reset_subsystem_tb;
     wire [63:0]  weight_data;
     wire         weight_sof;
     wire         weight_eof;
+    wire         weight_traced;
+    wire         capture_free;
+    wire         replay_selected;
+    wire         trace_valid;
+    wire [2:0]   trace_tag;
+    wire [63:0]  trace_data;
     wire         register_clock;
     wire         register_enable;
     wire         bus_ready;
@@ -40,6 +47,13 @@ module reset_subsystem_tb;
         .weight_data     (weight_data),
         .weight_sof      (weight_sof),
         .weight_eof      (weight_eof),
+        .weight_traced   (weight_traced),
+        .capture_free    (capture_free),
+        .replay_selected (replay_selected),
+        .trace_valid     (trace_valid),
+        .trace_ready     (trace_ready),
+        .trace_tag       (trace_tag),
+        .trace_data      (trace_data),
         .register_clock  (register_clock),
         .register_enable (register_enable),
         .bus_valid       (bus_valid),
@@ -57,20 +71,29 @@ module reset_subsystem_tb;
     integer failed = 0;
     integer unknown_cycles = 0;
     integer checked_cycles = 0;
+    integer held_cycles = 0;
+    integer trace_words = 0;
     reg     released = 1'b0;
 
-    wire [7:0] control = {link_ready, replay_ready, weight_valid, weight_sof, weight_eof,
-                          register_clock, register_enable, bus_ready};
+    wire [11:0] control = {link_ready, replay_ready, weight_valid, weight_sof, weight_eof,
+                           weight_traced, capture_free, replay_selected, trace_valid,
+                           register_clock, register_enable, bus_ready};
 
     // Sampled just before the rising edge, where the ports are read.
     always @(negedge clock)
         if (released) begin
             #9;
             checked_cycles = checked_cycles + 1;
-            if (^control === 1'bx || (weight_valid === 1'b1 && ^weight_data === 1'bx)) begin
+            if (trace_ready !== 1'b1)
+                held_cycles = held_cycles + 1;
+            if (trace_valid === 1'b1)
+                trace_words = trace_words + 1;
+            if (^control === 1'bx || (weight_valid === 1'b1 && ^weight_data === 1'bx) ||
+                (trace_valid === 1'b1 && ^{trace_tag, trace_data} === 1'bx)) begin
                 if (unknown_cycles < 10)
-                    $display("FAIL %0t unknown control output: link_ready %b replay_ready %b weight_valid %b sof %b eof %b register_clock %b register_enable %b bus_ready %b",
+                    $display("FAIL %0t unknown control output: link_ready %b replay_ready %b weight_valid %b sof %b eof %b traced %b capture_free %b replay_selected %b trace_valid %b tag %b register_clock %b register_enable %b bus_ready %b",
                              $time, link_ready, replay_ready, weight_valid, weight_sof, weight_eof,
+                             weight_traced, capture_free, replay_selected, trace_valid, trace_tag,
                              register_clock, register_enable, bus_ready);
                 unknown_cycles = unknown_cycles + 1;
             end
@@ -144,7 +167,12 @@ module reset_subsystem_tb;
         @(negedge clock);
         reset_n  = 1'b1;
         released = 1'b1;
-        repeat (idle_cycles) @(posedge clock);
+        repeat (idle_cycles / 2) @(posedge clock);
+
+        // trace port held, then released
+        @(negedge clock);
+        trace_ready = 1'b1;
+        repeat (idle_cycles - idle_cycles / 2) @(posedge clock);
 
         expect_read(16'h0000, 32'hFFFF_FFFF, 32'h5152_4431);
         bus_access(1'b1, 16'h0003, 32'd17);
@@ -165,6 +193,7 @@ module reset_subsystem_tb;
         end else
             passed = passed + 1;
         $display("control outputs checked in %0d cycles after reset", checked_cycles);
+        $display("trace_ready low in %0d of them, trace_valid high in %0d", held_cycles, trace_words);
         $dumpflush;
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
