@@ -173,7 +173,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Routing demand after the bank slices and anchors | peak tile demand 442 to 219, default router 134,879 to 75,502 arcs left at about the same time | 776a735 and c1dee36, runs/full_image/record.md |
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
 | Line coverage, 90 percent target | top-level testbench 96.1 percent of the image's RTL lines (3,834 of 3,990, 58 of 58 steps); subsystem testbench 98.9 percent (b767d1c); the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | 42df890, `make signoff-coverage-top`, runs/signoff/record.md section 9 |
-| Four-state reset runs | no unknown control output: subsystem on both cell views, link units and whole image, 8 of 8; the whole image's run is in CI | 42df890, `make signoff-reset`, runs/signoff/record.md section 9 |
+| Four-state reset runs | no unknown control output: subsystem on both cell views, link units and whole image, 9 of 9; the subsystem's run connects every port (a pin check fails on any port left out), holds trace_ready low for 200 cycles and then releases it, and checks trace_valid, capture_free, replay_selected and weight_traced in every cycle; it offers no trace word, so trace_tag and trace_data are checked in no cycle; the whole image's run is in CI | a77f7ab, `make signoff-reset`, runs/signoff/record.md section 10 |
 | Gate-level smoke test of the whole image | the routed netlist (synthesis key 87009731ba1a) replays the 16 x 4 matrix and the case random_m64_n16_r12 (64 x 16, 12 references) bit for bit (12 of 12, 365 s), and the 16 x 4 matrix alone 9 of 9 on 42df890; a planted rounding fault passes the 16 x 4 matrix and fails the case; 7 of 9 on b5f9d3c, whose netlist had the inverted compares of known issue 13 | e2fb80c and 42df890, `make signoff-gate-top`, runs/signoff/record.md sections 8.8 and 9 |
 | Constant compares in the netlist (`make signoff-compares`, in CI) | 232 of 232 compares with no constant left operand; 24 failures on 374b0c8 and 7 of 7 found in tests/cases/constant_compares.v | 42df890, runs/signoff/record.md section 9 |
 | Gate-level smoke test of the subsystem | netlist solves a 13 x 5 case bit for bit (22 of 22) | 42df890, `make signoff-gate`, runs/signoff/record.md section 9 |

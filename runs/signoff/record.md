@@ -647,3 +647,68 @@ multiplier fault of the whole image (`FAIL replayed weights match the model: 0
 replayed frame bit exact, 1 bad`), where on earlier netlists only the link steps
 did. The subsystem's planted fault was caught as before (`random_m13_n5_r3: 15 of
 15 weights differ from the model`).
+
+## 10 Pin check of the subsystem reset run
+
+The subsystem's four-state reset run had kept the port list of qrd_subsystem from
+before the trace port was added. trace_ready was not connected, so Icarus let it
+float, and trace_valid, trace_tag, trace_data, capture_free, replay_selected and
+weight_traced were left open. The checked control vector held eight signals, so the
+run could not fail on any trace port output, on capture_free or on replay_selected,
+and the passes of sections 1 and 9 say nothing about those ports. The engine's
+four-state run had the same fault and gained a pin check in df4ca43.
+
+In a77f7ab the testbench connects every port. trace_ready is held low through reset
+and the first 200 cycles after the release, then released for the rest of the run.
+trace_valid, capture_free, replay_selected and weight_traced join the control
+outputs checked in every cycle, and trace_tag and trace_data are checked whenever
+trace_valid is high. Before the Icarus runs, `make signoff-reset-subsystem` now
+lints the testbench with Verilator and fails on any PINMISSING or PINCONNECTEMPTY
+warning at the qrd_subsystem instance, or on any error. On the testbench of 4abb217
+the check failed as below.
+
+    %Warning-PINMISSING: tests/signoff/reset_subsystem_tb.v:28:19: Instance has missing pin: 'weight_traced'
+    %Warning-PINMISSING: tests/signoff/reset_subsystem_tb.v:28:19: Instance has missing pin: 'capture_free'
+    %Warning-PINMISSING: tests/signoff/reset_subsystem_tb.v:28:19: Instance has missing pin: 'replay_selected'
+    %Warning-PINMISSING: tests/signoff/reset_subsystem_tb.v:28:19: Instance has missing pin: 'trace_valid'
+    %Warning-PINMISSING: tests/signoff/reset_subsystem_tb.v:28:19: Instance has missing pin: 'trace_ready'
+    %Warning-PINMISSING: tests/signoff/reset_subsystem_tb.v:28:19: Instance has missing pin: 'trace_tag'
+    %Warning-PINMISSING: tests/signoff/reset_subsystem_tb.v:28:19: Instance has missing pin: 'trace_data'
+    reset subsystem_pins: 0 passed, 1 failed
+
+A copy of the new testbench with `.trace_ready ()` also failed the lint
+(`%Warning-PINCONNECTEMPTY: ... Instance pin connected by name with empty reference:
+'trace_ready'`).
+
+The table below compares the run before and after, both on the RTL of 4abb217.
+
+| Item | Before (4abb217) | After (a77f7ab) |
+|---|---|---|
+| Ports connected | 22 of 29 | 29 of 29 |
+| Control outputs checked each cycle | 8 | 12 |
+| trace_ready | floating (Z) | low for 200 cycles, then high |
+| Pin check | none | 0 of 1 on the old testbench, 1 of 1 |
+| `make signoff-reset-subsystem` | 4 of 4 | 5 of 5, 15 s |
+| `make signoff-reset` | 8 of 8 | 9 of 9, 18 s with `-j4` |
+
+Both cell views checked 464 cycles after the release, with state known in 887
+(FPGA) and 897 (silicon) nets and no unknown state outside the datapath list.
+
+Two faults were planted by hand in a copy of the RTL under build/ to see the new
+outputs fail. They are not part of `make signoff-selfcheck`. With trace_valid
+without its reset in the trace copier, the new testbench failed in 201 cycles
+(`trace_valid x` while trace_ready was low), and the old one passed the output check
+and failed only on the unknown state at the end. With source_select without its
+reset in the register block, the new testbench failed on `replay_selected x` from
+the first cycle after the release. The old one failed too, on link_ready and
+replay_ready from the first register access and on the unknown state.
+
+The following items were not checked. The idle run offers no trace word
+(trace_valid high in 0 of 464 cycles on both views), so the check of trace_tag and
+trace_data is never exercised. The pin check lints the FPGA view only, because the
+ports of qrd_subsystem do not depend on the cell view. The run was made on the RTL of
+4abb217, not on the RTL that mends the faults of the capture writer, the bridge FIFO,
+the trace path and the usb reset. The link units' testbench leaves `lost` of
+lvds_rx_core and `line_running` of lvds_tx_core open (Verilator PINMISSING on
+reset_platform_tb.v), so the link units' run checks neither. The qrd_top testbench
+gave no pin warning.
