@@ -69,12 +69,11 @@ HARD_OTHERS = {"EHXPLLL", "DCCA", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF",
                "DELAYF", "BB"}
 
 # ---- synchronizers of listed crossings ---------------------------------------------
-# First stages, by register name: the Gray pointer and counter synchronizers
-# (name_meta) and bit 0 of the two-stage synchronizers (name_sync, name_pipe).
-SYNCHRONIZER_NAMES = [
-    (re.compile(r"(^|\.)\w+_meta$"), None),
-    (re.compile(r"(^|\.)\w+_(sync|pipe)$"), 0),
-]
+# First stage of a two-stage synchronizer of one bit, by name: bit 0 of a
+# register named name_sync or name_pipe. A reset moves every bit of a Gray
+# pointer or counter at once, so the name_meta stages of those are no
+# synchronizer for it, and their readers must be cleared with them.
+SYNCHRONIZER_NAME = re.compile(r"(^|\.)\w+_(sync|pipe)$")
 
 
 class Undecided(Exception):
@@ -411,11 +410,7 @@ class Design:
         if register.kind not in FLIP_FLOPS:
             return False
         wire, index = register.widths[index_bit]
-        named = False
-        for pattern, stage in SYNCHRONIZER_NAMES:
-            if pattern.search(wire) and (stage is None or stage == index):
-                named = True
-        if not named:
+        if index != 0 or not SYNCHRONIZER_NAME.search(wire):
             return False
         found, others = self.loads([index_bit])
         if others or len(found) != 1:
@@ -650,7 +645,10 @@ def self_test():
             return path
 
         with open(clean) as handle:
-            renamed = handle.read().replace("abort_sync", "abort_hold")
+            text = handle.read()
+        renamed = text.replace("abort_sync", "abort_hold")
+        uncleared = text.replace("count_reset_n = fast_reset_n && slow_reset_n",
+                                 "count_reset_n = fast_reset_n")
         runs = [
             ("violating case", ["--top", "reset_crossing_bad", bad], 1,
              ["F command (fast_clock), reset asserted by slow_locked (pin)",
@@ -660,6 +658,9 @@ def self_test():
              ["--top", "reset_crossing_clean",
               write("renamed.v", renamed)], 1,
              ["F slow_pipe (slow_clock)", "L abort_hold (fast_clock)"]),
+            ("clean case, Gray counter stage not cleared",
+             ["--top", "reset_crossing_clean", write("uncleared.v", uncleared)], 1,
+             ["F count_gray (slow_clock)", "L count_meta (fast_clock)"]),
             ("missing source", ["--top", "reset_crossing_bad",
                                 os.path.join(folder, "missing.v")], 2, ["missing"]),
             ("unparsed source", ["--top", "broken",

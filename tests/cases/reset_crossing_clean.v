@@ -58,17 +58,22 @@ module reset_crossing_clean (
     // ---- fast side ---------------------------------------------------------------
 
     reg [2:0] toggle_sync;
+    always @(posedge fast_clock or negedge fast_reset_n)
+        if (!fast_reset_n) toggle_sync <= 3'b000;
+        else               toggle_sync <= {toggle_sync[1:0], toggle};
+
+    // A reset moves every bit of the Gray count at once, so its
+    // synchronizer is cleared with it.
+    wire count_reset_n = fast_reset_n && slow_reset_n;
     reg [3:0] count_meta;
     reg [3:0] count_sync;
-    always @(posedge fast_clock or negedge fast_reset_n)
-        if (!fast_reset_n) begin
-            toggle_sync <= 3'b000;
-            count_meta  <= 4'd0;
-            count_sync  <= 4'd0;
+    always @(posedge fast_clock or negedge count_reset_n)
+        if (!count_reset_n) begin
+            count_meta <= 4'd0;
+            count_sync <= 4'd0;
         end else begin
-            toggle_sync <= {toggle_sync[1:0], toggle};
-            count_meta  <= count_gray;
-            count_sync  <= count_meta;
+            count_meta <= count_gray;
+            count_sync <= count_meta;
         end
     assign strobes = count_sync;
 
