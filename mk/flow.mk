@@ -29,8 +29,8 @@ FLOW_RX        := $(FLOW_BUILD)/rx_io-$(call flow_hash,flow/rx_io_top.v rtl/plat
 flow_verdict = cat $(1) && tail -n 1 $(1) | grep -q '^[0-9]* passed, 0 failed$$'
 
 .PHONY: synth fit pnr-flow bitstream rx-io results-flow test-flow lint-top \
-        pin-plan link-depth unit-area
-test: test-flow fit link-depth
+        pin-plan link-depth reset-crossing unit-area
+test: test-flow fit link-depth reset-crossing
 lint: lint-top
 pnr: pnr-flow rx-io
 results: results-flow
@@ -45,6 +45,7 @@ test-flow:
 	python3 flow/report.py --self-test
 	python3 flow/io_check.py --self-test
 	python3 flow/logic_depth.py --self-test
+	python3 flow/reset_crossing.py --self-test
 	python3 flow/unit_area.py --self-test
 
 # ---- lint --------------------------------------------------------------------
@@ -80,6 +81,15 @@ link-depth: $(FLOW_NETLIST)
 	python3 flow/logic_depth.py $< --top qrd_top --max-depth $(LINK_MAX_DEPTH) \
 	    --clock receiver.rx_clock --clock transmitter.tx_clock --list 20 \
 	    --report $(FLOW_SYNTH)/link_depth.txt | grep -v '^        '
+
+# ---- reset assertion crossings ------------------------------------------------
+# The image is elaborated again without technology mapping, which takes
+# seconds, so register names and their resets stay as written.
+FLOW_RESET := $(FLOW_BUILD)/reset-crossing
+
+reset-crossing:
+	python3 flow/reset_crossing.py --top qrd_top --json $(FLOW_RESET)/qrd_top.json \
+	    --report $(FLOW_RESET)/report.txt $(FLOW_RTL)
 
 # ---- resources by requirement unit -------------------------------------------
 # A second synthesis of the same tree keeps each unit's instances as hierarchy
