@@ -184,6 +184,12 @@ is inside its bound on all four seeds, the closest being core_clock to rx_clock 
    lock                                                      lock
    ===========  ===========  ==============================  ==========================================
 
+``make reset-crossing`` fails when a register reads, through logic or through
+registers without a reset, a register whose reset can be asserted asynchronously to
+the reader's clock or on another clock, unless the reader is cleared by the same
+assertion or is the first stage of a one-bit synchronizer, bit 0 of a register named
+with _sync or _pipe that drives only its second stage.
+
 Every ``async_fifo`` releases its write side through write_reset_first and then
 write_ready_register, the registered write_ready. The full compare is ANDed in front
 of that second flop, so the first flop has a write clock period less one LUT delay to

@@ -16,10 +16,10 @@ controller tests, the link tests, the top-level short-frame test with a HyperRAM
 device model, the four-state reset run of the whole image and its gate-level
 testbench on the RTL, the deletion guard check and the scan for compares that the
 synthesis maps wrongly, synthesizes the whole image, checks that no rx or tx clock
-path of the netlist is deeper than 6 LUT levels, and checks that the image fits the
-device. `make -j12 test` passed on a clean clone of 32d6b73 in 801 s, and `make -j8
-test` on a clean clone of f9c3914 in 765 s while four seeds of the release image were
-routing on the same machine.
+path of the netlist is deeper than 6 LUT levels, checks the image's reset assertion
+crossings, and checks that the image fits the device. `make -j12 test` passed on a
+clean clone of 32d6b73 in 801 s, and `make -j8 test` on a clean clone of f9c3914 in
+765 s while four seeds of the release image were routing on the same machine.
 
 ## Layout
 
@@ -41,7 +41,7 @@ routing on the same machine.
 
 | Target | What it does | Where |
 |---|---|---|
-| `make test` | lint, model tests, unit and subsystem tests, trace port, HyperRAM controller, link and short top-level tests, four-state reset run of the whole image, the whole image's gate-level testbench on the RTL, deletion guard, constant compare scan, synthesis, link path depth and fit | CI |
+| `make test` | lint, model tests, unit and subsystem tests, trace port, HyperRAM controller, link and short top-level tests, four-state reset run of the whole image, the whole image's gate-level testbench on the RTL, deletion guard, constant compare scan, synthesis, link path depth, reset assertion crossings and fit | CI |
 | `make full` | full-length runs: every case at full size on both cell views, exhaustive reciprocal square root, long wrapped-against-unwrapped runs, accuracy distribution | outside CI |
 | `make pnr` | place and route of the image on four seeds, receive I/O trial, unit timing out of context | outside CI |
 | `make signoff` | four-state reset runs of the subsystem, link units and whole image, line coverage, gate-level smoke tests of the subsystem and of the whole image's netlist with their planted faults, comparisons that synthesis maps inverted | outside CI |
