@@ -571,6 +571,8 @@ def elaborate(sources, top, json_path, log_path):
     for source in sources:
         if not os.path.isfile(source):
             raise Undecided("source %s is missing" % source)
+    if os.path.exists(json_path):
+        os.remove(json_path)
     script = ELABORATE.format(sources=" ".join(sources), top=top, json=json_path)
     try:
         result = subprocess.run(["yosys", "-q", "-l", log_path, "-p", script],
