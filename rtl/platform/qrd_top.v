@@ -53,7 +53,11 @@ module qrd_top (
     wire platform_reset_n;
     wire core_reset_n;
     wire hram_domain_reset_n;
+    // The usb reset clears the usb domain directly and is sampled on the core
+    // clock for the core side of the USB bridge.
+    /* verilator lint_off SYNCASYNCNET */
     wire usb_domain_reset_n;
+    /* verilator lint_on SYNCASYNCNET */
     wire core_reset_request;
     wire rx_retrain_request;
     wire tx_reset_request;

@@ -153,6 +153,33 @@ module usb_bridge (
         if (skid_push)
             skid[skid_write] <= {be_sample != 4'hF, data_sample};
 
+    // ---- bridge resets ---------------------------------------------------------
+    // Each side of the FIFOs and the bus master is cleared at an edge of its
+    // own clock. A usb reset reaches the core side through core_side_reset_n,
+    // and a core reset reaches the usb side through usb_side_reset_n, which
+    // also waits for the core side, so both sides are in reset together. The
+    // two-stage synchronizers clear a side no later than a word could leave
+    // it after the other side's pointer has jumped to zero.
+
+    /* verilator lint_off SYNCASYNCNET */
+    wire core_side_reset_n;
+    /* verilator lint_on SYNCASYNCNET */
+    wire usb_side_reset_n;
+
+    reset_bridge core_side_reset (
+        .clock          (clock),
+        .local_reset_n  (reset_n),
+        .remote_reset_n (usb_reset_n),
+        .reset_n        (core_side_reset_n)
+    );
+
+    reset_bridge usb_side_reset (
+        .clock          (usb_clock),
+        .local_reset_n  (usb_reset_n),
+        .remote_reset_n (core_side_reset_n),
+        .reset_n        (usb_side_reset_n)
+    );
+
     // ---- clock crossings -------------------------------------------------------
     // Sixteen words each way are enough, because the bus master takes a
     // word only every few core cycles and the host waits for responses.
@@ -168,13 +195,13 @@ module usb_bridge (
         .ADDRESS_WIDTH (4)
     ) command_fifo (
         .write_clock   (usb_clock),
-        .write_reset_n (usb_reset_n && reset_n),
+        .write_reset_n (usb_side_reset_n),
         .write_valid   (skid_count != 4'd0),
         .write_ready   (command_ready),
         .write_room    (),
         .write_data    (skid[skid_read]),
         .read_clock    (clock),
-        .read_reset_n  (usb_reset_n && reset_n),
+        .read_reset_n  (core_side_reset_n),
         .read_valid    (command_valid),
         .read_ready    (command_accept),
         .read_data     (command_word)
@@ -192,13 +219,13 @@ module usb_bridge (
         .ADDRESS_WIDTH (4)
     ) response_fifo (
         .write_clock   (clock),
-        .write_reset_n (usb_reset_n && reset_n),
+        .write_reset_n (core_side_reset_n),
         .write_valid   (response_valid),
         .write_ready   (response_ready),
         .write_room    (),
         .write_data    (response_word),
         .read_clock    (usb_clock),
-        .read_reset_n  (usb_reset_n && reset_n),
+        .read_reset_n  (usb_side_reset_n),
         .read_valid    (reply_valid),
         .read_ready    (reply_accept),
         .read_data     (reply_word)
@@ -299,20 +326,14 @@ module usb_bridge (
         end
 
     // ---- register bus master -------------------------------------------------
-    // The master is reset with the FIFOs, so a packet cut by a reset of
-    // either domain is dropped whole.
-
-    wire master_reset_n;
-
-    clocks_reset master_reset (
-        .clock         (clock),
-        .async_reset_n (usb_reset_n && reset_n),
-        .reset_n       (master_reset_n)
-    );
+    // The master is reset with the core side of the FIFOs, so a packet cut by
+    // a reset of either domain is dropped whole. A usb reset clears bus_valid
+    // at a core edge, so an access in progress ends without a transfer and
+    // its loads never see the bus change inside a core cycle.
 
     usb_bus_master bus_master (
         .clock               (clock),
-        .reset_n             (master_reset_n),
+        .reset_n             (core_side_reset_n),
         .register_enable     (register_enable),
         .command_valid       (command_valid),
         .command_word        (command_word),
@@ -345,6 +366,6 @@ module usb_bridge (
 
     // A DMA request cut by the master's reset ends at the engine without its
     // host words.
-    assign dma_cancel = !master_reset_n;
+    assign dma_cancel = !core_side_reset_n;
 
 endmodule
