@@ -8,7 +8,7 @@ LINK_RTL := rtl/platform/enc8b10b.v rtl/platform/dec8b10b.v rtl/platform/async_f
             rtl/platform/lvds_rx.v rtl/platform/lvds_rx_io.v rtl/platform/lvds_rx_core.v \
             rtl/platform/lvds_rx_lane.v rtl/platform/lvds_rx_train.v rtl/platform/lvds_rx_frame.v \
             rtl/platform/lvds_tx.v rtl/platform/lvds_tx_io.v rtl/platform/lvds_tx_core.v \
-            rtl/platform/link_supervisor.v rtl/platform/link_registers.v
+            rtl/platform/link_supervisor.v rtl/platform/link_registers.v rtl/platform/reset_bridge.v
 LINK_MODELS := $(addprefix rtl/sim/ecp5/,DELAYF.v IDDRX2F.v ODDRX2F.v ECLKSYNCB.v CLKDIVF.v \
                  ECLKBRIDGECS.v)
 LINK_TOPS   := lvds_rx lvds_tx lvds_rx_core lvds_tx_core link_supervisor link_registers
@@ -69,4 +69,5 @@ ooc-lvds_rx_link:
 
 ooc-lvds_tx_core:
 	OOC_FREQ=$(LINK_OOC_FREQ) flow/ooc/ooc.sh lvds_tx_core $(LINK_BUILD)/ooc/lvds_tx_core \
-	    rtl/platform/lvds_tx_core.v rtl/platform/async_fifo.v rtl/platform/enc8b10b.v
+	    rtl/platform/lvds_tx_core.v rtl/platform/async_fifo.v rtl/platform/enc8b10b.v \
+	    rtl/platform/reset_bridge.v

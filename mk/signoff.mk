@@ -62,7 +62,7 @@ signoff-reset-subsystem:
 # Link units without their I/O cells, in one testbench.
 SIGNOFF_LINK_RTL := $(addprefix rtl/platform/,lvds_rx_core.v lvds_rx_lane.v lvds_rx_train.v \
                       lvds_rx_frame.v dec8b10b.v enc8b10b.v link_supervisor.v link_registers.v \
-                      lvds_tx_core.v async_fifo.v)
+                      lvds_tx_core.v async_fifo.v reset_bridge.v)
 SIGNOFF_LINK_UNITS := lvds_rx_core:rx_core link_supervisor:supervisor link_registers:registers \
                       lvds_tx_core:tx_core
 

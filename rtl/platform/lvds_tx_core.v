@@ -19,7 +19,9 @@ module lvds_tx_core (
 
     // tx side
     input  wire        tx_clock,
+    /* verilator lint_off SYNCASYNCNET */
     input  wire        tx_reset_n,
+    /* verilator lint_on SYNCASYNCNET */
     output reg  [3:0]  line_clock,
     output reg  [3:0]  line_frame,
     output reg  [15:0] line_data,
@@ -33,17 +35,27 @@ module lvds_tx_core (
     localparam [9:0] K28_5_MINUS = 10'b0101111100;
     localparam [9:0] K28_5_PLUS  = 10'b1010000011;
 
-    // Either reset clears both FIFO sides and the frame bookkeeping. Also
-    // synchronized to the tx clock below for the framer.
+    // Either reset clears both FIFO sides and the frame bookkeeping, each side
+    // at an edge of its own clock. A tx reset reaches the core side through
+    // core_side_reset_n, and the core side's reset reaches the tx side through
+    // tx_reset_pipe below, so both sides are in reset together.
     /* verilator lint_off SYNCASYNCNET */
-    wire fifo_reset_n = reset_n && tx_reset_n;
+    wire core_side_reset_n;
+    wire tx_run;
     /* verilator lint_on SYNCASYNCNET */
+
+    reset_bridge core_side_reset (
+        .clock          (clock),
+        .local_reset_n  (reset_n),
+        .remote_reset_n (tx_reset_n),
+        .reset_n        (core_side_reset_n)
+    );
 
     // ---- core side -----------------------------------------------------------
 
     reg  [1:0] core_reset_pipe;
-    always @(posedge clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) core_reset_pipe <= 2'b00;
+    always @(posedge clock or negedge core_side_reset_n)
+        if (!core_side_reset_n) core_reset_pipe <= 2'b00;
         else               core_reset_pipe <= {core_reset_pipe[0], 1'b1};
     wire core_run = core_reset_pipe[1];
 
@@ -59,8 +71,8 @@ module lvds_tx_core (
     reg [7:0] frames_written;
     reg [7:0] frames_written_gray;
 
-    always @(posedge clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) begin
+    always @(posedge clock or negedge core_side_reset_n)
+        if (!core_side_reset_n) begin
             discarding          <= 1'b1;
             frames_written      <= 8'd0;
             frames_written_gray <= 8'd0;
@@ -83,13 +95,13 @@ module lvds_tx_core (
         .ADDRESS_WIDTH (9)
     ) weight_fifo (
         .write_clock   (clock),
-        .write_reset_n (fifo_reset_n),
+        .write_reset_n (core_side_reset_n),
         .write_valid   (weight_valid && core_run && word_keep),
         .write_ready   (fifo_write_ready),
         .write_room    (),
         .write_data    ({6'd0, weight_eof, weight_sof, weight_data}),
         .read_clock    (tx_clock),
-        .read_reset_n  (fifo_reset_n),
+        .read_reset_n  (tx_run),
         .read_valid    (fifo_read_valid),
         .read_ready    (fifo_read_ready),
         .read_data     (fifo_read_data)
@@ -98,20 +110,21 @@ module lvds_tx_core (
     // ---- framer reset and frame count crossing ----------------------------------
     // Only the tx reset clears the line timing, encoders and serializer, so a
     // core reset leaves idle code on the line and ends a frame under way
-    // early. The core reset reaches the framer through this synchronizer as
-    // a synchronous clear, so the framer's outputs change on the tx clock and
-    // the encoders never sample them mid-change.
+    // early. The core reset reaches the tx side through this synchronizer,
+    // as a synchronous clear of the framer and at a tx edge for the FIFO's
+    // read side and the counts, so the encoders never sample a change
+    // inside a tx cycle.
 
     reg [1:0] tx_reset_pipe;
     always @(posedge tx_clock or negedge tx_reset_n)
         if (!tx_reset_n) tx_reset_pipe <= 2'b00;
-        else             tx_reset_pipe <= {tx_reset_pipe[0], fifo_reset_n};
-    wire tx_run = tx_reset_pipe[1];
+        else             tx_reset_pipe <= {tx_reset_pipe[0], core_side_reset_n};
+    assign tx_run = tx_reset_pipe[1];
 
     reg [7:0] frames_written_meta;
     reg [7:0] frames_written_sync;
-    always @(posedge tx_clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) begin
+    always @(posedge tx_clock or negedge tx_run)
+        if (!tx_run) begin
             frames_written_meta <= 8'd0;
             frames_written_sync <= 8'd0;
         end else begin
@@ -178,8 +191,8 @@ module lvds_tx_core (
     // before it waits one period longer.
     reg  [7:0]  frames_written_count;
     reg         frame_waiting;
-    always @(posedge tx_clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) frames_written_count <= 8'd0;
+    always @(posedge tx_clock or negedge tx_run)
+        if (!tx_run) frames_written_count <= 8'd0;
         else               frames_written_count <= gray_to_binary(frames_written_sync);
 
     wire        word_sof      = head_word[64];
@@ -395,8 +408,8 @@ module lvds_tx_core (
 
     reg [15:0] sent_gray;
     reg [15:0] underrun_gray;
-    always @(posedge tx_clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) begin
+    always @(posedge tx_clock or negedge tx_run)
+        if (!tx_run) begin
             sent_gray     <= 16'd0;
             underrun_gray <= 16'd0;
         end else begin
@@ -406,8 +419,8 @@ module lvds_tx_core (
 
     reg [15:0] sent_meta, sent_sync, underrun_meta, underrun_sync;
     reg [1:0]  running_pipe;
-    always @(posedge clock or negedge fifo_reset_n)
-        if (!fifo_reset_n) begin
+    always @(posedge clock or negedge core_side_reset_n)
+        if (!core_side_reset_n) begin
             sent_meta     <= 16'd0;
             sent_sync     <= 16'd0;
             underrun_meta <= 16'd0;
