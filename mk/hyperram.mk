@@ -3,7 +3,8 @@
 # ============================================================================
 
 HRAM_RTL := rtl/platform/hyperram_port.v rtl/platform/hyperram_controller.v \
-            rtl/platform/hyperram_phy.v rtl/platform/async_fifo.v rtl/platform/clocks_reset.v
+            rtl/platform/hyperram_phy.v rtl/platform/async_fifo.v rtl/platform/clocks_reset.v \
+            rtl/platform/reset_bridge.v
 HRAM_IO  := $(FLOW_BUILD)/hram_io-$(call flow_hash,flow/hram_io_top.v $(HRAM_RTL) flow/pin_plan.py \
                                                flow/report.py flow/io_check.py flow/synth.sh)
 
@@ -39,4 +40,5 @@ $(HRAM_IO)/summary.txt:
 ooc-hyperram:
 	OOC_SEEDS="1 2" OOC_FREQ=67 flow/ooc/ooc.sh hyperram_port $(BUILD)/hram_ctrl/ooc \
 	    rtl/platform/hyperram_port.v rtl/platform/hyperram_controller.v \
-	    rtl/platform/async_fifo.v rtl/platform/clocks_reset.v flow/ooc/ooc_hyperram_phy.v
+	    rtl/platform/async_fifo.v rtl/platform/clocks_reset.v rtl/platform/reset_bridge.v \
+	    flow/ooc/ooc_hyperram_phy.v

@@ -57,29 +57,40 @@ module hyperram_port #(
                      KIND_CONFIGURE = 2'd2;
 
     // ---- resets of the crossing ------------------------------------------------
-    // The FIFOs' two sides must be reset together. The core side follows a
-    // reset of the hram domain at once, and the hram side, with the
-    // controller, follows a core reset.
+    // The FIFOs' two sides must be in reset together, and each side is
+    // cleared at an edge of its own clock. A reset of the hram domain reaches
+    // the core side through fifo_reset_n, and a core reset reaches the hram
+    // side and the controller through hram_run_n, which also waits for the
+    // core side.
 
     wire hram_up;
+    /* verilator lint_off SYNCASYNCNET */
+    wire fifo_reset_n;
+    /* verilator lint_on SYNCASYNCNET */
     wire hram_run_n;
 
+    reset_bridge core_side_reset (
+        .clock          (clock),
+        .local_reset_n  (reset_n),
+        .remote_reset_n (hram_reset_n),
+        .reset_n        (fifo_reset_n)
+    );
+
+    reset_bridge hram_side_reset (
+        .clock          (hram_clock),
+        .local_reset_n  (hram_reset_n),
+        .remote_reset_n (fifo_reset_n),
+        .reset_n        (hram_run_n)
+    );
+
+    // hram_up feeds only the synchronizer below, so its asynchronous
+    // assertion reaches no other core flop.
     clocks_reset hram_up_reset (
         .clock         (clock),
         .async_reset_n (hram_reset_n),
         .reset_n       (hram_up)
     );
 
-    clocks_reset hram_run_reset (
-        .clock         (hram_clock),
-        .async_reset_n (hram_reset_n && reset_n),
-        .reset_n       (hram_run_n)
-    );
-
-    wire fifo_reset_n = reset_n && hram_up;
-
-    // hram_up falls asynchronously, so it is synchronized again before the
-    // request logic looks at it.
     reg [1:0] hram_alive_sync;
     reg       hram_alive_last;
     wire      hram_alive = hram_alive_sync[1];
