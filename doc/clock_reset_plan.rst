@@ -96,11 +96,16 @@ the board reset and the main PLL lock reset it, so it outlives the core reset th
 it drives. It asserts the chosen resets together at the 1,025th core edge after the
 write, so that the status word of the write leaves the USB bridge, and holds them
 for 32 core cycles (specification, section 10). Its own reset is released without a
-synchronizer. This is safe because the bus master stays in reset for three more core
+synchronizer. This is safe because the bus master stays in reset for five more core
 edges, so no request reaches it and every one of its flops keeps its reset value
 across the release. When the core or usb domain is chosen it also holds
 the USB bridge off the chip from the write until the pulse ends, so a request that
 the host sends after the status waits in the chip and is read whole after the reset.
+
+A domain reset clears its own domain's flops directly. Where it must also clear
+flops of another domain, such as the core side of the USB bridge on a usb reset, it
+reaches them through ``reset_bridge``, two flops on the other domain's clock, so it
+is asserted and released there at that clock's edges (section 4).
 
 The USB chip's RESET_N pin follows the board reset and the main PLL lock, and
 never the USB PLL, because the chip itself supplies that PLL's reference. The
@@ -156,26 +161,35 @@ is inside its bound on all four seeds, the closest being core_clock to rx_clock 
    ===========  ===========  ==============================  ==========================================
    usb          core         host command words              asynchronous FIFO, 16 x 33, Gray pointers
    core         usb          response words                  asynchronous FIFO, 16 x 32, Gray pointers
-   usb, core    both         USB bridge FIFO resets          asynchronous assert, 2-flop release per
-                                                             side (write_reset_first and
-                                                             write_ready_register on the write side,
-                                                             read_reset_pipe on the read side)
-   usb, core    core         bus master reset                ``clocks_reset`` on core_clock
+   usb          core         bus master reset (usb reset to  ``reset_bridge`` on core_clock, assert
+                             the bus master, dma_cancel and  and release at core edges, path to its
+                             the core sides of both bridge   first flop under 20 ns
+                             FIFOs)
+   core         usb          core reset to the usb sides of  ``reset_bridge`` on usb_core_clock,
+                             both bridge FIFOs               sampling the core side's reset, path to
+                                                             its first flop under 10 ns
+   core         usb          usb reset (DOMAIN_RESET[3])     ``clocks_reset`` on usb_core_clock,
+                                                             asynchronous assert of usb flops only
    core         usb          bridge read hold                two-stage synchronizer, set in a usb reset
-   core         usb          usb reset (DOMAIN_RESET[3])     ``clocks_reset`` on usb_core_clock
    core         hram         HyperRAM commands               asynchronous FIFO, 16 x 32, Gray pointers
    core         hram         HyperRAM write words            asynchronous FIFO, 256 x 32, Gray pointers
    hram         core         read words, completions         asynchronous FIFO, 16 x 34, Gray pointers
    core         hram         device reset (HRAM_CONTROL[1])  two-stage synchronizer
-   core         hram         hram reset (DOMAIN_RESET[4])    ``clocks_reset`` on hram_clock
+   core         hram         hram reset (DOMAIN_RESET[4])    ``clocks_reset`` on hram_clock,
+                                                             asynchronous assert of hram flops only
+   hram         core         hram reset to the core sides    ``reset_bridge`` on core_clock, path to
+                             of the HyperRAM FIFOs           its first flop under 20 ns
+   core         hram         core reset to the hram sides    ``reset_bridge`` on hram_clock, sampling
+                             of the HyperRAM FIFOs and the   the core side's reset, path to its first
+                             controller                      flop under 20 ns
+   hram         core         hram reset seen by the port     ``clocks_reset`` on core_clock
+                             (hram_up)                       (asynchronous assert) and two more flops
+                                                             (hram_alive_sync), no other load
    hram         core         CR0 written                     two-stage synchronizer
    hram         hram_eclk    DDRDLLA reset (RST)             asynchronous reset of the DLL, its lock
                                                              taken back through the two rows below
    hram_eclk    core         DDRDLLA lock (HRAM_STATUS[2])   two-stage synchronizer
    hram_eclk    hram         DDRDLLA lock to the controller  two-stage synchronizer
-   hram, core   both         HyperRAM FIFO resets            ``clocks_reset`` per side, asynchronous
-                                                             assert, then the FIFO's own 2-flop release
-                                                             per side
    pin          hram         RWDS level (hram_rwds_sense)    two-stage synchronizer, sampled 40 ns after
                                                              CS# falls (section 5)
    PLL lock     all          reset release                   ``clocks_reset`` per domain
@@ -183,6 +197,32 @@ is inside its bound on all four seeds, the closest being core_clock to rx_clock 
    pin, PLL     pin          USB chip reset (usb_reset_n)    combinational, board reset AND main PLL
    lock                                                      lock
    ===========  ===========  ==============================  ==========================================
+
+A reset that crosses reaches the other domain only through the first flop of a
+``reset_bridge``, so it asserts and releases there at that domain's edges. Its own
+domain is cleared at once. For a FIFO this clears the two sides a few cycles apart,
+and the far side keeps running for that time while the near side's Gray pointer
+jumps to zero. The far side's pointer synchronizer then needs two edges, and its read
+register a third, before a stale word can be offered, while the bridge clears the far
+side at the second edge after the reset reaches its first flop. The reset therefore
+clears the far side no later than the cycle in which such a word appears, and before
+any load takes it, when its routed delay to that flop exceeds the pointer's by less
+than one period of the far clock. A far write side that runs in that time may take words
+that the reset then drops with the rest of the FIFO. The bounds in the table give that period, and
+``make pnr`` checks every crossing against the period of the faster clock of the
+pair. The usb, hram and tx sides sample the core side's bridged reset rather than the
+core reset itself, so they leave reset after the core side, and both sides are in
+reset together. Every reset that crosses lasts longer than one period of the clock
+that samples it, so it is always seen. A usb reset lasts at least three usb cycles
+(30 ns) against the 20 ns core period, a core reset at least three core cycles
+(60 ns), and a tx or hram reset of its domain alone, which comes only from
+DOMAIN_RESET, 32 core cycles.
+
+A usb reset clears bus_valid, bus_address and bus_write_data at a core edge. An
+access that completes at that edge is taken whole, and one still waiting is
+abandoned without a transfer, so the slot manager's regions, HRAM_LATENCY,
+LINK_CONTROL and the subsystem registers never see the bus change inside a core
+cycle.
 
 ``make reset-crossing`` fails when a register reads, through logic or through
 registers without a reset, a register whose reset can be asserted asynchronously to
@@ -231,18 +271,18 @@ flop. The core clock period is 20 ns and the rx and tx periods are 8 ns.
    13    core    tx      frames written count           8-bit Gray, 2 flops                         skew under 8 ns
    14    tx      core    frames sent, underruns         16-bit Gray each, 2 flops                   skew under 8 ns
    15    tx      core    tx running                     level, 2 flops                              under 20 ns
-   16    core,   both    weight FIFO reset              asynchronous assert, 2-flop release per     none
-         tx                                             side (core_reset_pipe for weight_ready,
-                                                        write_reset_first and write_ready_register
-                                                        for the FIFO write side, read_reset_pipe
-                                                        for its read side)
+   16    tx      core    tx reset to the core side of   ``reset_bridge`` on core_clock, then        under 20 ns
+                         the weight FIFO, weight_ready  core_reset_pipe for weight_ready and the
+                         and the status synchronizers   FIFO's own 2-flop release
    17    PLLs    core    main and USB PLL lock          level, 2 flops                              none
    18    rx      core    lost-frame count               16-bit Gray, one step per                   skew under 8 ns
                                                         rx cycle, 2 flops
    19    core    tx      tx reset (board, main PLL,     asynchronous assert,                        none
                          DOMAIN_RESET[2])               2-flop release (reset_pipe)
-   20    core    tx      core reset to the framer       2 flops (tx_reset_pipe), then a             none
-                                                        synchronous clear
+   20    core    tx      core side's reset to the       2 flops (tx_reset_pipe, tx_run), a          under 8 ns
+                         framer, the FIFO's read side,  synchronous clear of the framer, then the
+                         frame count crossing and       FIFO's own 2-flop release
+                         status counts
    ====  ======  ======  =============================  ==========================================  ==================
 
 The counters of row 5 restart at zero with every hold. The core side adds up their
@@ -258,13 +298,22 @@ routed delay may therefore exceed the write pointer's by less than one core peri
 and a start of frame is never delivered before FRAMES_SEEN counts it. The LOST_FRAMES
 update at a hold is in the core domain only.
 
-A reset that spans two domains (rows 9, 16 and 19, and the USB and HyperRAM FIFO
-resets above) is also wired straight to the asynchronous reset of flops that sit
-behind its synchronizer, such as the FIFO pointers, the pointer synchronizers and the
-tx counters. Those flops are released without a synchronizer of their own. Each is
-either the first flop of a synchronizer, which takes an asynchronous change by
-design, or its inputs hold the reset value until the synchronized release lets the
-logic in front of it move, so the release cannot change it, whatever its timing.
+The hold of row 9 and the tx reset of row 19 are asserted from core flops
+asynchronously to the rx and tx clocks, and they are wired straight to the
+asynchronous reset of the flops behind their synchronizers, such as the bridge FIFO's
+write side, the rx counters and the tx line logic. Each of those flops has loads that
+the same reset clears, or is read by a core synchronizer whose output the core side
+ignores while the reset lasts (rows 5 and 6). The core side of the bridge FIFO is
+cleared by the hold register itself, at a core edge. The tx reset is released before
+the core side of the weight FIFO leaves reset (row 16). A TX_FRAMES read in the two
+core cycles after a tx reset can return a mixed count, because the tx counts are
+cleared before their core synchronizers, and the register is status only.
+
+The flops of a crossing reset that are released without a synchronizer of their own
+are each either the first flop of a synchronizer, which takes an asynchronous change
+by design, or have inputs that hold the reset value until the synchronized release
+lets the logic in front of them move, so the release cannot change them, whatever its
+timing.
 
 5. External interface timing
 ============================

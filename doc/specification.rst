@@ -935,7 +935,9 @@ is an ODDRX2F sending 1010, so its edges line up with the bit edges.
 ==========
 
 Each clock domain has an asynchronously asserted, synchronously released reset, and
-no port accepts a transfer while the logic behind it is in reset. The board reset
+no port accepts a transfer while the logic behind it is in reset. A reset that also
+clears flops of another domain, as the usb reset does at the bus master, is asserted
+and released there on that domain's clock (clock and reset plan, section 4). The board reset
 resets every domain. The main PLL's lock resets every domain but usb, whose reset
 comes from the USB PLL's lock instead. The bridge FIFOs and the bus master are reset
 by the core reset and by the usb reset. The host can reset one domain alone by

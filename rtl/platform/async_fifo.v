@@ -7,8 +7,9 @@ module async_fifo #(
     parameter ADDRESS_WIDTH = 9,
     parameter ROOM          = 0
 ) (
-    // The two resets must be asserted together: a side left out of reset
-    // would keep a pointer that the other side no longer matches.
+    // Both sides must be in reset at once before either leaves it. A side
+    // left out of reset would keep a pointer that the other side no longer
+    // matches.
     input  wire             write_clock,
     input  wire             write_reset_n,
     input  wire             write_valid,
