@@ -73,7 +73,16 @@ HARD_OTHERS = {"EHXPLLL", "DCCA", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF",
 # register named name_sync or name_pipe. A reset moves every bit of a Gray
 # pointer or counter at once, so the name_meta stages of those are no
 # synchronizer for it, and their readers must be cleared with them.
-SYNCHRONIZER_NAME = re.compile(r"(^|\.)\w+_(sync|pipe)$")
+SYNCHRONIZER_NAME = re.compile(r"(^|\.)(\w+_)?(sync|pipe)$")
+
+# A reset of another domain reaches a register through such a synchronizer
+# (reset_bridge), so it asserts there at an edge of the register's own clock,
+# two edges after it asserts in its own domain. A load cleared that way counts
+# as cleared by the same assertion: the clock and reset plan (section 4)
+# bounds the routed skew so that the load is cleared before a value taken
+# across the jump of a Gray pointer can leave it. A register cleared only
+# through such a synchronizer asserts after everything that clears its input,
+# so its loads cleared by that input are already in reset.
 
 
 class Undecided(Exception):
@@ -149,6 +158,7 @@ class Design:
         self.build_registers()
         self.memo = {}
         self.load_memo = {}
+        self.bridged = {}
 
     # ---- names ----------------------------------------------------------------
 
@@ -351,7 +361,11 @@ class Design:
                     and other.clock == register.clock \
                     and other.controls.get(data) == controls and controls:
                 return found | self.sources(data, value, stack)
-        found.add(("sync", register.clock, register.name))
+        head = ("sync", register.clock, register.name)
+        found.add(head)
+        wire, _ = register.widths[bit]
+        if SYNCHRONIZER_NAME.search(wire) and isinstance(data, int):
+            self.bridged[head] = self.sources(data, value, stack)
         return found
 
     def reset_sources(self, register):
@@ -403,6 +417,18 @@ class Design:
         self.load_memo[key] = result
         return result
 
+    def bridged_sources(self, sources):
+        """The sources whose assertion reaches a register cleared by sources,
+        directly or through reset synchronizers."""
+        found = set(sources)
+        todo = list(sources)
+        while todo:
+            for earlier in self.bridged.get(todo.pop(), ()):
+                if earlier not in found:
+                    found.add(earlier)
+                    todo.append(earlier)
+        return found
+
     def synchronizer_stage(self, register, index_bit):
         """True when the register bit is the first stage of a recognised
         synchronizer: named as one, and its output reaches exactly one
@@ -447,6 +473,10 @@ def judged_loads(design, name, source, first):
             continue
         if source in load.sources:
             continue
+        cleared = design.bridged_sources(load.sources)
+        if source in cleared or design.bridged.get(source, {None}) <= cleared:
+            design.bridged_loads.add(load.name)
+            continue
         if load.kind in FLIP_FLOPS and port == "D":
             output = design.cells[load_name]["connections"]["Q"][index]
             if design.synchronizer_stage(load, output):
@@ -468,6 +498,7 @@ def check(design):
     design.others = set()
     design.fifo_reads = set()
     design.synchronized = set()
+    design.bridged_loads = set()
     by_source = collections.defaultdict(list)
     for name, register in registers.items():
         for source in register.sources:
@@ -550,6 +581,9 @@ def report(design, top, findings, others, fifo_reads):
             lines.append(text)
     if design.synchronized:
         lines.append("synchronizer first stages: %s" % ", ".join(sorted(design.synchronized)))
+    if design.bridged_loads:
+        lines.append("cleared through a reset synchronizer: %s"
+                     % ", ".join(sorted(design.bridged_loads)))
     if fifo_reads:
         lines.append("not followed: memories read on another clock (FIFO storage): %s"
                      % ", ".join(sorted(fifo_reads)))
