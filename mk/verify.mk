@@ -134,11 +134,11 @@ VERIFY_CI_ENGINE_CASES := $(addprefix tests/cases/,random_m256_n32_r8.case rando
         verify-limits verify-back-to-back verify-reference-swap verify-ecc verify-reset verify-wrapped \
         verify-torn verify-replay verify-cases-trace verify-saturation verify-stray \
         verify-cases-full verify-cases-full-silicon verify-limits-full verify-back-to-back-full \
-        verify-wrapped-full verify-limits-silicon
+        verify-wrapped-full verify-limits-silicon verify-flush
 verify-subsystem: verify-engine verify-engine-wrapped verify-cases verify-cases-silicon verify-zero-columns verify-small-dependent \
                   verify-limits verify-back-to-back verify-reference-swap verify-ecc verify-reset \
                   verify-torn verify-replay verify-cases-trace verify-saturation \
-                  verify-stray verify-wrapped
+                  verify-stray verify-flush verify-wrapped
 verify-subsystem-full: verify-subsystem verify-engine-full verify-cases-full verify-cases-full-silicon \
                        verify-limits-full verify-limits-silicon verify-back-to-back-full \
                        verify-wrapped-full
@@ -204,6 +204,14 @@ verify-stray: $(VERIFY_subsystem_probe_fpga_BIN) $(VERIFY_subsystem_probe_silico
 	@status=0; \
 	$(call verify_run,$(VERIFY_subsystem_probe_fpga_BIN) --scenario stray --seed 23,stray_fpga) || status=1; \
 	$(call verify_run,$(VERIFY_subsystem_probe_silicon_BIN) --scenario stray --seed 23,stray_silicon) || status=1; \
+	exit $$status
+
+# A start word flushed by a hold of the rx domain before the writer takes
+# it; both views run even when the first fails.
+verify-flush: $(VERIFY_FPGA) $(VERIFY_SILICON)
+	@status=0; \
+	$(call verify_run,$(VERIFY_FPGA) --scenario flush --seed 24,flush_fpga) || status=1; \
+	$(call verify_run,$(VERIFY_SILICON) --scenario flush --seed 24,flush_silicon) || status=1; \
 	exit $$status
 
 verify-reset: $(VERIFY_FPGA)

@@ -1320,6 +1320,121 @@ static void scenario_reset(Harness &harness, Random &rng) {
     after.solve_one(random_matrix(rng, 24, 16, 12, 30000), "solve after a reset in a weight frame");
 }
 
+// ---- scenario: start word flushed by a hold --------------------------------
+// The rx domain is held while the writer is offered a start word that it has
+// not yet taken. The receiver's output register then drops the word, and no
+// abort follows, because no word of the frame was delivered (specification,
+// sections 5.3 and 5.6). No capture may start from such a word, so both
+// buffers stay FREE and the next frame, from replay or at a new size, is
+// solved whole. A word that was taken before the flush opens a frame, and the
+// receiver then presents an abort word, which the testbench does as well.
+struct FlushCase {
+    int m, n, r;
+    int offered;          // cycles with the start word offered, the flush at the end of the last
+    bool replay_after;    // next frame from replay, else a link frame at the next size
+    int next_m, next_n;
+};
+
+static void scenario_flush(Harness &harness, Random &rng) {
+    const FlushCase cases[] = {
+        {8, 4, 2, 1, true, 8, 4},     {8, 4, 2, 1, false, 16, 8},  {16, 2, 2, 2, false, 16, 8},
+        {16, 2, 2, 2, true, 16, 2},   {16, 1, 2, 2, true, 16, 1},  {16, 1, 2, 6, false, 16, 8},
+        {16, 2, 2, 3, false, 8, 4},
+    };
+    const double link_stall = harness.link_stall;
+    for (const FlushCase &test : cases) {
+        std::string name = "flush: m" + std::to_string(test.m) + " n" + std::to_string(test.n) +
+                           " cycle " + std::to_string(test.offered - 1) +
+                           (test.replay_after ? ", replay" : ", link m" + std::to_string(test.next_m) +
+                                                                 " n" + std::to_string(test.next_n));
+        start(harness);
+        Matrix flushed = random_matrix(rng, test.m, test.n, test.r, 30000);
+        Matrix next = random_matrix(rng, test.replay_after ? test.m : test.next_m,
+                                    test.replay_after ? test.n : test.next_n, test.r, 30000);
+        if (!load_references(harness, next))
+            return;
+        configure(harness, flushed);
+
+        // ---- start word offered, then flushed ------------------------------
+        harness.link_stall = 0.0;
+        harness.link_queue.push_back(Harness::frame_words(flushed)[0]);
+        int taken = -1;
+        for (int cycle = 0; cycle < test.offered; cycle++) {
+            harness.step();
+            if (taken < 0 && harness.link_queue.empty())
+                taken = cycle;
+        }
+        harness.link_queue.clear();
+        bool opened = taken >= 0;
+        if (opened)
+            harness.link_queue.push_back(Harness::abort_word());
+        harness.link_stall = link_stall;
+
+        // ---- state 100 cycles after the flush ------------------------------
+        harness.idle(100);
+        harness.top->eval();
+        bool free_after = harness.top->capture_free;
+        uint32_t status = harness.read_register(REG_STATUS);
+        tally.check(free_after, "%s: capture_free low 100 cycles after the flush", name.c_str());
+        tally.check((status & 0x7Fu) == 0, "%s: STATUS %08x 100 cycles after the flush, expected "
+                    "both buffers FREE and the engine idle", name.c_str(), status);
+
+        // ---- next frame ----------------------------------------------------
+        if (test.replay_after)
+            harness.write_register(REG_CONTROL, 3);
+        else
+            harness.write_register(REG_SIZE, (uint32_t)next.m | ((uint32_t)next.n << 16) |
+                                                 ((uint32_t)next.r << 24));
+        harness.idle(50);
+        harness.top->eval();
+        tally.check(harness.top->capture_free, "%s: capture_free low when the next frame comes",
+                    name.c_str());
+        for (const auto &word : Harness::frame_words(next))
+            (test.replay_after ? harness.replay_queue : harness.link_queue).push_back(word);
+        harness.run_until([&] { return !harness.weight_frames.empty(); }, 20000,
+                          (name + " weights of the next frame").c_str());
+
+        // The flushed word is neither captured, dropped nor torn, so it takes
+        // no sequence number.
+        uint32_t sequence_expected = opened ? 1 : 0;
+        uint32_t tears_expected = opened ? 1 : 0;
+        bool next_ok = false;
+        if (!harness.weight_frames.empty()) {
+            WeightFrame frame = harness.weight_frames.front();
+            harness.weight_frames.pop_front();
+            FrameCheck rules;
+            rules.source = test.replay_after ? 1 : 0;
+            rules.sequence = (uint32_t)(frame.words[0].data & 0xFFFF);
+            FrameFigures figures = check_frame(frame, next, expected_solve(next), rules, name.c_str());
+            tally.check(figures.sequence == sequence_expected, "%s: next frame numbered %u, expected %u",
+                        name.c_str(), figures.sequence, sequence_expected);
+            tally.check(figures.drops == 0 && figures.tears == tears_expected,
+                        "%s: H1 drop count %u and tear count %u, expected 0 and %u", name.c_str(),
+                        figures.drops, figures.tears, tears_expected);
+            next_ok = figures.ok;
+        }
+
+        // ---- counts once the solve is over ---------------------------------
+        wait_status_clear(harness, 0x7Fu, 40000, (name + " buffers FREE after the solve").c_str());
+        harness.idle(16);
+        uint32_t solved = harness.read_register(REG_SOLVED);
+        uint32_t dropped = harness.read_register(REG_DROPPED);
+        uint32_t torn = harness.read_register(REG_TORN);
+        tally.check(solved == 1 && dropped == 0 && torn == tears_expected,
+                    "%s: SOLVED %u DROPPED %u TORN %u, expected 1, 0 and %u", name.c_str(), solved,
+                    dropped, torn, tears_expected);
+        tally.check(harness.weight_frames.empty() && harness.link_queue.empty() &&
+                        harness.replay_queue.empty(),
+                    "%s: %zu more weight frames, %zu link and %zu replay words not taken",
+                    name.c_str(), harness.weight_frames.size(), harness.link_queue.size(),
+                    harness.replay_queue.size());
+        std::printf("%-34s start word %-17s STATUS %08x capture_free %d  next frame %s\n",
+                    name.c_str(), opened ? ("taken in cycle " + std::to_string(taken)).c_str()
+                                         : "never taken",
+                    status, free_after, next_ok ? "pass" : "FAIL");
+    }
+}
+
 // ---- scenario: capture write steering --------------------------------------
 // A frame in buffer 1 ends early while the engine releases buffer 0, and the
 // next start of frame follows in the cycle after the tear, so the new frame
@@ -1751,6 +1866,8 @@ int main(int argc, char **argv) {
         scenario_reset(harness, rng);
     } else if (scenario == "ecc") {
         scenario_ecc(harness, rng);
+    } else if (scenario == "flush") {
+        scenario_flush(harness, rng);
     } else if (scenario == "stray") {
         scenario_stray(harness, rng);
     } else {
