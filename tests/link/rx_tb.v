@@ -38,6 +38,9 @@ module rx_tb;
     wire [31:0]  link_losses;
     wire [31:0]  lock_time;
     wire [31:0]  violations_total;
+    wire [31:0]  frames_total;
+    wire [31:0]  lost_total;
+    reg          retrain = 1'b0;
 
     lvds_rx receiver (
         .pad_clock        (pad_clock),
@@ -56,7 +59,8 @@ module rx_tb;
         .attempts_total   (),
         .violations_total (violations_total),
         .overflows_total  (),
-        .frames_total     (),
+        .frames_total     (frames_total),
+        .lost_total       (lost_total),
         .lane_tap         (),
         .lane_offset      ()
     );
@@ -65,7 +69,7 @@ module rx_tb;
         .clock            (core_clock),
         .reset_n          (reset_n),
         .enable           (1'b1),
-        .retrain_request  (1'b0),
+        .retrain_request  (retrain),
         .heartbeat        (heartbeat),
         .locked           (locked),
         .link_fault       (link_fault),
@@ -155,6 +159,25 @@ module rx_tb;
         end
     end
 
+    // ---- frame accounting at every hold ------------------------------------
+    // Once a hold has run for 12 cycles the bridge is empty and the counts are
+    // frozen, so FRAMES_SEEN must equal the start words taken plus LOST_FRAMES.
+    integer starts_taken = 0, hold_cycles = 0, holds_checked = 0, holds_wrong = 0;
+
+    always @(posedge core_clock) begin
+        if (reset_n && link_valid && link_ready && link_word[260] && !link_word[262])
+            starts_taken = starts_taken + 1;
+        hold_cycles = rx_hold ? hold_cycles + 1 : 0;
+        if (reset_n && hold_cycles == 12) begin
+            holds_checked = holds_checked + 1;
+            if (frames_total != starts_taken + lost_total) begin
+                holds_wrong = holds_wrong + 1;
+                $display("hold at %0.1f us: FRAMES_SEEN %0d, start words taken %0d, LOST_FRAMES %0d",
+                         $realtime / 1.0e6, frames_total, starts_taken, lost_total);
+            end
+        end
+    end
+
     // ---- event times -------------------------------------------------------
     realtime lock_at = 0, clock_loss_at = 0, link_loss_at = 0;
     always @(posedge locked) lock_at = $realtime;
@@ -185,6 +208,8 @@ module rx_tb;
     // ---- scenario ----------------------------------------------------------
     localparam real US = 1.0e6;
     integer lane, before_good, before_torn, before_bad, before_gaps;
+    integer before_frames, before_lost, before_taken, before_holds, before_holds2, waited;
+    bit     offered;
     integer before_clock, before_link, before_violations;
     realtime mark, first_at, stop_at, return_at;
     string text;
@@ -233,6 +258,9 @@ module rx_tb;
             check(0, "48 ns clock interruption", "not run, no lock");
             check(0, "clock loss", "not run, no lock");
             check(0, "traffic after clock loss", "not run, no lock");
+            check(0, "hold with a start word offered and not taken", "not run, no lock");
+            check(0, "traffic after that hold", "not run, no lock");
+            check(0, "frame accounting at every hold", "not run, no lock");
             $display("%0d passed, %0d failed", passed, failed);
             test_exit(1);
         end
@@ -308,6 +336,53 @@ module rx_tb;
                  good_frames - before_good, gaps - before_gaps, bad_words - before_bad);
         check(good_frames - before_good >= 70 && gaps == before_gaps && bad_words == before_bad,
               "traffic after clock loss", text);
+
+        // ---- hold with a start word offered and not taken ----
+        // The reader lowers link_ready in the first cycle in which a start
+        // word is offered, and a retrain request then flushes the word. It
+        // was never delivered, so no abort may follow and LOST_FRAMES must
+        // count it once.
+        for (waited = 0; waited < 1000 && !(link_valid && link_word[260]); waited = waited + 1)
+            @(negedge core_clock);
+        offered = link_valid && link_word[260];
+        link_ready = 1'b0;
+        before_frames = frames_total;
+        before_lost = lost_total;
+        before_taken = starts_taken;
+        before_holds = holds_checked;
+        before_bad = bad_words;
+        retrain = 1'b1;
+        @(negedge core_clock);
+        retrain = 1'b0;
+        for (waited = 0; waited < 100 && holds_checked == before_holds; waited = waited + 1)
+            @(negedge core_clock);
+        $sformat(text, "start word %0s, FRAMES_SEEN %0d (was %0d), LOST_FRAMES %0d (was %0d), %0d taken, link_valid %0d",
+                 offered ? "offered" : "not found", frames_total, before_frames, lost_total,
+                 before_lost, starts_taken - before_taken, link_valid);
+        check(offered && holds_checked == before_holds + 1 && frames_total == before_frames &&
+              lost_total == before_lost + 1 && starts_taken == before_taken &&
+              frames_total == starts_taken + lost_total && !link_valid,
+              "hold with a start word offered and not taken", text);
+        link_ready = 1'b1;
+        mark = $realtime;
+        wait_good_frame(1000 * US, first_at);
+        $sformat(text, "good frame %0.1f us after the hold, %0d bad words",
+                 first_at > 0 ? (first_at - mark) / US : -1.0, bad_words - before_bad);
+        check(first_at > 0 && bad_words == before_bad, "traffic after that hold", text);
+
+        // ---- a later hold with the reader taking every word ----
+        before_holds2 = holds_checked;
+        @(negedge core_clock);
+        retrain = 1'b1;
+        @(negedge core_clock);
+        retrain = 1'b0;
+        for (waited = 0; waited < 100 && holds_checked == before_holds2; waited = waited + 1)
+            @(negedge core_clock);
+
+        $sformat(text, "rule held at %0d of %0d holds, %0d after the flushed start word",
+                 holds_checked - holds_wrong, holds_checked, holds_checked - before_holds);
+        check(holds_wrong == 0 && holds_checked - before_holds == 2, "frame accounting at every hold",
+              text);
 
         $sformat(text, "%0d stray aborts", stray_aborts);
         check(stray_aborts == 0, "no abort outside a frame", text);

@@ -226,7 +226,7 @@ and the cycles in which the copy and the weight words waited.
 |--------------|----------------------|------------------------------------------------------|
 | codec        | `enc8b10b`, `dec8b10b` | every code at both disparities against the tables of IEEE 802.3 clause 36, every 10-bit symbol at both disparities (legal, legal only at the other disparity, illegal), a 200,000-symbol round trip, 20,000 single-bit errors flagged at or after the flipped symbol |
 | fifo16, fifo512 | `async_fifo`      | order under random stalls with both clocks drifting by 1.5 percent, full at depth plus one, drain to empty, 200 resets of both sides in mid-traffic with no stale word |
-| rx           | `lvds_rx`, `link_supervisor` | lane skew spread over one bit (0 to 1,999 ps) and 0.2 percent clock drift: no lock on repeated D0.0, training time on live data, back-to-back frames, a code violation tears one frame, 48 ns clock interruption, 30 us clock loss flagged within 10 us and retrained within 1 ms |
+| rx           | `lvds_rx`, `link_supervisor` | lane skew spread over one bit (0 to 1,999 ps) and 0.2 percent clock drift: no lock on repeated D0.0, training time on live data, back-to-back frames, a code violation tears one frame, 48 ns clock interruption, 30 us clock loss flagged within 10 us and retrained within 1 ms, a start word offered and not taken before a retrain flushed with no abort word and counted once in LOST_FRAMES, FRAMES_SEEN equal to the start words taken plus LOST_FRAMES at every hold |
 
 The line-code tables are typed in `line_code.h` and are used by the source model, the
 weight sink and the codec test, never taken from the RTL.
