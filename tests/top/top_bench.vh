@@ -11,6 +11,7 @@
     import "DPI-C" function int  line_decode_any(input int symbol);
     import "DPI-C" function void sink_word(input int index, input int high, input int low);
     import "DPI-C" function int  sink_frame_done(input int now_us);
+    import "DPI-C" function int  sink_last_frame();
     import "DPI-C" function int  sink_frames_good();
     import "DPI-C" function int  sink_frames_invalid();
     import "DPI-C" function void test_exit(input int code);
@@ -131,7 +132,9 @@
     // ---- USB FIFO chip -------------------------------------------------------
     // 245 synchronous FIFO mode. The chip's outputs change 1 ns after the
     // clock edge, and it samples RD_N, WR_N and OE_N at the edge. TXE_N goes
-    // high for a few cycles now and then, so refused writes are exercised.
+    // high for a few cycles now and then, so refused writes are exercised,
+    // and stays high while host_stopped is set, as for a host that stops
+    // reading.
     reg  [31:0] to_device [0:4095];
     integer     to_device_head = 0, to_device_tail = 0;
     reg  [31:0] from_device [0:4095];
@@ -139,6 +142,7 @@
     reg         chip_rxf_n = 1'b1;
     reg         chip_txe_n = 1'b1;
     integer     txe_busy = 0;
+    bit         host_stopped = 0;
 
     assign usb_rxf_n = chip_rxf_n;
     assign usb_txe_n = chip_txe_n;
@@ -171,7 +175,7 @@
             txe_busy = txe_busy - 1;
         else if ($urandom % 64 == 0)
             txe_busy = 3;
-        chip_txe_n = txe_busy > 0;
+        chip_txe_n = txe_busy > 0 || host_stopped;
     end
 
     // ---- host ----------------------------------------------------------------
@@ -283,6 +287,9 @@
     integer    sink_bad = 0, sink_line_errors = 0;
     integer    sink_clock_starts = 0, sink_symbols_cut = 0, sink_expected_starts = 1;
 
+    // End of the weight frame of link frame f, at weight_end_at[f % 1024].
+    realtime   weight_end_at [0:1023];
+
     task automatic sink_line_error(input string what);
         sink_line_errors = sink_line_errors + 1;
         $display("  weight link at %0.3f us: %s, frame lane %03x, data lanes %03x %03x %03x %03x", $realtime / US,
@@ -290,7 +297,7 @@
     endtask
 
     task automatic sink_symbol_time;
-        integer frame_code, lane, codes [0:3];
+        integer frame_code, lane, codes [0:3], matched_before;
         reg [31:0] half;
         bit idle, data;
         begin
@@ -311,8 +318,11 @@
             end
             if (sink_open && (idle || frame_code == 32'h13C)) begin
                 sink_open = 0;
+                matched_before = sink_last_frame();
                 if (!sink_frame_done($rtoi($realtime / US)))
                     sink_bad = sink_bad + 1;
+                else if (sink_last_frame() != matched_before)
+                    weight_end_at[sink_last_frame() % 1024] = $realtime;
             end
             if (frame_code == 32'h13C) begin
                 sink_open = 1;

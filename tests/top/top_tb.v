@@ -2269,6 +2269,183 @@ module top_tb;
         end
     endtask
 
+    // ---- host stopped in a DMA_READ during a recorded solve --------------------------
+    // A host that stops in a DMA_READ keeps its slot held, and the copy of
+    // the next matrix waits for that slot, but the solve in progress must
+    // not wait with it. A lone recorded frame gives the time from its start
+    // of frame on the sample link to the end of its weight frame on the
+    // weight link. Frame A then goes alone as well, and once it is solving
+    // the host sends a 1,024-word DMA_READ of the ring slot after A's, takes
+    // the first words and stops reading for 400 us. Frame B follows, so its
+    // copy asks for that slot while A solves. The bound on A's time over the
+    // lone frame's is derived in tests/top/README.md.
+    localparam integer STOP_ROWS = 48, STOP_ANTENNAS = 16, STOP_REFERENCES = 4;
+    localparam integer STOP_RING_FIRST = 50, STOP_RING_LAST = 52, STOP_WORDS_TAKEN = 32;
+    localparam real    STOP_LENGTH = 400.0 * US, STOP_BOUND = 12.0 * US;
+
+    // Time and slot of the last COPY hold request, and time of its grant.
+    realtime copy_request_at = 0, copy_grant_at = 0;
+    integer  copy_request_slot = -1;
+    bit      copy_request_before = 0, copy_grant_before = 0;
+
+    always @(posedge dut.core_clock) begin
+        if (dut.tracer.copy_hold_request && !copy_request_before) begin
+            copy_request_at = $realtime;
+            copy_request_slot = dut.tracer.copy_hold_slot;
+        end
+        if (dut.tracer.copy_hold_grant && !copy_grant_before)
+            copy_grant_at = $realtime;
+        copy_request_before = dut.tracer.copy_hold_request;
+        copy_grant_before = dut.tracer.copy_hold_grant;
+    end
+
+    task automatic send_one_frame(output integer frame, output realtime started_at);
+        integer count;
+        begin
+            count = source.frame_started_count;
+            source.sending = 1'b1;
+            while (source.frame_started_count == count)
+                #(1000);
+            source.sending = 1'b0;
+            started_at = $realtime;
+            frame = source.frame_number;
+        end
+    endtask
+
+    // Once stop_armed is set, the host takes STOP_WORDS_TAKEN more words,
+    // stops reading, sends frame B and reads again after STOP_LENGTH.
+    bit      stop_armed = 0;
+    integer  stop_words_from = 0, stop_frame = -1;
+    realtime stop_at = 0, stop_frame_at = 0, resume_at = 0;
+
+    initial forever begin : host_stop
+        realtime deadline;
+        wait (stop_armed);
+        deadline = $realtime + 200 * US;
+        while (from_device_count < stop_words_from + STOP_WORDS_TAKEN && $realtime < deadline)
+            @(posedge usb_clock);
+        host_stopped = 1'b1;
+        stop_at = $realtime;
+        send_one_frame(stop_frame, stop_frame_at);
+        #(STOP_LENGTH - ($realtime - stop_at));
+        host_stopped = 1'b0;
+        resume_at = $realtime;
+        stop_armed = 0;
+    end
+
+    task automatic wait_weight_end(input integer frame, input realtime after, input realtime limit, output bit good);
+        realtime deadline;
+        begin
+            deadline = $realtime + limit;
+            while (weight_end_at[frame % 1024] <= after && $realtime < deadline)
+                #(1 * US);
+            good = weight_end_at[frame % 1024] > after;
+        end
+    endtask
+
+    task automatic check_host_stopped_in_dma_read;
+        reg [31:0] value, next_slot, records, records_after;
+        reg [1:0]  status;
+        bit        ok, ok2, lone_good, a_good, b_good, data_good, reached;
+        integer    i, lone_frame, frame_a, frame_b, lone_index, a_index, bad_before, good_before;
+        realtime   lone_at, a_at, b_at, deadline, lone_time, a_time;
+        string     text;
+        begin
+            // 48 x 16 with 4 references, ring of slots 50 to 52
+            deadline = $realtime + 500 * US;
+            value = 0;
+            while (!value[4] && $realtime < deadline) begin
+                #(5 * US);
+                host_read(HRAM_STATUS, value, ok);
+            end
+            ok = value[4];
+            pause_link(ok2);
+            ok = ok && ok2;
+            #(50 * US);
+            ROWS = STOP_ROWS;
+            ANTENNAS = STOP_ANTENNAS;
+            REFERENCES = STOP_REFERENCES;
+            host_write(16'h0002, {4'd0, 4'(REFERENCES), 2'd0, 6'(ANTENNAS), 7'd0, 9'(ROWS)}, ok2);
+            ok = ok && ok2;
+            top_configure(ROWS, ANTENNAS, REFERENCES, THRESHOLD);
+            load_references(6, ok2);
+            ok = ok && ok2;
+            source.frame_samples = ROWS * ANTENNAS;
+            host_write(TRACE_FIRST, STOP_RING_FIRST, ok2);
+            ok = ok && ok2;
+            host_write(TRACE_LAST, STOP_RING_LAST, ok2);
+            ok = ok && ok2;
+            host_read(REGION_STATUS, value, ok2);
+            ok = ok && ok2 && value[1:0] == 2'd0;
+            host_read(TRACE_NEXT, next_slot, ok2);
+            ok = ok && ok2 && next_slot[7:0] == STOP_RING_FIRST;
+            for (i = 0; i < 1024; i = i + 1)
+                hram_device.poke_word(slot_word(STOP_RING_LAST, i), 32'h5107_0000 + i);
+            host_write(CONTROL, 32'd5, ok2);
+            ok = ok && ok2;
+            bad_before = sink_bad;
+            good_before = sink_frames_good();
+
+            // lone recorded frame, record complete before frame A
+            host_read(TRACE_RECORDS, records, ok2);
+            ok = ok && ok2;
+            lone_index = port_solves;
+            send_one_frame(lone_frame, lone_at);
+            wait_weight_end(lone_frame, lone_at, 1000 * US, lone_good);
+            lone_time = weight_end_at[lone_frame % 1024] - lone_at;
+            deadline = $realtime + 200 * US;
+            records_after = records;
+            while (records_after == records && $realtime < deadline) begin
+                #(5 * US);
+                host_read(TRACE_RECORDS, records_after, ok2);
+            end
+            ok = ok && records_after == records + 1;
+
+            // frame A solving, then the DMA_READ, the host stop and frame B
+            a_index = port_solves;
+            send_one_frame(frame_a, a_at);
+            deadline = $realtime + 500 * US;
+            while (!(port_solve_open && solve_begin_at > a_at) && $realtime < deadline)
+                @(posedge dut.core_clock);
+            ok = ok && port_solve_open && solve_begin_at > a_at;
+            stop_words_from = from_device_count;
+            stop_at = 0;
+            resume_at = 0;
+            stop_armed = 1;
+            host_dma(1'b0, 8'(STOP_RING_LAST), 16'd0, 1024, status, ok2);
+            ok = ok && ok2 && !stop_armed && resume_at > stop_at;
+            frame_b = stop_frame;
+            b_at = stop_frame_at;
+            data_good = status == 2'd0;
+            for (i = 0; i < 1024; i = i + 1)
+                if (dma_words[i] !== 32'h5107_0000 + i)
+                    data_good = 0;
+
+            wait_weight_end(frame_a, a_at, 500 * US, a_good);
+            wait_weight_end(frame_b, b_at, 500 * US, b_good);
+            a_time = weight_end_at[frame_a % 1024] - a_at;
+            host_write(CONTROL, 32'd1, ok2);
+            ok = ok && ok2;
+
+            // The copy of B must ask for the held slot before A's weight
+            // frame is due and wait for the host until after the bound.
+            reached = copy_request_slot == STOP_RING_LAST && copy_request_at > b_at &&
+                      copy_request_at < a_at + lone_time && resume_at > a_at + lone_time + STOP_BOUND &&
+                      copy_grant_at > resume_at;
+            $sformat(text, "start of frame to end of weight frame: lone frame %0.2f us, frame A %0.2f us, difference %0.2f us, bound %0.1f us; solve cycles lone %0d, A %0d; host stopped after %0d words for %0.0f us, DMA_READ of slot %0d status %0d, data %0s; B's copy asked for slot %0d %0.2f us after A's start of frame (%0.2f us before the lone frame's end time) and was granted %0.2f us after the host resumed, hold reached %0d; B's weight frame %0.2f us after the resume; %0d of 3 weight frames bit exact, %0d bad",
+                     lone_time / US, a_time / US, (a_time - lone_time) / US, STOP_BOUND / US,
+                     port_solves > lone_index ? solve_cycles[lone_index % 1024] : -1,
+                     port_solves > a_index ? solve_cycles[a_index % 1024] : -1,
+                     STOP_WORDS_TAKEN, STOP_LENGTH / US, STOP_RING_LAST, status, data_good ? "exact" : "wrong",
+                     copy_request_slot, (copy_request_at - a_at) / US, (a_at + lone_time - copy_request_at) / US,
+                     (copy_grant_at - resume_at) / US, reached, (weight_end_at[frame_b % 1024] - resume_at) / US,
+                     sink_frames_good() - good_before, sink_bad - bad_before);
+            check(ok && lone_good && a_good && b_good && data_good && reached && a_time <= lone_time + STOP_BOUND &&
+                  sink_frames_good() - good_before == 3 && sink_bad == bad_before,
+                  "host stopped in a DMA_READ holds no solve in progress", text);
+        end
+    endtask
+
     // ---- scenario ------------------------------------------------------------------
     reg [31:0] value, count_before, count_after;
     bit        ok, ok2, stopped;
@@ -2368,6 +2545,17 @@ module top_tb;
         if ($test$plusargs("reset_steps_only")) begin
             check_clock_loss_in_solve;
             run_reset_steps;
+            $sformat(text, "%0d host transfers failed", host_errors);
+            check(host_errors == 0, "host transfers", text);
+            check_line_code;
+            $display("%0d passed, %0d failed", passed, failed);
+            test_exit(failed != 0);
+        end
+
+        // +host_stop_only goes from the first weights to the host that
+        // stops in a DMA_READ.
+        if ($test$plusargs("host_stop_only")) begin
+            check_host_stopped_in_dma_read;
             $sformat(text, "%0d host transfers failed", host_errors);
             check(host_errors == 0, "host transfers", text);
             check_line_code;
@@ -2734,6 +2922,9 @@ module top_tb;
         check_accounting("frames accounted after the packer flush", ok2);
         $sformat(text, "LOST_FRAMES %0d to %0d", count_before, frames_lost);
         check(ok && frames_lost - count_before == 1, "packer frame counted as lost", text);
+
+        // ---- host stopped in a DMA_READ during a recorded solve ----
+        check_host_stopped_in_dma_read;
 
         $sformat(text, "%0d host transfers failed", host_errors);
         check(host_errors == 0, "host transfers", text);

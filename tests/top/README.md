@@ -33,8 +33,8 @@ running, and one that ends at a stop is counted as cut. Any other symbol time th
 not decode on all five lanes is a line error and is printed with its 10-bit values.
 
 The CI run (`make test-top`) uses 16 x 4 matrices with 2 references, 12 from the
-change of size on, and three idle symbol times between frames. It runs the steps below
-in order.
+change of size on, 48 x 16 with 4 references in the host stop step, and three idle
+symbol times between frames. It runs the steps below in order.
 
 | Step                                 | Pass condition                                       |
 |--------------------------------------|------------------------------------------------------|
@@ -88,6 +88,7 @@ in order.
 | frame accounting after that hold     | the rule below holds exactly, LOST_FRAMES up by the start words flushed |
 | hold with a start word in the packer | one start word flushed from the receiver's packer and none from the FIFO, 3 frames bit exact after the return |
 | frame accounting after that hold     | the rule below holds exactly, LOST_FRAMES up by one  |
+| host stopped in a DMA_READ holds no solve in progress | 48 x 16 with 4 references, ring of slots 50 to 52, recording on, one frame at a time: frame A ends at most 12.0 us later than a lone frame, each timed from its start of frame on the sample link to the end of its weight frame on the weight link; the copy of frame B asks for slot 52 before A's weight frame is due and is granted only after the host resumes; the DMA_READ ends with status 0 and exact data; the lone frame, A and B bit exact, no weight frame bad |
 | weight link line code                | no line error, one clock start for the board reset and one for the tx reset, at most one symbol time cut per stop |
 
 Every start of frame that the receiver counts in FRAMES_SEEN must end up in exactly
@@ -116,6 +117,44 @@ receiver counts a start of frame, before its first word is written. A monitor in
 hold the start words left in the FIFO and in the packer. A step fails when its hazard
 was not reached, and LOST_FRAMES must rise by exactly the number of start words that
 the monitor saw flushed.
+
+The host stop step sets up a host that stops in the middle of a DMA_READ of the slot
+that the next copy takes, while a recorded solve runs (specification, sections 11.3
+and 11.6). The size changes to 48 x 16 with 4 references and the ring to slots 50 to
+52. A lone frame is copied into slot 50 and solved, and its record is complete before
+frame A is sent. Once A is solving, with its copy in slot 51, the host sends a
+1,024-word DMA_READ of slot 52 at offset 0, takes the first 32 words and then holds
+TXE_N high for 400 us. Frame B is sent as the host stops, is captured in the other
+buffer, and its copy asks for slot 52, which the DMA_READ holds until the host reads
+on. The step prints both times, the solve cycles of the lone frame and of A, and
+where B's copy asked and was granted. The hold counts as reached when B's copy asked
+for slot 52 before the lone frame's time had passed since A's start of frame and was
+granted only after the host resumed, and the host resumed later than A's weight frame
+was due plus the bound. `+host_stop_only` runs the step alone after the first weights.
+
+Frame A may end later than the lone frame only by what the specification lets
+differ between two recorded solves of the same size. At 48 x 16 with r = 4 a record
+holds 200 R entries and 64 weights, 264 of the record queue's 288 entries, so no
+weight word waits for the HyperRAM (specification, section 11.3). A's SOLVE_START
+waits for its copy to be written, and the last burst of that copy can wait at the
+arbiter for one DMA burst in flight (section 11.5), a 256-word read of up to about
+585 cycles from grant to req_done (section 11.7). The timing points lie on the two
+links, so the sample clock drift, the bridge FIFO and weight FIFO synchronizers and
+the symbol framing of the weight link add a few cycles. The bound is made up as
+follows.
+
+| Allowance                                         | Time     |
+|---------------------------------------------------|----------|
+| one 256-word DMA read burst, 585 core cycles      | 11.70 us |
+| link clock drift, FIFO synchronizers, symbol framing | 0.30 us |
+| bound                                             | 12.0 us  |
+
+On the RTL of 4abb217 the step fails, and `make test-top` gives 58 passed and 1
+failed. The lone frame takes 123.67 us and frame A 474.30 us, 350.64 us more against
+the bound of 12.0 us. From the engine start to the last trailer word the lone solve takes
+5,029 cycles and A's 22,560. B's copy asked for slot 52 45.9 us after A's start of
+frame and was granted 35.6 us after the host resumed, and every weight frame was bit
+exact.
 
 `make full-top` runs 256 x 32 matrices back to back at the full link rate, with 8 and
 with 12 references, side by side with a time-out of 7,200 s each. It ends with the
