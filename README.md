@@ -271,7 +271,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     them wait about 1,880 cycles; the trace writer passes the weight frame only once
     every R entry is in. This contradicts the specification (section 11.3) and the
     interface datasheet (section 1), which say that recording never slows a solve.
-    The RTL is not changed, because the release image was routed from it.
+    The RTL is not changed, because the release image was routed from it. A host
+    that stops in such a DMA_READ holds the weight frame for as long as it stops, so
+    the step "host stopped in a DMA_READ holds no solve in progress" of `make
+    test-top` fails, with frame A's weight frame 350.64 us late after a 400 us stop
+    (tests/top/README.md section 1).
 11. nextpnr does not time the IDDRX2F capture, the handover inside the gearing cells,
     the HyperRAM DQS path or the board side of the USB bridge. Each external interface
     has a budget in doc/clock_reset_plan.rst section 5, and every HyperRAM and USB
