@@ -41,6 +41,7 @@ word and the weight frame are given in the specification (sections 5.2 and 9).
    trace_ready       in   1     trace word taken
    trace_tag         out  3     kind of trace word
    trace_data        out  64    trace word
+   trace_copy_allow  in   1     a copy word offered in the next cycle will be taken
    register_clock    out  1     register clock (silicon: core / 2; FPGA: core clock)
    register_enable   out  1     register clock phase (silicon: 1; FPGA: every other cycle)
    bus_valid         in   1     register transfer requested
@@ -92,6 +93,13 @@ the engine, so copies and recorded solves of link matrices are paired in order.
 While trace_ready is low the copy waits, and the next solve does not start until
 every R row of the previous recorded solve has been read from the R store. The trace
 port itself never stalls the solve in progress.
+
+An offered trace word holds until it is taken. A copy word (COPY_START, SAMPLES or
+COPY_END) enters the port only at a clock edge at which trace_copy_allow is high, so
+it is offered from the next cycle. The platform must drive trace_copy_allow high only
+when it will take a copy word offered in the next cycle. A copy that cannot go on
+then waits inside the subsystem, and R_ENTRY and SOLVE_START words pass it. With
+trace_copy_allow tied high the copy words are paced by trace_ready alone.
 
 capture_free is high when a column buffer is FREE and the capture writer is idle, so
 a start of frame offered then on the selected input is captured when CONTROL[0] is

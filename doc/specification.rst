@@ -897,7 +897,7 @@ element per read: element (k, c) from bank (k + c) mod 8 at address 32c + k / 8.
 Each element is converted back to the two int16 parts exactly, and pairs of samples
 leave on the trace port (interface datasheet, section 1). Reads are issued only
 while the sample queue (8 samples) has room for every read in flight, because read
-data cannot wait. With trace_ready high, copy_done comes m x n + 8 cycles after
+data cannot wait. With trace_ready and trace_copy_allow high, copy_done comes m x n + 8 cycles after
 copy_start (8,200 at full size, measured on the copier alone), and the buffer is
 READY in the next cycle. A copy therefore never holds the engine for longer than one copy,
 and only when the engine has nothing else to solve.
@@ -1148,6 +1148,15 @@ every slot in use by at most one copy and one record and let every wait end.
                 been taken
    weight       the record queue has room
    ===========  =================================================================
+
+The writer drives trace_copy_allow (interface datasheet, section 1) from the same
+rules one cycle ahead. During a copy it is high while the matrix queue has two free
+entries or the copy is skipped, because the word already in the port may take one.
+Between copies it is high when a COPY_START would be taken and the last word of a
+traced weight frame is not on the weight stream. A copy word that the copier offers
+is therefore taken in its first cycle. A copy that waits for its COPY hold fills the
+matrix queue and then stops in the copier, and the SOLVE_START and R_ENTRY words of
+the solve in progress are taken as they come, so its weight frame is not held.
 
 The weight rules hold the weight stream through weight_allow, which the top level
 ANDs into the subsystem's weight_ready. A held weight word delays the last trailer

@@ -84,7 +84,8 @@ test-trace-hold: $$(VERIFY_subsystem_probe_fpga_BIN)
 
 # ---- both cell views with the trace port in use ------------------------------
 # The traced cases on the FPGA and silicon views, every output compared cycle
-# by cycle, the trace port included.
+# by cycle, the trace port included. trace_copy_allow is low in every other
+# window of 300 cycles, so copies stop and go while R rows pass them.
 .PHONY: test-trace-wrapped
 test: test-trace-wrapped
 
@@ -92,7 +93,7 @@ test-trace-wrapped: $$(VERIFY_FPGA) $$(VERIFY_SILICON)
 	@mkdir -p $(TRACE_BUILD)/logs
 	@status=0; for view in fpga silicon; do \
 	    binary=$(VERIFY_FPGA); [ $$view = silicon ] && binary=$(VERIFY_SILICON); \
-	    $$binary --scenario cases --seed 21 --trace-copy --ragged $(VERIFY_SMALL_CASES) \
+	    $$binary --scenario cases --seed 21 --trace-copy --trace-copy-hold 300 --ragged $(VERIFY_SMALL_CASES) \
 	        --trace $(TRACE_BUILD)/logs/wrapped_$$view.trace > $(TRACE_BUILD)/logs/wrapped_$$view.log 2>&1 \
 	        || status=1; \
 	    echo "trace wrapped $$view: $$(tail -n 1 $(TRACE_BUILD)/logs/wrapped_$$view.log)"; \

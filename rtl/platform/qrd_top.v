@@ -372,6 +372,7 @@ module qrd_top (
     wire         trace_ready;
     wire [2:0]   trace_tag;
     wire [63:0]  trace_data;
+    wire         trace_copy_allow;
 
     qrd_subsystem subsystem (
         .clock           (core_clock),
@@ -395,6 +396,7 @@ module qrd_top (
         .trace_ready     (trace_ready),
         .trace_tag       (trace_tag),
         .trace_data      (trace_data),
+        .trace_copy_allow (trace_copy_allow),
         .bus_valid       (bus_valid && select_subsystem),
         .bus_write       (bus_write),
         .bus_address     (bus_address),
@@ -554,6 +556,7 @@ module qrd_top (
         .trace_ready         (trace_ready),
         .trace_tag           (trace_tag),
         .trace_data          (trace_data),
+        .trace_copy_allow    (trace_copy_allow),
         .weight_valid        (weight_valid),
         .weight_ready        (weight_ready),
         .weight_data         (weight_data),

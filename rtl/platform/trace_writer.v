@@ -10,6 +10,7 @@ module trace_writer (
     output reg         trace_ready,
     input  wire [2:0]  trace_tag,
     input  wire [63:0] trace_data,
+    output wire        trace_copy_allow,
 
     // ---- weight stream tap -------------------------------------------------
     input  wire        weight_valid,
@@ -712,5 +713,16 @@ module trace_writer (
             TAG_R_ENTRY:     trace_ready = !record_valid || !record_full;
             default:         trace_ready = 1'b1;
         endcase
+
+    // A copy word is let into the port only when it will be taken in the
+    // next cycle, so a copy that waits for its slot or for queue room waits
+    // inside the subsystem and R entries pass it. The queue keeps one entry
+    // spare for the word that may be in the port already, and the last word
+    // of a traced frame counts as the frame's end.
+    assign trace_copy_allow = copy_state == COPY_ACTIVE ?
+                                  !copy_valid || matrix_count < 9'd255 :
+                              copy_state == COPY_IDLE && table_count != 2'd2 &&
+                              !(record_state != RECORD_IDLE && frame_done) &&
+                              !(frame_active && weight_eof);
 
 endmodule

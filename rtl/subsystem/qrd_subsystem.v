@@ -29,6 +29,7 @@ module qrd_subsystem (
     input  wire         trace_ready,
     output wire [2:0]   trace_tag,
     output wire [63:0]  trace_data,
+    input  wire         trace_copy_allow,
 
     // ---- register bus ------------------------------------------------------
     output wire         register_clock,
@@ -345,7 +346,8 @@ module qrd_subsystem (
         .trace_valid        (trace_valid),
         .trace_ready        (trace_ready),
         .trace_tag          (trace_tag),
-        .trace_data         (trace_data)
+        .trace_data         (trace_data),
+        .trace_copy_allow   (trace_copy_allow)
     );
 
     // ---- column memory -----------------------------------------------------

@@ -35,7 +35,8 @@ module trace_copier (
     output reg          trace_valid,
     input  wire         trace_ready,
     output reg  [2:0]   trace_tag,
-    output reg  [63:0]  trace_data
+    output reg  [63:0]  trace_data,
+    input  wire         trace_copy_allow
 );
 
     localparam [2:0] TAG_COPY_START  = 3'd0,
@@ -257,18 +258,21 @@ module trace_copier (
 
     // ---- trace port --------------------------------------------------------
     // R rows go first, because the next solve waits for them while a copy
-    // only holds its own buffer.
-    wire load = !trace_valid || trace_ready;
+    // only holds its own buffer. A copy word enters the port register only
+    // with trace_copy_allow, so a copy that cannot go on never stands in
+    // front of R rows.
+    wire load       = !trace_valid || trace_ready;
+    wire copy_offer = copy_word_valid && trace_copy_allow;
 
     assign record_ready    = load;
-    assign copy_word_taken = load && !record_valid && copy_word_valid;
+    assign copy_word_taken = load && !record_valid && copy_offer;
 
     always @(posedge clock or negedge reset_n)
         if (!reset_n) begin
             trace_valid <= 1'b0;
             trace_tag   <= TAG_COPY_START;
         end else if (load) begin
-            trace_valid <= record_valid || copy_word_valid;
+            trace_valid <= record_valid || copy_offer;
             trace_tag   <= !record_valid ? copy_word_tag :
                            record_start ? TAG_SOLVE_START : TAG_R_ENTRY;
         end

@@ -58,6 +58,7 @@ struct Harness {
     long cycle = 0;
     double link_stall = 0.2, weight_stall = 0.2, trace_stall = 0.2;
     long trace_hold = 0;   // trace_ready low in every other window of this many cycles
+    long copy_hold = 0;    // trace_copy_allow low in every other window, half a window later
     long held_cycles = 0;  // probe build: a READY buffer waiting only for R reads
     Random trace_rng;
     bool full_rate = false;
@@ -86,6 +87,10 @@ struct Harness {
     bool weight_held = false;
     WeightWord held_word{};
     long unstable_weights = 0;
+    bool trace_held = false, trace_loaded = true, copy_allowed = false;
+    int held_tag = 0;
+    uint64_t held_trace = 0;
+    long unstable_trace = 0, copy_unallowed = 0;
     std::deque<WeightFrame> weight_frames;
     long protocol_errors = 0;
 
@@ -106,6 +111,7 @@ struct Harness {
         top->replay_valid = 0;
         top->weight_ready = 0;
         top->trace_ready = 0;
+        top->trace_copy_allow = 0;
         top->bus_valid = 0;
         top->eval();
     }
@@ -130,6 +136,7 @@ struct Harness {
         top->weight_ready = !rng.chance(weight_stall);
         top->trace_ready = !trace_rng.chance(trace_stall) &&
                            !(trace_hold && (cycle / trace_hold) % 2 == 1);
+        top->trace_copy_allow = !(copy_hold && ((cycle + copy_hold / 2) / copy_hold) % 2 == 1);
         std::shared_ptr<BusOperation> bus;
         if (!bus_queue.empty())
             bus = bus_queue.front();
@@ -156,6 +163,21 @@ struct Harness {
             unstable_weights++;
         weight_held = top->weight_valid && !top->weight_ready && top->reset_n;
         held_word = word;
+
+        // an offered trace word holds until it is taken, and a copy word
+        // enters the port only after a cycle with trace_copy_allow high
+        if (top->reset_n) {
+            if (trace_held && (!top->trace_valid || trace_word.tag != held_tag ||
+                               trace_word.data != held_trace))
+                unstable_trace++;
+            if (top->trace_valid && trace_word.tag <= 2 && trace_loaded && !copy_allowed)
+                copy_unallowed++;
+        }
+        trace_held = top->trace_valid && !top->trace_ready && top->reset_n;
+        held_tag = trace_word.tag;
+        held_trace = trace_word.data;
+        trace_loaded = !top->trace_valid || top->trace_ready || !top->reset_n;
+        copy_allowed = top->trace_copy_allow && top->reset_n;
         if (trace)
             write_trace();
 #if defined(SUBSYSTEM_PROBE)
@@ -1818,6 +1840,7 @@ int main(int argc, char **argv) {
     harness.weight_stall = (double)option_value(argc, argv, "--weight-stall-percent", 20) / 100.0;
     harness.link_stall = (double)option_value(argc, argv, "--link-stall-percent", 20) / 100.0;
     harness.trace_hold = (long)option_value(argc, argv, "--trace-hold", 0);
+    harness.copy_hold = (long)option_value(argc, argv, "--trace-copy-hold", 0);
     if (trace_path) {
         harness.trace = std::fopen(trace_path, "wb");
         if (!harness.trace) {
@@ -1877,6 +1900,10 @@ int main(int argc, char **argv) {
                 harness.protocol_errors);
     tally.check(harness.unstable_weights == 0, "weight word withdrawn or changed before it was "
                 "taken, %ld times", harness.unstable_weights);
+    tally.check(harness.unstable_trace == 0, "trace word withdrawn or changed before it was "
+                "taken, %ld times", harness.unstable_trace);
+    tally.check(harness.copy_unallowed == 0, "copy word offered after a cycle without "
+                "trace_copy_allow, %ld times", harness.copy_unallowed);
     if (harness.trace)
         std::fclose(harness.trace);
     std::printf("%ld cycles simulated\n", harness.cycle);

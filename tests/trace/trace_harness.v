@@ -64,8 +64,11 @@ module trace_harness (
     output wire         replay_sent,
     output wire         replay_torn,
     output wire         replay_end,
+    input  wire         copy_allow_high,
     output wire         trace_taken,
-    output wire [2:0]   trace_taken_tag
+    output wire [2:0]   trace_taken_tag,
+    output wire         trace_valid,
+    output wire         trace_copy_allow
 );
 
     // ---- subsystem ---------------------------------------------------------
@@ -76,14 +79,18 @@ module trace_harness (
     wire         weight_allow;
     wire         capture_free;
     wire         replay_selected;
-    wire         trace_valid;
     wire         trace_ready;
     wire [2:0]   trace_tag;
     wire [63:0]  trace_data;
+    wire         writer_copy_allow;
 
     assign weight_ready    = weight_sink_ready && weight_allow;
     assign trace_taken     = trace_valid && trace_ready;
     assign trace_taken_tag = trace_tag;
+
+    // Tied high, the copier offers copy words as it did before the writer
+    // gave trace_copy_allow.
+    assign trace_copy_allow = writer_copy_allow || copy_allow_high;
 
     qrd_subsystem subsystem (
         .clock           (clock),
@@ -107,6 +114,7 @@ module trace_harness (
         .trace_ready     (trace_ready),
         .trace_tag       (trace_tag),
         .trace_data      (trace_data),
+        .trace_copy_allow (trace_copy_allow),
         .register_clock  (register_clock),
         .register_enable (register_enable),
         .bus_valid       (bus_valid),
@@ -201,6 +209,7 @@ module trace_harness (
         .trace_ready         (trace_ready),
         .trace_tag           (trace_tag),
         .trace_data          (trace_data),
+        .trace_copy_allow    (writer_copy_allow),
         .weight_valid        (weight_valid),
         .weight_ready        (weight_ready),
         .weight_data         (weight_data),

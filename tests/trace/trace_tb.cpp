@@ -55,6 +55,7 @@ struct Harness {
     std::map<int, long> last_status_write;
 
     std::deque<std::array<uint32_t, 9>> link_queue;
+    std::vector<long> link_frame_ends;      // cycle of each end-of-frame word taken
     std::vector<WeightWord> weight_partial;
     std::deque<WeightFrame> weight_frames;
     long records_done = 0, ring_advances = 0, copies_skipped = 0;
@@ -200,8 +201,11 @@ struct Harness {
         top->eval();
         cycle++;
 
-        if (link_taken)
+        if (link_taken) {
+            if ((link_queue.front()[8] >> 5) & 1)
+                link_frame_ends.push_back(cycle);
             link_queue.pop_front();
+        }
         if (weight_taken)
             accept_weight(word);
         if (bus_taken) {
@@ -338,6 +342,7 @@ static void start(Harness &harness) {
     harness.top->ring_valid = 0;
     harness.top->dma_active = 0;
     harness.top->replay_run = 0;
+    harness.top->copy_allow_high = 0;
     harness.reset();
 }
 
@@ -391,9 +396,88 @@ static void scenario_link(Harness &harness, Random &rng, const std::vector<Matri
     (void)rng;
 }
 
+// ---- scenario: copy held by a DMA request --------------------------------------
+// A DMA request on the slot of the next copy holds that copy while the solve
+// before it runs. The solve in progress must end exactly as late after its
+// frame as the same matrix alone, and only the held copy's matrix waits. With
+// trace_copy_allow tied high, as the port was before the writer drove it,
+// the solve in progress must be late, which shows that the run reaches the
+// hold.
+static void scenario_held_copy(Harness &harness, Random &rng, bool allow_tied) {
+    harness.stall = 0;
+    start(harness);
+    harness.top->copy_allow_high = allow_tied;
+    harness.top->trace_first = 70;
+    harness.top->trace_last = 72;
+    harness.step();
+    harness.top->ring_valid = 1;
+    std::string label = allow_tied ? "held copy, allow tied high" : "held copy";
+    Matrix first = random_matrix(rng, 64, 16, 4, 30000);
+    Matrix second = random_matrix(rng, 64, 16, 4, 30000);
+    second.references = first.references;
+    std::vector<Matrix> matrices = {first, first, second};
+    configure(harness, first, 5);
+
+    // the first matrix alone
+    harness.send_frame(first);
+    if (!harness.run_until([&] { return harness.records_done >= 1 && harness.weight_frames.size() >= 1 &&
+                                        !harness.link_frame_ends.empty(); },
+                           400000, (label + ": the lone solve").c_str()))
+        return;
+    long alone = harness.weight_frames[0].end_cycle - harness.link_frame_ends[0];
+
+    // again, with the next frame's copy held
+    harness.top->dma_slot = 72;
+    harness.top->dma_active = 1;
+    harness.send_frame(first);
+    harness.send_frame(second);
+    if (!harness.run_until([&] { return harness.link_frame_ends.size() >= 2; }, 400000,
+                           (label + ": the frame in progress").c_str()))
+        return;
+    long arrival = harness.link_frame_ends[1];
+    long limit = alone + 40000;
+    while (harness.weight_frames.size() < 2 && harness.cycle - arrival < limit)
+        harness.step();
+    bool copy_held = harness.top->copy_hold_slot == 72 && !harness.top->copy_hold_grant;
+    long taken = harness.weight_frames.size() >= 2 ? harness.weight_frames[1].end_cycle - arrival
+                                                   : harness.cycle - arrival;
+    std::printf("%s: weight frame ends %ld cycles after the frame alone, %ld with the next copy "
+                "held (copy still held %d)\n", label.c_str(), alone, taken, (int)copy_held);
+    if (allow_tied)
+        tally.check(taken > alone + 10000 && copy_held,
+                    "%s: solve in progress took %ld cycles, alone %ld, so the run missed the hold",
+                    label.c_str(), taken, alone);
+    else
+        tally.check(taken == alone && copy_held,
+                    "%s: solve in progress took %ld cycles, alone %ld, next copy held %d",
+                    label.c_str(), taken, alone, (int)copy_held);
+
+    // the held copy goes on once the request ends
+    harness.top->dma_active = 0;
+    if (!harness.run_until([&] { return harness.records_done >= 3 && harness.weight_frames.size() >= 3; },
+                           400000, (label + ": the held copy's solve").c_str()))
+        return;
+    for (size_t i = 0; i < 3; i++) {
+        std::string name = label + " " + std::to_string(i);
+        const WeightFrame &frame = harness.weight_frames[i];
+        Expected expected = expected_solve(matrices[i]);
+        FrameCheck rules;
+        rules.sequence = (uint32_t)i;
+        check_frame(frame, matrices[i], expected, rules, name.c_str());
+        check_copy(harness, 70 + (int)i, matrices[i], name);
+        check_record(harness, 70 + (int)i, matrices[i], expected, frame, name);
+    }
+    tally.check(harness.protocol_errors == 0, "%ld port protocol errors", harness.protocol_errors);
+    std::printf("%s: pass so far %ld, failed %ld\n", label.c_str(), tally.passed, tally.failed);
+}
+
 // ---- scenario: back-to-back link matrices -------------------------------------
 // Frames queued together with the weight sink slow, so a copy can start
 // before the previous matrix's solve; every record lands in its copy's slot.
+// The second frame follows the first at once, so that its copy is written
+// while the first solve runs. A copy still waiting for its bursts when the
+// first record's last R entry is taken would wait for that record's weights,
+// and the third copy with it.
 static void scenario_burst(Harness &harness, Random &rng, int count) {
     start(harness);
     harness.top->trace_first = 20;
@@ -410,7 +494,7 @@ static void scenario_burst(Harness &harness, Random &rng, int count) {
         matrices.push_back(matrix);
         harness.send_frame(matrix);
         harness.run_until([&] { return harness.link_queue.empty(); }, 400000, "a burst frame");
-        for (int wait = 0; wait < 3000; wait++)
+        for (int wait = 0; i > 0 && wait < 3000; wait++)
             harness.step();
     }
     harness.run_until([&] { return harness.cycle > harness.weight_block_until + 100000; }, 400000,
@@ -824,6 +908,10 @@ int main(int argc, char **argv) {
     {
         Harness harness(seed + 1);
         scenario_burst(harness, rng, 6);
+    }
+    for (bool allow_tied : {true, false}) {
+        Harness harness(seed + 7);
+        scenario_held_copy(harness, rng, allow_tied);
     }
     {
         Harness harness(seed + 2);
