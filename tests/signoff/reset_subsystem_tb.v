@@ -12,6 +12,7 @@ module reset_subsystem_tb;
     reg  [15:0]  bus_address = 16'd0;
     reg  [31:0]  bus_write_data = 32'bx;
     reg          trace_ready = 1'b0;
+    reg          trace_copy_allow = 1'b0;
 
     wire         link_ready;
     wire         replay_ready;
@@ -54,6 +55,7 @@ module reset_subsystem_tb;
         .trace_ready     (trace_ready),
         .trace_tag       (trace_tag),
         .trace_data      (trace_data),
+        .trace_copy_allow (trace_copy_allow),
         .register_clock  (register_clock),
         .register_enable (register_enable),
         .bus_valid       (bus_valid),
@@ -171,7 +173,8 @@ module reset_subsystem_tb;
 
         // trace port held, then released
         @(negedge clock);
-        trace_ready = 1'b1;
+        trace_ready      = 1'b1;
+        trace_copy_allow = 1'b1;
         repeat (idle_cycles - idle_cycles / 2) @(posedge clock);
 
         expect_read(16'h0000, 32'hFFFF_FFFF, 32'h5152_4431);
