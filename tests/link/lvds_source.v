@@ -40,6 +40,7 @@ module lvds_source (
     integer     gap_left;
     integer     drift_phase;
     integer     frame_started_count;
+    integer     idle_symbols;            // idle symbol times sent
 
     assign pad_frame = line_out[16];
     assign pad_data  = line_out[15:0];
@@ -98,6 +99,7 @@ module lvds_source (
                     gap_left = gap_symbols;
                 end
             end else begin
+                idle_symbols = idle_symbols + 1;
                 for (j = 0; j < 17; j = j + 1)
                     encode_lane(j, K28_5);
                 if (gap_left > 0)
@@ -128,6 +130,7 @@ module lvds_source (
         frame_symbols = 0;
         drift_phase = 0;
         frame_started_count = 0;
+        idle_symbols = 0;
         for (index = 0; index < 17; index = index + 1) begin
             disparity[index] = 0;
             symbol[index] = 10'd0;

@@ -8,7 +8,9 @@ module top_tb;
 `include "top_bench.vh"
 
     realtime lock_at = 0;
+    integer  lock_drops = 0;
     always @(posedge dut.rx_locked) lock_at = $realtime;
+    always @(negedge dut.rx_locked) lock_drops = lock_drops + 1;
 
     // ---- bridge FIFO monitor -------------------------------------------------------
     // Start-of-frame words written into the bridge FIFO and read out of it
@@ -361,11 +363,15 @@ module top_tb;
         if (dut.clock_loss_event)
             loss_flag_at = $realtime;
 
-    // Time of the last start word that the capture writer took from the link.
+    // Time and count of the start words that the capture writer took from
+    // the link.
     realtime link_start_at = 0;
+    integer  link_starts_taken = 0;
     always @(posedge dut.core_clock)
-        if (dut.link_valid && dut.link_ready && dut.link_word[260])
+        if (dut.link_valid && dut.link_ready && dut.link_word[260]) begin
             link_start_at = $realtime;
+            link_starts_taken = link_starts_taken + 1;
+        end
 
     // ---- resets of one domain ----------------------------------------------------------
     // Waits for the reset that a DOMAIN_RESET write asked for to start, and
@@ -2443,6 +2449,110 @@ module top_tb;
             check(ok && lone_good && a_good && b_good && data_good && reached && a_time <= lone_time + STOP_BOUND &&
                   sink_frames_good() - good_before == 3 && sink_bad == bad_before,
                   "host stopped in a DMA_READ holds no solve in progress", text);
+    // ---- narrow frames back to back at full rate -------------------------------------
+    // For n below 8 the capture writer spends more cycles on a frame than the
+    // link does. The counts are compared with the link paused before the
+    // frames and once the bridge is empty, where frame accounting is exact.
+    // The active reference copy is kept when only n changes.
+    integer narrow_set = 5;
+
+    task automatic check_narrow_frames(input integer rows, input integer antennas, input integer references,
+                                       input integer frames);
+        reg [31:0] size, overflows, overflows_after;
+        reg [31:0] solved, dropped, torn, seen, lost;
+        integer    good_before, bad_before, starts_before, drops_before, first_frame, idle_before, idle_between;
+        integer    sent, delivered, symbols;
+        bit        ok, ok2, locked;
+        realtime   deadline, quiet_since;
+        string     name, text;
+        begin
+            $sformat(name, "narrow frames at full rate, %0d x %0d, r = %0d", rows, antennas, references);
+            pause_link(ok);
+            #(20 * US);
+
+            // size and references
+            host_write(16'h0002, {4'd0, 4'(references), 2'd0, 6'(antennas), 7'd0, 9'(rows)}, ok2);
+            ok = ok && ok2;
+            host_read(16'h0002, size, ok2);
+            ok = ok && ok2 && size[8:0] == rows && size[21:16] == antennas && size[27:24] == references;
+            if (rows == ROWS && references == REFERENCES) begin
+                ANTENNAS = antennas;
+                top_configure(ROWS, ANTENNAS, REFERENCES, THRESHOLD);
+                top_reference_loaded(narrow_set);
+            end else begin
+                ROWS = rows;
+                ANTENNAS = antennas;
+                REFERENCES = references;
+                top_configure(ROWS, ANTENNAS, REFERENCES, THRESHOLD);
+                narrow_set = narrow_set + 1;
+                load_references(narrow_set, ok2);
+                ok = ok && ok2;
+            end
+
+            // counts before
+            read_accounting(ok2);
+            ok = ok && ok2;
+            host_read(16'h0107, overflows, ok2);
+            ok = ok && ok2;
+            solved = frames_solved;
+            dropped = frames_dropped;
+            torn = frames_torn;
+            seen = frames_seen;
+            lost = frames_lost;
+            good_before = sink_frames_good();
+            bad_before = sink_bad;
+            starts_before = link_starts_taken;
+            drops_before = lock_drops;
+            locked = dut.rx_locked;
+
+            // frames back to back
+            symbols = (rows * antennas + 3) / 4;
+            source.frame_samples = rows * antennas;
+            source.gap_symbols = 0;
+            first_frame = source.frame_started_count;
+            source.sending = 1'b1;
+            deadline = $realtime + (20 + frames * symbols * 0.03) * US;
+            while (source.frame_started_count == first_frame && $realtime < deadline)
+                #(1000);
+            idle_before = source.idle_symbols;
+            while (source.frame_started_count < first_frame + frames && $realtime < deadline)
+                #(1000);
+            source.sending = 1'b0;
+            idle_between = source.idle_symbols - idle_before;
+            sent = source.frame_started_count - first_frame;
+
+            // bridge empty: no word offered for 10 us
+            deadline = $realtime + 3000 * US;
+            quiet_since = $realtime;
+            while ($realtime - quiet_since < 10 * US && $realtime < deadline) begin
+                #(1000);
+                if (dut.link_valid || source.symbol_in_frame >= 0)
+                    quiet_since = $realtime;
+            end
+            pause_link(ok2);
+            ok = ok && ok2 && $realtime < deadline;
+            #(20 * US);
+
+            // counts after
+            read_accounting(ok2);
+            ok = ok && ok2;
+            host_read(16'h0107, overflows_after, ok2);
+            ok = ok && ok2;
+            delivered = link_starts_taken - starts_before;
+            solved = frames_solved - solved;
+            dropped = frames_dropped - dropped;
+            torn = frames_torn - torn;
+            seen = frames_seen - seen;
+            lost = frames_lost - lost;
+            $sformat(text, "%0d frames of %0d symbol times sent with %0d idle symbol times between them, locked %0d, lock lost %0d times; FRAMES_SEEN +%0d, start words delivered +%0d, LOST_FRAMES +%0d, SOLVED +%0d, DROPPED +%0d, TORN +%0d, OVERFLOWS %0d to %0d; %0d weight frames bit exact, %0d bad; %s",
+                     sent, symbols, idle_between, locked, lock_drops - drops_before, seen, delivered, lost,
+                     solved, dropped, torn, overflows, overflows_after, sink_frames_good() - good_before,
+                     sink_bad - bad_before, accounting_text());
+            check(ok && locked && lock_drops == drops_before && sent == frames && idle_between == 0 &&
+                  seen == frames && torn == 0 && overflows_after == overflows && solved >= 1 &&
+                  sink_frames_good() - good_before == solved && sink_bad == bad_before &&
+                  seen == delivered + lost && solved + dropped + torn == seen - lost && accounting_balanced(),
+                  name, text);
         end
     endtask
 
@@ -2925,6 +3035,8 @@ module top_tb;
 
         // ---- host stopped in a DMA_READ during a recorded solve ----
         check_host_stopped_in_dma_read;
+        // ---- narrow frames back to back at full rate ----
+        check_narrow_frames(256, 1, 1, 24);
 
         $sformat(text, "%0d host transfers failed", host_errors);
         check(host_errors == 0, "host transfers", text);

@@ -315,3 +315,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
       output. A second fault in the link units' reset run (`link_enable` without its
       reset) is caught, and the self-check gives 9 passed, 1 failed (e2fb80c,
       runs/signoff/record.md sections 8.7 and 8.8).
+15. Narrow frames at full rate tear matrices. For n below 8 the capture writer takes
+    longer over a frame than the link, the bridge FIFO fills, and a word that finds it
+    full tears the frame in capture. The last step of `make test-top` sends 24 frames
+    of 256 x 1 with r = 1 back to back and fails with TORN up by 4 and OVERFLOWS 0 to
+    4 (58 passed, 1 failed, tests/top/README.md section 1). The RTL has no fix for it.

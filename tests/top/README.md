@@ -34,7 +34,8 @@ not decode on all five lanes is a line error and is printed with its 10-bit valu
 
 The CI run (`make test-top`) uses 16 x 4 matrices with 2 references, 12 from the
 change of size on, 48 x 16 with 4 references in the host stop step, and three idle
-symbol times between frames. It runs the steps below in order.
+symbol times between frames. Its last step sends 256 x 1 frames back to back. It runs
+the steps below in order.
 
 | Step                                 | Pass condition                                       |
 |--------------------------------------|------------------------------------------------------|
@@ -89,6 +90,7 @@ symbol times between frames. It runs the steps below in order.
 | hold with a start word in the packer | one start word flushed from the receiver's packer and none from the FIFO, 3 frames bit exact after the return |
 | frame accounting after that hold     | the rule below holds exactly, LOST_FRAMES up by one  |
 | host stopped in a DMA_READ holds no solve in progress | 48 x 16 with 4 references, ring of slots 50 to 52, recording on, one frame at a time: frame A ends at most 12.0 us later than a lone frame, each timed from its start of frame on the sample link to the end of its weight frame on the weight link; the copy of frame B asks for slot 52 before A's weight frame is due and is granted only after the host resumes; the DMA_READ ends with status 0 and exact data; the lone frame, A and B bit exact, no weight frame bad |
+| narrow frames at full rate           | SIZE 256 x 1 with r = 1 and the references loaded again while the link is paused, then 24 frames of 64 symbol times with no idle symbol time between them and the link locked throughout: FRAMES_SEEN up by 24, TORN and OVERFLOWS unchanged, SOLVED up by at least one and by exactly the number of weight frames, every weight frame bit exact, FRAMES_SEEN up by the start words delivered plus LOST_FRAMES, SOLVED + DROPPED + TORN up by FRAMES_SEEN - LOST_FRAMES, and the rule below exact |
 | weight link line code                | no line error, one clock start for the board reset and one for the tx reset, at most one symbol time cut per stop |
 
 Every start of frame that the receiver counts in FRAMES_SEEN must end up in exactly
@@ -155,6 +157,21 @@ the bound of 12.0 us. From the engine start to the last trailer word the lone so
 5,029 cycles and A's 22,560. B's copy asked for slot 52 45.9 us after A's start of
 frame and was granted 35.6 us after the host resumed, and every weight frame was bit
 exact.
+The narrow frame step loads the speed bridge where the capture writer is slowest.
+For n below 8 the writer writes one row of a bridge word per cycle, so a 256 x 1
+frame that the link delivers in 64 core cycles takes it 256. Every frame must still
+be captured whole, dropped whole by the writer (DROPPED) or lost whole at the
+receiver (LOST_FRAMES), and none may be torn or meet a full bridge FIFO. The counts
+are read with the link paused before the frames, and again once no bridge word has
+been offered for 10 us and STATUS shows both buffers FREE and the engine idle, so the
+rule is exact over the step's own increments. The testbench counts the start words
+that the capture writer takes from the link, and the source model counts its idle
+symbol times.
+
+The RTL of this tree fails the step. It gives the line below, and `make test-top`
+ends with 58 passed, 1 failed.
+
+    FAIL narrow frames at full rate, 256 x 1, r = 1: 24 frames of 64 symbol times sent with 0 idle symbol times between them, locked 1, lock lost 0 times; FRAMES_SEEN +24, start words delivered +24, LOST_FRAMES +0, SOLVED +20, DROPPED +0, TORN +4, OVERFLOWS 0 to 4; 20 weight frames bit exact, 0 bad
 
 `make full-top` runs 256 x 32 matrices back to back at the full link rate, with 8 and
 with 12 references, side by side with a time-out of 7,200 s each. It ends with the
