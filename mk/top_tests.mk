@@ -10,9 +10,9 @@ PVERIFY_VFLAGS  := --build -j $(PVERIFY_JOBS) -O2 -Wno-fatal -Wno-lint -Wno-styl
 PVERIFY_CFLAGS  := -O2 -std=c++17 -ffp-contract=off -I$(CURDIR)/tests/link -I$(CURDIR)/tests/top \
                    -I$(CURDIR)/model
 
-.PHONY: test-link test-top full-top full-hram-top full-looped-top full-steps-top
+.PHONY: test-link test-top full-top full-hram-top full-looped-top full-steps-top full-narrow-top
 test: test-link test-top
-full: full-top full-hram-top full-steps-top
+full: full-top full-hram-top full-steps-top full-narrow-top
 
 # ---- sources ---------------------------------------------------------------
 PVERIFY_CODEC_RTL := rtl/platform/enc8b10b.v rtl/platform/dec8b10b.v
@@ -204,4 +204,32 @@ full-steps-top: $(PVERIFY_TOP_BIN)
 	    echo "$${run%%:*} steps, r = $${run#*:}: $$(tail -n 1 $$log.log 2>/dev/null) (exit $$status)"; \
 	done; \
 	echo "full-steps-top: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ---- narrow frames at full rate --------------------------------------------
+# n = 1 to 7 with r = 1 and r = 12, one run for each m, three at once. A
+# run passes only when it exits with status 0, its last line counts no
+# failure and all 14 of its sizes report.
+PVERIFY_NARROW_ROWS := 256 64 9
+
+full-narrow-top: $(PVERIFY_TOP_BIN)
+	@mkdir -p $(PVERIFY_BUILD)/logs
+	@for rows in $(PVERIFY_NARROW_ROWS); do \
+	    log=$(PVERIFY_BUILD)/logs/top_narrow_m$$rows; \
+	    $(call build_remove,$$log.log $$log.status); \
+	    { status=0; timeout 3600 $(PVERIFY_TOP_BIN) +narrow_only +narrow_rows=$$rows > $$log.log 2>&1 \
+	          || status=$$?; echo $$status > $$log.status; } & \
+	done; wait; \
+	passed=0; failed=0; \
+	for rows in $(PVERIFY_NARROW_ROWS); do \
+	    log=$(PVERIFY_BUILD)/logs/top_narrow_m$$rows; \
+	    status=$$(cat $$log.status 2>/dev/null || echo none); \
+	    sizes=$$(grep -c '^PASS narrow frames\|^FAIL narrow frames' $$log.log || true); \
+	    grep -E '^(PASS|FAIL) narrow' $$log.log || true; \
+	    if [ "$$status" = 0 ] && [ "$$sizes" = 14 ] && \
+	        tail -n 1 $$log.log | grep -q '^[1-9][0-9]* passed, 0 failed$$'; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    echo "m = $$rows: $$sizes sizes, $$(tail -n 1 $$log.log 2>/dev/null) (exit $$status)"; \
+	done; \
+	echo "full-narrow-top: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

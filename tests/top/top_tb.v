@@ -2556,10 +2556,39 @@ module top_tb;
         end
     endtask
 
+    // Sizes of the sweep outside CI (+narrow_only): n = 1 to 7 at each m, with
+    // r = 1 and r = 12, the largest r of the SIZE register, which the column
+    // buffers hold at every n (N at most 19 of 44 columns). Each case sends at
+    // least 24 frames and at least 1,026 bridge words, twice what the bridge
+    // FIFO and the packer's output register hold.
+    task automatic run_narrow_sweep(input integer only_rows);
+        integer rows_list [0:2];
+        integer which, references, antennas, words, frames, cases;
+        begin
+            rows_list[0] = 256;
+            rows_list[1] = 64;
+            rows_list[2] = 9;
+            cases = 0;
+            for (which = 0; which < 3; which = which + 1)
+                if (only_rows == 0 || only_rows == rows_list[which])
+                    for (references = 1; references <= 12; references = references + 11)
+                        for (antennas = 1; antennas < 8; antennas = antennas + 1) begin
+                            words = ((rows_list[which] * antennas + 3) / 4 + 1) / 2;
+                            frames = (1026 + words - 1) / words;
+                            if (frames < 24)
+                                frames = 24;
+                            check_narrow_frames(rows_list[which], antennas, references, frames);
+                            cases = cases + 1;
+                        end
+            if (cases == 0)
+                check(0, "narrow frame sweep", $sformatf("no sweep size has m = %0d", only_rows));
+        end
+    endtask
+
     // ---- scenario ------------------------------------------------------------------
     reg [31:0] value, count_before, count_after;
     bit        ok, ok2, stopped;
-    integer    lane, bad_before, started, packer_before;
+    integer    lane, bad_before, started, packer_before, narrow_rows;
     realtime   mark, return_at, reset_at;
     string     text;
 
@@ -2628,6 +2657,19 @@ module top_tb;
         if ($test$plusargs("looped_only")) begin
             set_up_looped_lists;
             check_looped_lists;
+            $display("%0d passed, %0d failed", passed, failed);
+            test_exit(failed != 0);
+        end
+
+        // +narrow_only goes from the first weights to the sweep of narrow
+        // frames, at one m with +narrow_rows.
+        if ($test$plusargs("narrow_only")) begin
+            if (!$value$plusargs("narrow_rows=%d", narrow_rows))
+                narrow_rows = 0;
+            run_narrow_sweep(narrow_rows);
+            $sformat(text, "%0d host transfers failed", host_errors);
+            check(host_errors == 0, "host transfers", text);
+            check_line_code;
             $display("%0d passed, %0d failed", passed, failed);
             test_exit(failed != 0);
         end
@@ -3047,7 +3089,7 @@ module top_tb;
     end
 
     initial begin
-        #((full_size ? 120000 : 20000) * US);
+        #((full_size || $test$plusargs("narrow_only") ? 120000 : 20000) * US);
         $display("FAIL time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         test_exit(1);

@@ -42,7 +42,7 @@ clean clone of 32d6b73 in 801 s, and `make -j8 test` on a clean clone of f9c3914
 | Target | What it does | Where |
 |---|---|---|
 | `make test` | lint, model tests, unit and subsystem tests, trace port, HyperRAM controller, link and short top-level tests, four-state reset run of the whole image, the whole image's gate-level testbench on the RTL, deletion guard, constant compare scan, synthesis, link path depth, reset assertion crossings and fit | CI |
-| `make full` | full-length runs: every case at full size on both cell views, exhaustive reciprocal square root, long wrapped-against-unwrapped runs, accuracy distribution | outside CI |
+| `make full` | full-length runs: every case at full size on both cell views, exhaustive reciprocal square root, long wrapped-against-unwrapped runs, accuracy distribution, narrow frames back to back at every n below 8 | outside CI |
 | `make pnr` | place and route of the image on four seeds, receive I/O trial, unit timing out of context | outside CI |
 | `make signoff` | four-state reset runs of the subsystem, link units and whole image, line coverage, gate-level smoke tests of the subsystem and of the whole image's netlist with their planted faults, comparisons that synthesis maps inverted | outside CI |
 | `make model` | Murphi models of the buffer hand-off and the HyperRAM slot holds (needs the Debian package rumur) | outside CI |
@@ -319,4 +319,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     longer over a frame than the link, the bridge FIFO fills, and a word that finds it
     full tears the frame in capture. The last step of `make test-top` sends 24 frames
     of 256 x 1 with r = 1 back to back and fails with TORN up by 4 and OVERFLOWS 0 to
-    4 (58 passed, 1 failed, tests/top/README.md section 1). The RTL has no fix for it.
+    4 (58 passed, 1 failed), and `make full-narrow-top` fails 4 of its 42 sizes, all at
+    m = 256 (tests/top/README.md section 1). The RTL has no fix for it.

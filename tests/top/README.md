@@ -168,10 +168,37 @@ rule is exact over the step's own increments. The testbench counts the start wor
 that the capture writer takes from the link, and the source model counts its idle
 symbol times.
 
-The RTL of this tree fails the step. It gives the line below, and `make test-top`
-ends with 58 passed, 1 failed.
+`make full-narrow-top` (in `make full`) runs the same step for n = 1 to 7 at m = 256,
+64 and 9, each with r = 1 and with r = 12, 42 sizes in all. r = 12 is the largest
+value that SIZE takes, and the column buffers hold it at every n below 8 (at most 19
+of 44 columns). Each size sends at least 24 frames and at least 1,026 bridge words,
+twice what the bridge FIFO and the packer's output register hold, so 33 frames at
+256 x 1 and 513 at 9 x 1. The active reference copy is kept while only n changes.
+The target starts `+narrow_only +narrow_rows=m` once for each m, three runs at once
+with a time-out of 3,600 s each, and a run passes only when it exits with status 0,
+its last line counts no failure and all 14 of its sizes report. A value of m outside
+the sweep fails the run.
+
+The RTL of this tree fails both. The CI step gives the line below, and `make
+test-top` ends with 58 passed, 1 failed.
 
     FAIL narrow frames at full rate, 256 x 1, r = 1: 24 frames of 64 symbol times sent with 0 idle symbol times between them, locked 1, lock lost 0 times; FRAMES_SEEN +24, start words delivered +24, LOST_FRAMES +0, SOLVED +20, DROPPED +0, TORN +4, OVERFLOWS 0 to 4; 20 weight frames bit exact, 0 bad
+
+`make full-narrow-top` passes 38 of the 42 sizes and fails the four listed below,
+with the increments of each count (`full-narrow-top: 2 passed, 1 failed`, 133 s of
+wall time beside `make test-top`). The runs at m = 64 and m = 9 pass every size, and
+in them the writer drops most frames whole (114 of 129 at 64 x 1 with r = 1).
+
+| Size | FRAMES_SEEN | Start words delivered | LOST_FRAMES | SOLVED | DROPPED | TORN | OVERFLOWS |
+|---|---|---|---|---|---|---|---|
+| 256 x 1, r = 1  | 33 | 33 | 0 | 20 | 0  | 13 | 13 |
+| 256 x 1, r = 12 | 33 | 25 | 8 | 18 | 0  | 7  | 8  |
+| 256 x 2, r = 12 | 24 | 24 | 0 | 3  | 21 | 0  | 1  |
+| 256 x 3, r = 12 | 24 | 24 | 0 | 3  | 21 | 0  | 1  |
+
+In every size the accounting rule held and every weight frame was bit exact. At
+256 x 2 and 256 x 3 with r = 12 an overflow was counted with no tear, although the
+interface datasheet (section 2.2) says that each overflow tears a frame.
 
 `make full-top` runs 256 x 32 matrices back to back at the full link rate, with 8 and
 with 12 references, side by side with a time-out of 7,200 s each. It ends with the
