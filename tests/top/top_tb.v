@@ -2449,6 +2449,9 @@ module top_tb;
             check(ok && lone_good && a_good && b_good && data_good && reached && a_time <= lone_time + STOP_BOUND &&
                   sink_frames_good() - good_before == 3 && sink_bad == bad_before,
                   "host stopped in a DMA_READ holds no solve in progress", text);
+        end
+    endtask
+
     // ---- narrow frames back to back at full rate -------------------------------------
     // For n below 8 the capture writer spends more cycles on a frame than the
     // link does. The counts are compared with the link paused before the
