@@ -1810,15 +1810,16 @@ module top_tb;
 
     // ---- cycle count at the longest trace port hold (specification, section 3.6) ----
     // A copy that asks for a slot held by a DMA request waits for that one
-    // request, and its SAMPLES words then hold the trace port in front of
-    // the R entries of the solve in progress. The writer passes a recorded
-    // solve's weight frame only once every R entry is taken, so a hold over
-    // the last R rows can lengthen the solve. Each attempt lets one frame
-    // in at a time chosen so that its copy asks for TRACE_NEXT shortly
-    // before the last R entry, and sends a 1,024-word DMA_READ of that slot
-    // so that its header is accepted just before the copy asks. The copy's
-    // SAMPLES words fill the writer's matrix queue in about 512 cycles, so
-    // the copy asks 800 cycles ahead. Between attempts 1,024-word
+    // request while the last R entries of the solve in progress come. The
+    // writer passes a recorded solve's weight frame only once every R entry
+    // is taken, so a copy word held in the port in front of them would
+    // lengthen the solve. Each attempt lets one frame in at a time chosen so
+    // that its copy asks for TRACE_NEXT shortly before the last R entry, and
+    // sends a 1,024-word DMA_READ of that slot so that its header is
+    // accepted just before the copy asks. The copy's SAMPLES words fill the
+    // writer's matrix queue in about 512 cycles, so the copy asks 800 cycles
+    // ahead. The hold is reached when the copy waits at least 500 cycles
+    // from before the last R entry to past it. Between attempts 1,024-word
     // DMA_WRITEs to a slot outside the ring keep the host DMA running. The
     // first attempt sends no DMA_READ and places the later ones.
     localparam integer HOLD_ATTEMPTS = 6, HOLD_TARGET = 800, HOLD_LEAD = 20;
@@ -1924,8 +1925,9 @@ module top_tb;
                          solve_weight_held[index % 1024]);
                 detail = {detail, text};
                 $display("  longest hold attempt%s", text);
-                if (status == 2'd0 && solve_copy_wait[index % 1024] >= 500 && solve_port_longest[index % 1024] >= 500 &&
-                    solve_port_longest_end[index % 1024] >= unrecorded - 2000)
+                if (status == 2'd0 && solve_copy_wait[index % 1024] >= 500 && copy_offset > 0 &&
+                    copy_offset < solve_last_r[index % 1024] &&
+                    copy_offset + solve_copy_wait[index % 1024] > solve_last_r[index % 1024])
                     reached = 1;
                 if (copy_asked_cycle > start_cycle) begin
                     dma_at = attempt > 0 && dma_read_cycle > start_cycle ?

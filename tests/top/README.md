@@ -286,20 +286,20 @@ of the last solve leaves the link up to 16 us after the engine is idle.
 The cycle count step sets the worst case that the slot rules allow (specification,
 sections 11.3 and 11.6). A COPY that asks for a slot held by a DMA request waits for
 that one request, at most 1,024 words. While it waits, its SAMPLES words fill the
-trace writer's matrix queue and then hold the trace port in front of the R entries
-of the solve in progress, and the writer passes a recorded solve's weight frame only
-once every R entry is taken. Recording is on and the link sends one frame at a time.
+trace writer's matrix queue and the copy then stops in the trace copier, while the
+writer passes a recorded solve's weight frame only once every R entry is taken.
+Recording is on and the link sends one frame at a time.
 In each solve the next frame is let in so that its copy asks for TRACE_NEXT 800
 cycles before the last R entry of a solve without the hold, and a 1,024-word
 DMA_READ of that slot is sent so that its header is accepted 20 cycles before the
 copy asks. The first solve has no DMA_READ and gives the place of the last R entry
 and of the copy; its line shows DMA status 3 because no DMA_READ is sent. Between
 the frames, 1,024-word DMA_WRITEs to slot 100 keep the host DMA running. The hold
-counts as reached when the DMA_READ was accepted, the copy waited at least 500
-cycles, and the port was held for at least 500 cycles in a row ending within the
-last 2,000 cycles of the solve. Each solve's line gives its cycle count, the DMA_READ
-and copy request cycles, the last R entry, the longest port hold and where it ended,
-and the cycles in which the copy and the weight words waited.
+counts as reached when the DMA_READ was accepted and the copy waited at least 500
+cycles, from before the last R entry of the solve to past it. Each solve's line
+gives its cycle count, the DMA_READ and copy request cycles, the last R entry, the
+longest port hold and where it ended, and the cycles in which the copy and the
+weight words waited.
 
 ## 2. Link unit tests
 
