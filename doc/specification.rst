@@ -434,7 +434,9 @@ Back-substitution issues 528 element cycles for r = 8 and 1,056 for r = 12, and 
 rest of its time is the dependence from one weight to the next at small k. The
 solve cycle count of the weight frame (T1 and LAST_CYCLES) stops at the last weight
 word written into the weight buffer, seven cycles before the last trailer word, so
-it reads 50,800 and 59,267.
+it reads 50,800 and 59,267. A recorded solve takes the same counts with host DMA
+running, also when the next matrix's copy waits for a DMA request on its slot over
+the last R rows (section 11.3).
 
 4. Column memory
 ================
@@ -1156,7 +1158,11 @@ Between copies it is high when a COPY_START would be taken and the last word of 
 traced weight frame is not on the weight stream. A copy word that the copier offers
 is therefore taken in its first cycle. A copy that waits for its COPY hold fills the
 matrix queue and then stops in the copier, and the SOLVE_START and R_ENTRY words of
-the solve in progress are taken as they come, so its weight frame is not held.
+the solve in progress are taken as they come, so its weight frame is not held. In
+the top-level testbench at full size, copies that waited about 1,530 cycles (r = 8)
+and 1,840 cycles (r = 12) for a 1,024-word DMA_READ of their slot, from about 800
+cycles before the last R entry of the solve in progress to its end, left that
+solve at 50,807 and 59,274 cycles, as without the wait (make full-steps-top).
 
 The weight rules hold the weight stream through weight_allow, which the top level
 ANDs into the subsystem's weight_ready. A held weight word delays the last trailer
@@ -1385,8 +1391,11 @@ request is granted when no DMA request holds the slot. A header and a hold reque
 on one slot in the same cycle therefore give the hold, and a holder waits for at
 most the one DMA request that held the slot when it asked, at most 1,024 words. That
 bound assumes a host that keeps its USB FIFO moving. A host that stops in the middle
-of a DMA request keeps its slot held until it goes on, and a COPY or RECORD that
-waits for that slot holds the trace port, so the next solve waits as well.
+of a DMA request keeps its slot held until it goes on. A COPY that waits for that
+slot holds only its own matrix, whose copy stops in the trace copier and which is
+solved once the copy ends, and never the solve in progress (section 11.3). A RECORD
+that waits for its slot holds its own solve's weight frame once the record queue is
+full, and the next solve until the status block is written.
 
 COPY and RECORD of link matrices use ring slots, REPLAY uses replay slots, and the
 two regions never overlap. The RECORD of a replayed matrix writes the record area of
