@@ -473,8 +473,44 @@ specification's statements that a recorded solve takes as many cycles as one tha
 not recorded (section 11.3) and that the trace port never stalls the solve in
 progress (interface datasheet, section 1) therefore do not hold when a copy waits
 for a slot that a DMA request holds over the last R rows, and at r = 12 the 60,000-
-cycle limit of section 3.6 is not met. The cause lies in the trace copier's port
-order and the trace writer's acceptance rules, and no change was made to the RTL.
+cycle limit of section 3.6 is not met. The cause lay in the trace copier's port
+order and the trace writer's acceptance rules.
+
+`make full-steps-top` was run again on fcd653b, in which the trace writer drives
+trace_copy_allow and the copier lets a copy word into the port only when the writer
+will take it (interface datasheet, section 1), and in which the cycle count step
+counts the hold as reached when the copy waits over the last R entry. The four runs
+shared the machine with other simulations. Both replay runs passed 15 of 15 in
+about 20 minutes. The other steps passed as in the table above, with the SR-10 cut
+40 bytes (r = 8) and 52 bytes (r = 12) into the burst at the second attempt, 8,775
+and 9,318 doubled transactions of 17,565 and 18,525, and a longest CS# low time of
+0.900 us at r = 8, which is the read segment that fails in the SR-8 time-out
+(specification, section 11.7). The cycle count step is compared below.
+
+| Cycle count step | 7a95f09, r = 8 | fcd653b, r = 8 | 7a95f09, r = 12 | fcd653b, r = 12 |
+|---|---|---|---|---|
+| longest recorded solve | 52,160 | 50,807 | 60,588 | 59,274 |
+| recorded solves | not recorded here | 7 | 6 | 7 |
+| last R entry, solves with the hold | not recorded here | 50,079 | 59,775 to 59,871 | 58,239 |
+| copy waits inside the solve | not recorded here | 1,523 to 1,535 | 2,271 to 2,371 | 1,833 to 1,840 |
+| longest port hold (ends at) | not recorded here | 1,346 to 1,373 (1,348 to 1,375) | 1,789 to 1,886 (59,758 to 59,854) | 1,346 to 1,367 (1,348 to 1,369) |
+| weight words held | not recorded here | 57 | 2,018 to 2,114 | 153 |
+| step | pass | pass | FAIL | pass |
+
+The copy now asks about 800 cycles before the last R entry and waits until the end
+of the solve and beyond, and every R entry comes at the cycle of the solve without a
+DMA_READ. The longest port hold ends about 1,365 cycles after the engine start in
+every solve, the one without a DMA_READ included, so it comes before the next copy
+asks, and the weight words held are as many as in that solve. At r = 12 every
+recorded solve takes 59,274 cycles, as unrecorded, with 726 cycles of margin.
+
+The two reset runs of that target gave the same lines as those below up to the USB
+domain reset step, with the clock loss step passing at 50,807 and 59,274 cycles.
+Stack samples taken with gdb after 20 minutes showed both in the weight sink's
+search (`sink_frame_done`, in a model solve), and a flush of their output at that
+time added no line. They were stopped after 22 minutes, so the target gave
+`full-steps-top: 2 passed, 2 failed`, and the reset steps after the USB step still
+have no full-size result.
 
 The two reset runs of the target had not ended after 95 minutes, when this record
 was written. Their output reaches the log in blocks, and the lines written by then
