@@ -685,6 +685,8 @@ def self_test():
         renamed = text.replace("abort_sync", "abort_hold")
         uncleared = text.replace("count_reset_n = fast_reset_n && slow_reset_n",
                                  "count_reset_n = fast_reset_n")
+        bridged = text.replace("count_reset_n = fast_reset_n && slow_reset_n",
+                               "count_reset_n = slow_running")
         runs = [
             ("violating case", ["--top", "reset_crossing_bad", bad], 1,
              ["F command (fast_clock), reset asserted by slow_locked (pin)",
@@ -697,6 +699,9 @@ def self_test():
             ("clean case, Gray counter stage not cleared",
              ["--top", "reset_crossing_clean", write("uncleared.v", uncleared)], 1,
              ["F count_gray (slow_clock)", "L count_meta (fast_clock)"]),
+            ("clean case, Gray counter stage cleared through the synchronizer",
+             ["--top", "reset_crossing_clean", write("bridged.v", bridged)], 0,
+             ["cleared through a reset synchronizer: count_meta", "PASS"]),
             ("missing source", ["--top", "reset_crossing_bad",
                                 os.path.join(folder, "missing.v")], 2, ["missing"]),
             ("unparsed source", ["--top", "broken",
