@@ -151,12 +151,10 @@ follows.
 | link clock drift, FIFO synchronizers, symbol framing | 0.30 us |
 | bound                                             | 12.0 us  |
 
-On the RTL of 4abb217 the step fails, and `make test-top` gives 58 passed and 1
-failed. The lone frame takes 123.67 us and frame A 474.30 us, 350.64 us more against
-the bound of 12.0 us. From the engine start to the last trailer word the lone solve takes
-5,029 cycles and A's 22,560. B's copy asked for slot 52 45.9 us after A's start of
-frame and was granted 35.6 us after the host resumed, and every weight frame was bit
-exact.
+On ec95256 the lone frame and frame A both take 123.67 us (5,029 solve cycles each).
+B's copy asked for slot 52 45.8 us after A's start of frame and was granted 35.8 us
+after the host resumed, and every weight frame was bit exact.
+
 The narrow frame step loads the speed bridge where the capture writer is slowest.
 For n below 8 the writer writes one row of a bridge word per cycle, so a 256 x 1
 frame that the link delivers in 64 core cycles takes it 256. Every frame must still
@@ -179,26 +177,13 @@ with a time-out of 3,600 s each, and a run passes only when it exits with status
 its last line counts no failure and all 14 of its sizes report. A value of m outside
 the sweep fails the run.
 
-The RTL of this tree fails both. The CI step gives the line below, and `make
-test-top` ends with 58 passed, 1 failed.
+On ec95256 the CI step gives the line below, and `make full-narrow-top` passes all
+42 sizes (`full-narrow-top: 3 passed, 0 failed`) with no tear and no overflow. At
+256 x 1 the receiver loses about half the frames whole for want of room in the
+bridge FIFO (17 of 33 at r = 1, 20 of 33 at r = 12), and at the other sizes the
+writer drops most frames whole because both buffers are taken.
 
-    FAIL narrow frames at full rate, 256 x 1, r = 1: 24 frames of 64 symbol times sent with 0 idle symbol times between them, locked 1, lock lost 0 times; FRAMES_SEEN +24, start words delivered +24, LOST_FRAMES +0, SOLVED +20, DROPPED +0, TORN +4, OVERFLOWS 0 to 4; 20 weight frames bit exact, 0 bad
-
-`make full-narrow-top` passes 38 of the 42 sizes and fails the four listed below,
-with the increments of each count (`full-narrow-top: 2 passed, 1 failed`, 133 s of
-wall time beside `make test-top`). The runs at m = 64 and m = 9 pass every size, and
-in them the writer drops most frames whole (114 of 129 at 64 x 1 with r = 1).
-
-| Size | FRAMES_SEEN | Start words delivered | LOST_FRAMES | SOLVED | DROPPED | TORN | OVERFLOWS |
-|---|---|---|---|---|---|---|---|
-| 256 x 1, r = 1  | 33 | 33 | 0 | 20 | 0  | 13 | 13 |
-| 256 x 1, r = 12 | 33 | 25 | 8 | 18 | 0  | 7  | 8  |
-| 256 x 2, r = 12 | 24 | 24 | 0 | 3  | 21 | 0  | 1  |
-| 256 x 3, r = 12 | 24 | 24 | 0 | 3  | 21 | 0  | 1  |
-
-In every size the accounting rule held and every weight frame was bit exact. At
-256 x 2 and 256 x 3 with r = 12 an overflow was counted with no tear, although the
-interface datasheet (section 2.2) says that each overflow tears a frame.
+    PASS narrow frames at full rate, 256 x 1, r = 1: 24 frames of 64 symbol times sent with 0 idle symbol times between them, locked 1, lock lost 0 times; FRAMES_SEEN +24, start words delivered +14, LOST_FRAMES +10, SOLVED +14, DROPPED +0, TORN +0, OVERFLOWS 0 to 0; 14 weight frames bit exact, 0 bad
 
 `make full-top` runs 256 x 32 matrices back to back at the full link rate, with 8 and
 with 12 references, side by side with a time-out of 7,200 s each. It ends with the
