@@ -29,6 +29,9 @@ expect_failure() {
     elif ! grep -q '^FAIL' "$out/$name.log"; then
         echo "MISSED $name: the check failed without naming a failure"
         missed=$((missed + 1))
+    elif grep -m 1 '^FAIL' "$out/$name.log" | grep -qE '^FAIL (iverilog|vvp|yosys|verilator)( |$)'; then
+        echo "MISSED $name: the check did not run ($(grep -m 1 '^FAIL' "$out/$name.log"))"
+        missed=$((missed + 1))
     else
         echo "caught $name${reason:+ (listed as a known miss)}: $(grep -m 1 '^FAIL' "$out/$name.log" | cut -c1-110)"
         caught=$((caught + 1))
@@ -58,7 +61,7 @@ expect_failure reset_unknown_state "$here/reset_run.sh" "$out/run_state" reset_s
 # ---- four-state run, link units --------------------------------------------
 # Each fault is planted in a copy of the link RTL.
 link_files="lvds_rx_core.v lvds_rx_lane.v lvds_rx_train.v lvds_rx_frame.v dec8b10b.v enc8b10b.v
-            link_supervisor.v link_registers.v lvds_tx_core.v async_fifo.v"
+            link_supervisor.v link_registers.v lvds_tx_core.v async_fifo.v reset_bridge.v"
 link_units="lvds_rx_core:rx_core link_supervisor:supervisor link_registers:registers lvds_tx_core:tx_core"
 
 # $1 fault name, $2 file, $3 sed expression
