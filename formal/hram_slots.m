@@ -7,12 +7,16 @@
 --   2  DMA header check ignores a REPLAY hold
 --   3  record_done at the weights write, before the status block
 --   4  ring of two slots (the rule as first written)
---   5  trace writer takes a COPY_START while a status block is due
+--   5  trace writer takes a COPY_START while a status block is due or two
+--      copies wait for their solves
 --   6  copy does not clear the status block first
 --   7  DMA_WRITE to a ring slot accepted
 --   8  DMA header check sees granted holds only, not waiting ones
 --   9  ring wraps one slot past its last slot
---  10  ring of two slots, and a copy waits for the open record in its slot
+--  10  ring of two slots, and a COPY_START waits in the port for the open
+--      record in its slot
+--  11  trace_copy_allow tied high, so a refused copy word stands in the port
+--  12  trace_copy_allow high during a copy whatever the matrix queue's room
 --
 -- Slots 0 to RING - 1 are the trace ring and slot REPLAY_SLOT is the replay
 -- region, with a replay list of one entry. Every link matrix is traced, and
@@ -199,6 +203,100 @@ begin
   end;
 end;
 
+-- copies taken whose solves have not started, the writer's table of two
+function copies_waiting() : 0..RING+1;
+var
+  count : 0..RING+1;
+begin
+  count := 0;
+  for s : slot_t do
+    if open[s] then
+      count := count + 1;
+    end;
+  end;
+  if recorder != R_IDLE & !record_replay then
+    count := count - 1;
+  end;
+  return count;
+end;
+
+function copy_start_ready() : boolean;
+begin
+  return copy = C_IDLE
+         & (FAULT = 5 | (copies_waiting() != 2 & recorder != R_WEIGHTS & recorder != R_STATUS))
+         & (FAULT != 10 | !open[ring_next]);
+end;
+
+-- trace_ready for a copy word
+function writer_takes(w : word_t) : boolean;
+begin
+  switch w
+  case COPY_START: return copy_start_ready();
+  case SAMPLES:    return copy = C_TAKE;
+  case COPY_END:   return copy = C_WRITING;
+  else             return false;
+  end;
+end;
+
+-- the writer takes the copy word in the port
+procedure take_copy_word();
+begin
+  switch port
+  case COPY_START:
+    assert !open[ring_next] "copy overwrites an open record";
+    open[ring_next] := true;
+    if counted & counted_slot = ring_next then
+      counted := false;
+      undefine counted_slot;
+    end;
+    copy_slot := ring_next;
+    ring_next := (ring_next + 1 = ring_size() ? 0 : ring_next + 1);
+    request_hold(COPY_HOLD, copy_slot);
+    copy := C_WANT;
+
+  case SAMPLES:
+    intact[copy_slot] := false;
+    touch(copy_slot);
+    copy := C_WRITING;
+
+  case COPY_END:
+    intact[copy_slot] := true;
+    touch(copy_slot);
+    release_hold(COPY_HOLD);
+    copy := C_IDLE;
+    undefine copy_slot;
+  end;
+  port := EMPTY;
+end;
+
+-- The port as it was before trace_copy_allow, for every copy word or for
+-- COPY_START only
+function allow_tied() : boolean;
+begin
+  return FAULT = 11 | (FAULT = 10 & copy = C_IDLE);
+end;
+
+-- The writer has no matrix queue here, so during a copy there is room only
+-- once its hold is granted and the status block cleared.
+function copy_allow() : boolean;
+begin
+  switch copy
+  case C_IDLE: return copy_start_ready();
+  case C_WANT: return FAULT = 12;
+  else         return true;
+  end;
+end;
+
+function copy_word() : word_t;
+begin
+  switch copier
+  case SEND_START:   return COPY_START;
+  case SEND_SAMPLES: return SAMPLES;
+  case SEND_END:     return COPY_END;
+  else               return EMPTY;
+  end;
+end;
+
 -- ---- subsystem -------------------------------------------------------------
 
 rule "link frame captured"
@@ -277,15 +375,26 @@ end;
 
 -- ---- trace port ------------------------------------------------------------
 
--- The copier and the R store share the port, so a word that the writer does
--- not take holds every word behind it.
+-- The copier and the R store share the port register, so an engine word waits
+-- behind a copy word that the writer refuses. A copy word enters the register
+-- only at an edge with trace_copy_allow high and is then taken in the next
+-- cycle. The model has no cycles, so the load and the take are one rule.
 rule "copier word to port"
-  port = EMPTY & (copier = SEND_START | copier = SEND_SAMPLES | copier = SEND_END)
+  port = EMPTY & copy_word() != EMPTY & (allow_tied() | copy_allow())
 ==>
+var
+  taken : boolean;
+begin
+  taken := !allow_tied();
+  port := copy_word();
   switch copier
-  case SEND_START:   port := COPY_START;   copier := SEND_SAMPLES;
-  case SEND_SAMPLES: port := SAMPLES;      copier := SEND_END;
-  case SEND_END:     port := COPY_END;     copier := WAIT_END;
+  case SEND_START:   copier := SEND_SAMPLES;
+  case SEND_SAMPLES: copier := SEND_END;
+  case SEND_END:     copier := WAIT_END;
+  end;
+  if taken then
+    assert writer_takes(port) "copy word allowed and refused";
+    take_copy_word();
   end;
 end;
 
@@ -302,22 +411,10 @@ end;
 
 -- ---- trace writer ----------------------------------------------------------
 
-rule "writer takes COPY_START"
-  port = COPY_START & copy = C_IDLE
-  & (FAULT = 5 | (recorder != R_WEIGHTS & recorder != R_STATUS))
-  & (FAULT != 10 | !open[ring_next])
+rule "writer takes copy word"
+  (port = COPY_START | port = SAMPLES | port = COPY_END) & writer_takes(port)
 ==>
-  assert !open[ring_next] "copy overwrites an open record";
-  open[ring_next] := true;
-  if counted & counted_slot = ring_next then
-    counted := false;
-    undefine counted_slot;
-  end;
-  copy_slot := ring_next;
-  ring_next := (ring_next + 1 = ring_size() ? 0 : ring_next + 1);
-  request_hold(COPY_HOLD, copy_slot);
-  copy := C_WANT;
-  port := EMPTY;
+  take_copy_word();
 end;
 
 rule "writer clears status block"
@@ -327,26 +424,6 @@ rule "writer clears status block"
     status[copy_slot] := false;
   end;
   copy := C_TAKE;
-end;
-
-rule "writer writes samples"
-  port = SAMPLES & copy = C_TAKE
-==>
-  intact[copy_slot] := false;
-  touch(copy_slot);
-  copy := C_WRITING;
-  port := EMPTY;
-end;
-
-rule "writer writes last samples"
-  port = COPY_END & copy = C_WRITING
-==>
-  intact[copy_slot] := true;
-  touch(copy_slot);
-  release_hold(COPY_HOLD);
-  copy := C_IDLE;
-  undefine copy_slot;
-  port := EMPTY;
 end;
 
 -- The record of a link matrix goes to the slot of its copy. Copies and
@@ -630,6 +707,12 @@ invariant "record counted before its status block"
 invariant "ring writes stay out of the replay region"
   (copy != C_IDLE -> copy_slot != REPLAY_SLOT)
   & (recorder != R_IDLE & !record_replay -> record_slot != REPLAY_SLOT);
+
+-- order: a copy that waits for a DMA request on its slot never stands in the
+-- port ahead of the SOLVE_START and R_ENTRY words of the solve in progress
+invariant "a copy waiting for its slot never holds the solve in progress"
+  rows_pending & copy = C_WANT & dma_held & dma_slot = copy_slot
+    -> port = EMPTY | port = SOLVE_START | port = R_ENTRY;
 
 -- order and progress: every request ends and the pipeline can drain
 liveness "every request completes"

@@ -54,6 +54,8 @@ checks=(
   "hram_slots       -           8  holder waits for a second DMA request"
   "hram_slots       -           9  invariant \"ring writes stay out of the replay region\" failed"
   "hram_slots       -           10 liveness property \"every request completes\" violated"
+  "hram_slots       -           11 invariant \"a copy waiting for its slot never holds the solve in progress\" failed"
+  "hram_slots       -           12 copy word allowed and refused"
   "hram_pipeline    -           0  pass"
   "hram_pipeline    -           1  invariant \"one holder per slot\" failed"
   "hram_pipeline    -           2  holder waits for a second DMA request"
