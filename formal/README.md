@@ -260,14 +260,22 @@ again. A DMA_READ of a ring slot and a copy that waits for it are both possible,
 the bound on a copy's wait is checked with the traffic that causes it.
 
 The copier's and the engine's words share one trace port register, so a word that
-the writer does not take holds every word behind it. The trace writer takes a ring
-slot at COPY_START, clears the slot's status block, writes the samples and releases
-COPY at COPY_END. It keeps one record open at a time and takes the next SOLVE_START
-after the status block of the last one. It finds the slot of a link record with a
-second ring pointer, because copies and solves of link matrices come in the same
-order. It holds the weight stream until the record's R rows are written. The next
-solve starts only after the R_ENTRY words of the last one have left the port, which
-stands for the bound that the R store's trace read must meet.
+the writer does not take holds every word behind it. A copy word enters the register
+only when trace_copy_allow is high, which the writer drives when it will take the
+word in the next cycle, and the model loads and takes such a word in one rule. The
+model's writer has no matrix queue, so during a copy the allow is high only once the
+COPY hold is granted and the status block cleared. A copy that waits for its slot
+therefore waits in the copier, and the SOLVE_START and R_ENTRY words of the solve in
+progress pass it. The trace writer takes a ring slot at COPY_START, clears the
+slot's status block, writes the samples and releases COPY at COPY_END. It takes a
+COPY_START only when no status block is due and fewer than two copies wait for their
+solves, which is the writer's table of two. It keeps one record open at a time and
+takes the next SOLVE_START after the status block of the last one. It finds the slot
+of a link record with a second ring pointer, because copies and solves of link
+matrices come in the same order. It holds the weight stream until the record's R
+rows are written. The next solve starts only after the R_ENTRY words of the last one
+have left the port, which stands for the bound that the R store's trace read must
+meet.
 
 Data is followed by ghost flags rather than by matrix identities. A ring slot's
 matrix area is intact from the last write of its copy until another write reaches
@@ -309,19 +317,22 @@ The properties of the HyperRAM models are listed below.
 | data       | a host record read whose status reads agree returns one matrix's data | message  |
 | data       | replay reads a matrix that no DMA request is writing                  | message  |
 | order      | a holder waits for at most the one DMA request that held its slot     | both     |
+| order      | a copy that waits for a DMA request on its slot never stands in the trace port ahead of the SOLVE_START and R_ENTRY words of the solve in progress | message |
+| order      | a copy word let into the trace port by trace_copy_allow is taken by the writer | message |
 | progress   | every request completes, and the sources, buffers, writer and host can all drain | both |
 
 ## 14. Results
 
-The models were run by `make model` on the working tree of commit e54b8cb with
-rumur v2025.02.02. The results are given below.
+The models were run by `make model` on commit 18602bc with rumur v2025.02.02-1
+(Debian package). The results are given below.
 
 | Model          | States    | Time  | Result   |
 |----------------|-----------|-------|----------|
-| hram_slots     | 6,112,807 | 69 s  | no error |
-| hram_pipeline  | 948       | 0 s   | no error |
+| hram_slots     | 4,661,208 | 48 s  | no error |
+| hram_pipeline  | 803       | 0 s   | no error |
 
-The times are wall-clock on the shared 15-core machine at a load of about 17.
+The times are wall-clock on the shared 15-core machine. The message model had
+6,112,807 states before copy words waited for trace_copy_allow.
 Every planted fault was caught, as listed below.
 
 | Fault | Model         | Change                                                   | Caught by                               |
@@ -330,16 +341,25 @@ Every planted fault was caught, as listed below.
 | 2     | hram_slots    | DMA header check ignores a REPLAY hold                   | ownership (one holder per slot)         |
 | 3     | hram_slots    | record counted at the weights write                      | data (counted before its status block)  |
 | 4     | hram_slots    | ring of two slots (finding 1)                            | ownership (copy overwrites an open record) |
-| 5     | hram_slots    | COPY_START taken while a status block is due (finding 1) | ownership (copy overwrites an open record) |
+| 5     | hram_slots    | COPY_START taken while a status block is due or two copies wait (finding 1) | ownership (copy overwrites an open record) |
 | 6     | hram_slots    | copy does not clear the status block (finding 3)         | data (host read mixes two matrices)     |
 | 7     | hram_slots    | DMA_WRITE to a ring slot accepted (finding 4)            | data (record over another matrix)       |
 | 8     | hram_slots    | DMA check against granted holds only (finding 2)         | order (waits for a second DMA request)  |
 | 9     | hram_slots    | ring wraps one slot past TRACE_LAST                      | ownership (ring writes in the replay region) |
-| 10    | hram_slots    | ring of two slots, and a copy waits for the open record  | progress (liveness)                     |
+| 10    | hram_slots    | ring of two slots, and a COPY_START waits in the port for the open record | progress (liveness)  |
+| 11    | hram_slots    | trace_copy_allow tied high, the port before finding 5    | order (a waiting copy holds the solve in progress) |
+| 12    | hram_slots    | trace_copy_allow high during a copy whatever the queue room | order (an allowed copy word is refused) |
 | 1     | hram_pipeline | DMA check against grants, no same-cycle rule             | ownership (one holder per slot)         |
 | 2     | hram_pipeline | DMA check against grants, the header wins over a grant in one cycle (finding 2) | order (waits for a second DMA request) |
 | 3     | hram_pipeline | `record_done` at the acceptance of the status block      | data (counted before it landed)         |
 | 4     | hram_pipeline | hold dropped when its last burst is accepted             | ownership (burst keeps its hold)        |
+
+Three variants of the message model were also run outside `make model`, each to the
+end without an error. With only the status block term of fault 5 removed the model
+has 4,852,056 states, and with only the table term removed 4,671,968, so either term
+alone keeps a fourth record from opening. A ring of two in which the COPY_START of
+fault 10 waits in the copier for the open record, as trace_copy_allow makes it do,
+has 2,758,934 states and no deadlock.
 
 ## 15. Findings
 
@@ -348,12 +368,14 @@ Every planted fault was caught, as listed below.
    matrix is solving or sending weights, the second waits in the other buffer, and
    the third starts its copy (fault 4). The copy then overwrites the matrix of a
    record that TRACE_RECORDS will count as complete. A copy that waits for the
-   slot instead deadlocks, because its COPY_START holds the trace port ahead of
+   slot instead deadlocks when its COPY_START waits in the trace port, ahead of
    the R_ENTRY words that the open record needs (fault 10). With three slots the
    same happens when a record's status block is still due at the next COPY_START,
    which makes a fourth open record (fault 5). The fix is a ring of three slots at
    least (a smaller ring region is not used, and its copies are skipped), and a
    trace writer that writes every due status block before it takes a COPY_START.
+   The writer's table of two copies waiting for their solves also holds that
+   COPY_START, and the model finds no error with either rule alone (section 14).
 2. A DMA header was to be rejected in the cycle of a grant on its slot, which
    leaves open which of the two wins when both fall due in one cycle. If the header
    wins, a holder that asked while a DMA request held the slot is passed over by
@@ -368,6 +390,17 @@ Every planted fault was caught, as listed below.
    with itself (fault 6). The copy now clears the status block first.
 4. In the same gap a DMA_WRITE could replace the matrix of a record that is then
    completed (fault 7). DMA_WRITE to a slot of a ring in use is rejected.
+5. A copy that waits for its COPY hold held the solve in progress while copy words
+   entered the trace port whenever it was free. In the trace found a replayed
+   matrix is solving, a DMA_READ of ring slot 0 is accepted, and a link matrix's
+   copy takes slot 0 and requests its hold. Its SAMPLES word enters the
+   port and is refused, so the SOLVE_START and R_ENTRY words of the solve in
+   progress wait behind it, and the writer holds that solve's weight frame until
+   the DMA request ends (fault 11). In the RTL the word is refused once the matrix
+   queue is full. The models as first written had no property on the port order,
+   and the hazard was first seen in the top-level testbench. The fix is
+   trace_copy_allow (specification, section 11.6), and with it the model meets the
+   order property of section 13.
 
 The modelling decisions are these. Matrix data is followed by ghost flags, so the
 models keep no sample values or sequence numbers. The host's reads of one record
@@ -378,14 +411,16 @@ holders choose their slots freely within their regions.
 ## 16. Comparison with the RTL
 
 The hold, DMA check, grant and trace port logic of `slot_manager.v`,
-`trace_writer.v` and `replay_reader.v` were read against the models. They implement the rules of findings 1 to 4, and the differences are
-listed below.
+`trace_writer.v` and `replay_reader.v` were read against the models. They implement the rules of findings 1 to 5, and
+the differences are listed below.
 
 | RTL behaviour                                             | Model                              |
 |-----------------------------------------------------------|------------------------------------|
-| The grant register has no term for a header accepted in its cycle. A header is accepted only when no hold is requested on its slot, so the term is redundant. | The pipeline model has the term. The model without it was also run and passes (948 states). |
+| The grant register has no term for a header accepted in its cycle. A header is accepted only when no hold is requested on its slot, so the term is redundant. | The pipeline model has the term. The model without it was also run and passes (803 states). |
 | A ring region of one or two slots is accepted and not used, and copies are skipped. | The ring has three slots. |
-| The trace writer takes SAMPLES and R_ENTRY words into queues (256 and 32 words) before its hold is granted, and writes them only after the grant. | The writer takes them only with the hold granted. Writes are made under the grant in both, so the ownership results carry over, but the port's progress while a hold waits with room in a queue is not covered. |
+| The trace writer takes SAMPLES and R_ENTRY words into queues (256 and 32 words) before its hold is granted, and writes them only after the grant. During a copy trace_copy_allow is high while the matrix queue has two free entries. | The writer takes them only with the hold granted, and during a copy the allow is high only then. Writes are made under the grant in both, so the ownership results carry over, but the port's progress while a hold waits with room in a queue is not covered. |
+| trace_copy_allow is decided one cycle ahead, and an allowed copy word is taken in its first cycle. The allow leaves out the cycle in which the last word of a traced weight frame is on the weight stream, because the frame's end would close the COPY_START acceptance in the next cycle. | An allowed copy word is loaded and taken in one rule, so the one-cycle prediction itself is not checked. |
+| An R_ENTRY or SOLVE_START word is loaded ahead of a copy word offered at the same edge, and SOLVE_START is offered at the start of its solve. | Engine and copy words enter the free port in either order, and SOLVE_START at any time before the weights, a superset. |
 | The next solve starts only after every R store trace read of the last recorded solve has been issued. | The next solve starts after the R_ENTRY word has left the port. |
 | Only recorded solves send SOLVE_START and R_ENTRY words. | Every matrix is recorded. |
 | From a record's last R entry to its status block the arbiter takes no DMA or replay burst and the trace writer sends no copy burst, also while the record waits for its next weights. | A RECORD burst is taken first. A granted RECORD always has its next burst ready, so there is no wait between its bursts. |
@@ -398,5 +433,6 @@ a slot or above slot 189, the record's layout, bursts longer than one rule in th
 message model, the hram domain and its reset, the split of a burst for tCSM and a
 host that stops in the middle of a DMA request. A replay list of more than one
 entry, and the loading of a replay matrix in more than one DMA request, are not
-modelled. The wait of the trace port for one DMA request and the R store's trace
-read bound are timing, which the models cannot show.
+modelled. The wait of the trace port for one DMA request, the R store's trace read
+bound and the one-cycle lead of trace_copy_allow are timing, which the models
+cannot show.
