@@ -182,7 +182,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Deletion guard | every rule deletes through mk/build_guard.sh; a rule pointed at /bin stops before rm; 24 of 24 checks, 16 fail with a guard that accepts everything | 6606f63, `make test-build-guard`, runs/signoff/record.md section 8.2 |
 | Planted faults | 3 of 3 caught | d62b5bd, runs/faults/record.md |
 | Column scale of each pivot in CI (`make engine-scale`) | 9 cases, 90 of 90 checks; planted neighbour and column-0 scale faults fail 27 and 15 checks | 1887827, runs/area/engine_control.md |
-| Murphi models (`make model`) | 32 of 32: the buffer hand-off models and the HyperRAM slot hold models (messages, 6.1 million states in 69 s, and the slot manager pipeline) as built, with the rules of their findings, and every planted fault caught | e7111be, formal/README.md |
+| Murphi models (`make model`) | 34 of 34: the buffer hand-off models and the HyperRAM slot hold models (messages with the trace_copy_allow port, 4.7 million states in 48 s, and the slot manager pipeline) as built, with the rules of their findings, and every planted fault caught, among them the port with trace_copy_allow tied high | 18602bc, formal/README.md |
 | Capture-write steering | verify-stray 200 of 200 on both views (24 failures on the RTL before the fix) | 0cd0ac0 and c32e2b3 |
 | Area cuts | memory side 17,022 to 13,341 LUT4; tree level 1 in the lanes, engine 57,293 to 53,130 TRELLIS_COMB; packed image 98.9 to 87.6 percent | ef26d4f and b717721, runs/area/ |
 | Second area pass | constant compares in LUTs, capture writer, reference store, link registers, engine control, lane selects; packed image 87.6 to 82.4 percent (68,886 TRELLIS_COMB) | 766b2d8 to 0fee698, runs/area/, runs/full_image/record.md |
