@@ -1407,9 +1407,8 @@ column buffer, and the one whose copy starts. A ring region of fewer than three
 slots is therefore not used, and copies are skipped as with no ring region. The
 trace writer takes a COPY_START only after the status block of every record whose
 weight frame has ended is written. With both rules a copy never reaches a slot whose
-record is open. A copy that waited for such a slot would deadlock, because its
-COPY_START holds the trace port ahead of the SOLVE_START and R_ENTRY words that the
-open record needs.
+record is open. A COPY_START that waits stays in the trace copier (section 11.3), so
+the SOLVE_START and R_ENTRY words of an open record pass it.
 
 The first write of a copy sets the slot's status block to zero, ahead of the matrix
 words, and so does the first write of a record, ahead of its R rows. Between a
@@ -1447,9 +1446,10 @@ findings that changed the rules first written for the design are listed below.
                                        the first. Fix: a ring is used only with
                                        three slots or more, and due status blocks
                                        are written before a COPY_START.
-   A copy waits for the slot instead   The waiting COPY_START holds the trace port,
-                                       and the record it waits for never gets its
-                                       R_ENTRY words (deadlock).
+   A copy waits for the slot instead   A COPY_START waiting in the trace port held
+                                       back the R_ENTRY words of the record it
+                                       waited for (deadlock). Fix: copy words enter
+                                       the port only with trace_copy_allow.
    A DMA header checked in the same    If the header wins over a grant due in its
    cycle as a grant is rejected        cycle, a holder that waited through one DMA
                                        request loses its slot to the next header.
