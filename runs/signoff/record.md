@@ -712,3 +712,34 @@ the trace path and the usb reset. The link units' testbench leaves `lost` of
 lvds_rx_core and `line_running` of lvds_tx_core open (Verilator PINMISSING on
 reset_platform_tb.v), so the link units' run checks neither. The qrd_top testbench
 gave no pin warning.
+
+## 11 Sign-off of the repaired image
+
+`make -j4 signoff` ran on the working tree of ec95256, whose RTL is that of fb73447,
+the commit routed in runs/full_image/record.md (thirteenth run, flow synthesis key
+748c7aa909de). It shared the machine with that route and with full-size simulations,
+and took 24 minutes 45 seconds.
+
+| Target | Result |
+|---|---|
+| `make signoff-reset` | pins 1 of 1, subsystem 2 of 2 on each cell view, link units 2 of 2, whole image 2 of 2 (9 of 9) |
+| `make signoff-compares` | constant comparisons: 234 passed, 0 failed |
+| `make signoff-coverage-top` | 96.3 percent of the image's RTL lines (3,867 of 4,017), 60 of 60 steps |
+| `make signoff-coverage` | subsystem testbench 98.9 percent (1,600 of 1,617), 14 runs merged, none failing |
+| `make signoff-gate` | gate-level random_m13_n5_r3.case: 24 passed, 0 failed |
+| `make signoff-gate-top` | gate-level qrd_top: 12 passed, 0 failed, the 16 x 4 matrix and random_m64_n16_r12 replayed bit for bit |
+| `make signoff-selfcheck` | first 10 caught, 0 missed; on 1f4afd0 9 caught and the listed miss `reset_link_units` |
+
+The subsystem's reset run drives the new trace_copy_allow input, held low and
+released with trace_ready. Without it the pin check of section 10 failed, as it
+should.
+
+The first self-check result was wrong. After the reset crossing mend lvds_tx_core
+instantiates reset_bridge, which the self-check's copy of the link RTL did not hold,
+so Icarus stopped on an unknown module and both link faults counted as caught on
+`FAIL iverilog`. 1f4afd0 adds reset_bridge.v to that copy and counts a first FAIL
+line from the tool itself (iverilog, vvp, yosys or verilator) as a miss. With the old
+file list the new rule gives both link faults as `MISSED ... the check did not run
+(FAIL iverilog)`. With the new list the transmitter fault is the listed miss again
+and `reset_link_enable` is caught (`FAIL 410000 core-side output unknown`), so
+`make signoff-selfcheck` on 1f4afd0 gives 9 passed, 1 failed in 751 s.
