@@ -151,7 +151,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Subsystem against the model | 50 of 50 test logs, every committed case on both cell views, limits m = 1, m < n, n = 1, r = 1, r = 12, full size | 8a818b2 and 6172359, runs/subsystem_tests/record.md |
 | Twelve reference columns at full size | random, rank-deficient and ill-conditioned (1e2, 4.6e3, 1.2e6) 256 x 44 cases bit for bit on both cell views, R words included; 52 of 52 logs of `make full-verify` | 9c6f456, runs/subsystem_tests/record.md section 6 |
 | Wrapped against unwrapped (DR-06) | identical every cycle over 99,364, 108,308 and 455,820 cycles | 8a818b2, runs/subsystem_tests/record.md |
-| Full-size solve, engine start to last trailer word | 50,807 cycles (r = 8), 59,274 (r = 12), limit 60,000 | 6172359, doc/specification.rst 3.6 |
+| Full-size solve, engine start to last trailer word | 50,807 cycles (r = 8), 59,274 (r = 12), limit 60,000; the same with recording, host DMA and the next copy waiting over the last R rows for a 1,024-word DMA_READ of its slot (15 of 15 replay steps at each size) | 6172359, doc/specification.rst 3.6; bb4ff87, `make full-steps-top PVERIFY_STEP_RUNS="replay:8 replay:12"` |
 | Out of context at 67 MHz | adder 88.8-95.3, multiplier 106.8-114.9, pivot unit 117.3-136.7 MHz | 83ff50a, runs/ooc/ |
 | Lane and whole engine at 67 MHz | lane 83.6-85.9 MHz on four seeds; engine 69.3-72.2 MHz on four seeds | b717721, runs/area/engine.md |
 | Lane after the second area pass, at 67 MHz | 84.3 and 86.1 MHz on two seeds | 0fee698, runs/area/lane.md |
@@ -159,25 +159,28 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Depth of the link clocks' paths in the image (`make link-depth`, in CI) | deepest rx path 5 LUT levels and tx 6, limit 6; the netlist of 1a082c7 fails with 59 endpoints deeper (rx 14, tx 11) | 42df890, runs/ooc/lvds_link.md |
 | Receive I/O on the real pins | places and routes, edge clock across banks 7 and 6 on dedicated routing | 6b115c8, runs/rx_io/record.md |
 | Link training and clock loss | good frames 312.2 to 343.7 us after the clock returns; a 30 us loss flagged 0.16 us after the stop; a 48 ns stop retrains | dad6142, `make test-link` |
-| Top level, CI steps | 58 of 58: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, and the HyperRAM steps below | dad6142, `make test` on a clean clone |
-| Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 28 of 28 steps at each size; 3 of 3 replayed matrices bit for bit, trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, the looped two-slot list's record read whole (SR-12); trace with host DMA at 93.6 and 91.7 MB/s of the device's 200 MB/s with CS# low at most 0.880 us; recorded solves with DMA_WRITEs running at 50,807 and 59,274 cycles, as unrecorded; 0 protocol errors in 27,708 and 29,783 transactions | dad6142, `make full-hram-top`, runs/hram/record.md |
+| Top level, CI steps | 60 of 60: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, the HyperRAM steps below, a host stopped 400 us in a DMA_READ during a recorded solve (the solve in progress as fast as alone, 123.67 us) and 24 frames of 256 x 1 back to back (none torn, no overflow, 10 lost whole at the receiver) | ec95256, `make test-top`, runs/design_faults/record.md |
+| Start word flushed before the capture writer takes it (`make verify-flush`, in CI) | 142 of 142 on each cell view: after a flush capture_free is high and both buffers FREE, the next replay frame and the next 16 x 8 link frame are solved as sent; 34 failures on each view on 4abb217; the receiver counts a start word offered and not taken once in LOST_FRAMES | 1ff5482, runs/design_faults/record.md section 1 |
+| Narrow frames at full rate (`make full-narrow-top`) | n = 1 to 7 at m = 256, 64 and 9, r = 1 and 12, 42 of 42 sizes with no tear and no overflow, every weight frame bit exact, the accounting rule exact; 38 of 42 on 4abb217 | ec95256, runs/design_faults/record.md section 2 |
+| Reset assertion crossings (`make reset-crossing`, in CI) | no register reads another register across a reset assertion that does not clear it, except the first stage of a synchronizer and loads cleared through a reset synchronizer of the same assertion; 207 loads of 28 registers on 4abb217; self-test 11 of 11 | 1ca124f, runs/design_faults/record.md section 4 |
+| Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 28 of 28 steps at each size; 3 of 3 replayed matrices bit for bit, trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, the looped two-slot list's record read whole (SR-12); trace with host DMA at 93.6 and 91.7 MB/s of the device's 200 MB/s; recorded solves with DMA_WRITEs running at 50,807 and 59,274 cycles, as unrecorded; 0 protocol errors in 29,422 transactions at r = 12 | bb4ff87 (RTL of fb73447), `make full-hram-top`, runs/hram/record.md |
 | Replay and trace in the whole image (short frames) | matrices loaded by DMA and replayed give weights bit for bit, link frames dropped and counted; trace records read back by DMA equal the samples and the model's R, Q^H B and weights, also past three wraps of the ring with host DMA running (79.6 MB/s of data); slot 190, a range past the slot end, a write into the ring and a write to a slot held by replay rejected; no HyperRAM protocol error in 208 transactions | 7391b38, `make test-top` |
 | HyperRAM controller against the device model | 8 of 8 runs, a slow DDRDLLA lock with no transaction before it among them: bursts of 1 to 256 words at latency 6 and 4, read segments of 16 and write segments of 32 words (CS# low at most 0.880 us against the 1 us tCSM), latency doubled by RWDS, identification and CR0, an hram reset in mid-burst with an access right after it, on Verilator and Icarus; four planted device faults caught | 886b622 and 1a082c7, `make test-hram` on clean clones |
 | I/O cell use and clock routing (`flow/io_check.py`) | rx trial 42 of 42 and HyperRAM trial 34 of 34 checks; on the routed complete image every port's gearing or I/O register sits in its pad's I/O logic, every edge clock is on dedicated wires and the USB PLL feedback comes from the pin registers' primary clock (176 of 176) | 189931b and ae12b88 seed 11, runs/io_budget/record.md, runs/full_image/record.md (tenth run) |
 | HyperRAM PHY and controller on the bank 3 pins | places and routes alone, core 162.97 MHz, hram 166.03 MHz, no hold violation, bitstream packs; out of context at 67 MHz: core 137.3 and 158.1, hram 155.9 and 155.1 MHz | 329416c, runs/hram_io/record.md, runs/ooc/hyperram.md |
-| Subsystem trace port | 291 checks (5936bfc; 258 on 7391b38) of every copied sample and streamed R word against the model, and of replay reads and record bursts that fail (SR-8, SR-10, SR-11); a held trace port delays the next solve (86 to 2,362 cycles) and never the current one; wrapped and unwrapped identical over 194,854 cycles with the trace port in use | 7391b38, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
-| Top level at full rate (`make full-top`) | 40 of 40 at r = 8 and at r = 12, with the HyperRAM steps; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES + replayed frames exactly at every check; nine DR-04 dropouts each torn, counted and relocked 309.5 to 320.0 us after the return; 5,151 s | dad6142, tests/top/README.md section 4 |
+| Subsystem trace port | 379 checks of every copied sample and streamed R word against the model, of replay reads and record bursts that fail (SR-8, SR-10, SR-11), and of a 64 x 16 solve whose next copy is held by a DMA request (6,515 cycles, as alone; 46,515 with trace_copy_allow tied high); a held trace port delays the next solve (86, 292 and 2,362 cycles) and never the current one; wrapped and unwrapped identical over 225,448 cycles with trace_copy_allow lowered in windows of 300 cycles | 37e7f18, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
+| Top level at full rate (`make full-top`) | 40 of 40 at r = 8 and at r = 12, with the HyperRAM steps; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES + replayed frames exactly at every check (10 + 156 + 9 = 175 at r = 8, 10 + 191 + 9 = 210 at r = 12 after the dropouts); nine DR-04 dropouts each torn, counted and relocked 309.5 to 320.0 us after the return | bb4ff87 (RTL of fb73447), tests/top/README.md section 4 |
 | Complete image routed by `make pnr-flow` (timing result, known issue 13) | four seeds, every clock met on each: core 58.30, 56.19, 60.75 and 57.37 MHz (50) on seeds 7, 11, 23 and 42, rx 142.98, 135.01, 131.82 and 136.05 (125), tx 171.32, 172.62, 188.96 and 175.72 (125), usb 131.68, 138.48, 122.99 and 140.90 (100), hram 165.56, 157.75, 151.31 and 161.03 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route | ae12b88, runs/full_image/record.md (tenth run) |
 | Image without the HyperRAM side, routed by `make pnr-flow` | seed 11: core 54.43 MHz (50), tx 130.12 (125), USB 130.72 (100), HyperRAM 212.09 (50), rx 110.71 (125, missed); hold bound 0.670 ns, no hold violation; bitstream packs | 776a735, runs/full_image/record.md (seventh run) |
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
 | Routing demand after the bank slices and anchors | peak tile demand 442 to 219, default router 134,879 to 75,502 arcs left at about the same time | 776a735 and c1dee36, runs/full_image/record.md |
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
-| Line coverage, 90 percent target | top-level testbench 96.1 percent of the image's RTL lines (3,834 of 3,990, 58 of 58 steps); subsystem testbench 98.9 percent (b767d1c); the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | 42df890, `make signoff-coverage-top`, runs/signoff/record.md section 9 |
-| Four-state reset runs | no unknown control output: subsystem on both cell views, link units and whole image, 9 of 9; the subsystem's run connects every port (a pin check fails on any port left out), holds trace_ready low for 200 cycles and then releases it, and checks trace_valid, capture_free, replay_selected and weight_traced in every cycle; it offers no trace word, so trace_tag and trace_data are checked in no cycle; the whole image's run is in CI | a77f7ab, `make signoff-reset`, runs/signoff/record.md section 10 |
-| Gate-level smoke test of the whole image | the routed netlist (synthesis key 87009731ba1a) replays the 16 x 4 matrix and the case random_m64_n16_r12 (64 x 16, 12 references) bit for bit (12 of 12, 365 s), and the 16 x 4 matrix alone 9 of 9 on 42df890; a planted rounding fault passes the 16 x 4 matrix and fails the case; 7 of 9 on b5f9d3c, whose netlist had the inverted compares of known issue 13 | e2fb80c and 42df890, `make signoff-gate-top`, runs/signoff/record.md sections 8.8 and 9 |
-| Constant compares in the netlist (`make signoff-compares`, in CI) | 232 of 232 compares with no constant left operand; 24 failures on 374b0c8 and 7 of 7 found in tests/cases/constant_compares.v | 42df890, runs/signoff/record.md section 9 |
-| Gate-level smoke test of the subsystem | netlist solves a 13 x 5 case bit for bit (22 of 22) | 42df890, `make signoff-gate`, runs/signoff/record.md section 9 |
-| Planted faults of the sign-off checks (`make signoff-selfcheck`) | 9 caught, among them a link-units reset fault (`link_enable` without its reset), the subsystem's and the whole image's multiplier faults and the whole image's rounding fault; the transmitter shift-register fault is the listed miss of known issue 14 | e2fb80c, runs/signoff/record.md sections 8.7 and 8.8 |
+| Line coverage, 90 percent target | top-level testbench 96.3 percent of the image's RTL lines (3,867 of 4,017, 60 of 60 steps); subsystem testbench 98.9 percent (1,600 of 1,617); the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | ec95256, `make signoff-coverage-top signoff-coverage`, runs/signoff/record.md section 11 |
+| Four-state reset runs | no unknown control output: subsystem on both cell views, link units and whole image, 9 of 9; the subsystem's run connects every port (a pin check fails on any port left out, as it did without trace_copy_allow), holds trace_ready and trace_copy_allow low for 200 cycles and then releases them, and checks trace_valid, capture_free, replay_selected and weight_traced in every cycle; it offers no trace word, so trace_tag and trace_data are checked in no cycle; the whole image's run is in CI | ec95256, `make signoff-reset`, runs/signoff/record.md sections 10 and 11 |
+| Gate-level smoke test of the whole image | the netlist of the routed image (synthesis key 748c7aa909de) replays the 16 x 4 matrix and the case random_m64_n16_r12 (64 x 16, 12 references) bit for bit (12 of 12); a planted rounding fault passes the 16 x 4 matrix and fails the case; 7 of 9 on b5f9d3c, whose netlist had the inverted compares of known issue 13 | ec95256, `make signoff-gate-top`, runs/signoff/record.md sections 8.8 and 11 |
+| Constant compares in the netlist (`make signoff-compares`, in CI) | 234 of 234 compares with no constant left operand; 24 failures on 374b0c8 and 7 of 7 found in tests/cases/constant_compares.v | ec95256, runs/signoff/record.md section 11 |
+| Gate-level smoke test of the subsystem | netlist solves a 13 x 5 case bit for bit (24 of 24) | ec95256, `make signoff-gate`, runs/signoff/record.md section 11 |
+| Planted faults of the sign-off checks (`make signoff-selfcheck`) | 9 caught, among them a link-units reset fault (`link_enable` without its reset), the subsystem's and the whole image's multiplier faults and the whole image's rounding fault; the transmitter shift-register fault is the listed miss of known issue 14; a check that cannot build counts as a miss | 1f4afd0, runs/signoff/record.md sections 8.7, 8.8 and 11 |
 | Four-state run of the engine (`make engine-xcheck`, in `make full`) | no unknown control output over 620 cycles of a plain and a recorded solve on both cell views, with a pin check that fails on any engine input left out; it had failed from 329416c on because the testbench left four new engine inputs floating | df4ca43, `make full-engine` |
 | Deletion guard | every rule deletes through mk/build_guard.sh; a rule pointed at /bin stops before rm; 24 of 24 checks, 16 fail with a guard that accepts everything | 6606f63, `make test-build-guard`, runs/signoff/record.md section 8.2 |
 | Planted faults | 3 of 3 caught | d62b5bd, runs/faults/record.md |
@@ -262,20 +265,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 9. The accuracy bar cannot tell the model from the float32 reference on int16 data:
     both gave identical bits on every case, since no subnormal appeared.
 10. The release-2 cycle margin is 726 cycles (1.2 percent); lanes 4 to 7 are idle in
-    the second back-substitution cycle at r = 12. With recording and host DMA
-    running and the trace port held, a recorded solve at r = 12 takes 60,588 cycles,
-    588 over the 60,000 of the specification (section 3.6), and 52,160 at r = 8
-    (7a95f09, `make full-steps-top`, tests/top/README.md section 4). A 1,024-word
-    DMA_READ of the slot that the next copy asks for holds the copy for about 2,350
-    cycles, its SAMPLES words fill the trace writer's queue, and the R entries behind
-    them wait about 1,880 cycles; the trace writer passes the weight frame only once
-    every R entry is in. This contradicts the specification (section 11.3) and the
-    interface datasheet (section 1), which say that recording never slows a solve.
-    The RTL is not changed, because the release image was routed from it. A host
-    that stops in such a DMA_READ holds the weight frame for as long as it stops, so
-    the step "host stopped in a DMA_READ holds no solve in progress" of `make
-    test-top` fails, with frame A's weight frame 350.64 us late after a 400 us stop
-    (tests/top/README.md section 1).
+    the second back-substitution cycle at r = 12. Recorded solves keep it with host
+    DMA running and with the next copy waiting for its slot (59,274 cycles, bb4ff87,
+    `make full-steps-top`), so nothing on the trace side may add a cycle to a solve.
 11. nextpnr does not time the IDDRX2F capture, the handover inside the gearing cells,
     the HyperRAM DQS path or the board side of the USB bridge. Each external interface
     has a budget in doc/clock_reset_plan.rst section 5, and every HyperRAM and USB
@@ -309,15 +301,26 @@ Missed targets, failing tests and parts not yet built, each with its reason.
       matrix does not show it, and a random case of the same size shows it about one
       time in three, so the test proves no rounding mode (runs/signoff/record.md
       section 8.8).
+    * `make reset-crossing` judges the assertion of resets only, not their release,
+      and not loads reached only through reset pins, output pins or pads. It knows a
+      synchronizer by its name and structure. It accepts a load cleared through a
+      reset synchronizer of the same assertion, two edges late, on the routed skew
+      bound of the clock and reset plan (section 4), which only the crossing figures
+      of `make pnr-flow` check.
+    * `flow/report.py` checks every clock crossing that nextpnr prints against the
+      period of the faster clock, but has no list of the pairs that must appear, so a
+      crossing that nextpnr does not print is not checked.
+    * The link units' four-state reset run leaves the outputs `lost` (lvds_rx_core)
+      and `line_running` (lvds_tx_core) open, so it checks neither, and the
+      subsystem's run offers no trace word, so trace_tag and trace_data are never
+      checked there.
+    * With the capture writer taking its start word at once, the subsystem test of a
+      flushed start word (`make verify-flush`) can no longer offer a start word that
+      the writer leaves untaken, so it checks the tear that follows a flush after
+      the take; the receiver's test checks the flushed, untaken start word.
     * In `make signoff-selfcheck` the planted fault that removes the reset of the
       transmitter's shift registers is a known miss, because the serializer loads
       those registers in its first cycle after reset, so the fault does not reach an
       output. A second fault in the link units' reset run (`link_enable` without its
-      reset) is caught, and the self-check gives 9 passed, 1 failed (e2fb80c,
-      runs/signoff/record.md sections 8.7 and 8.8).
-15. Narrow frames at full rate tear matrices. For n below 8 the capture writer takes
-    longer over a frame than the link, the bridge FIFO fills, and a word that finds it
-    full tears the frame in capture. The last step of `make test-top` sends 24 frames
-    of 256 x 1 with r = 1 back to back and fails with TORN up by 4 and OVERFLOWS 0 to
-    4 (58 passed, 1 failed), and `make full-narrow-top` fails 4 of its 42 sizes, all at
-    m = 256 (tests/top/README.md section 1). The RTL has no fix for it.
+      reset) is caught, and the self-check gives 9 passed, 1 failed (1f4afd0,
+      runs/signoff/record.md sections 8.7, 8.8 and 11).
