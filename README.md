@@ -17,9 +17,9 @@ device model, the four-state reset run of the whole image and its gate-level
 testbench on the RTL, the deletion guard check and the scan for compares that the
 synthesis maps wrongly, synthesizes the whole image, checks that no rx or tx clock
 path of the netlist is deeper than 6 LUT levels, checks the image's reset assertion
-crossings, and checks that the image fits the device. `make -j12 test` passed on a
-clean clone of 32d6b73 in 801 s, and `make -j8 test` on a clean clone of f9c3914 in
-765 s while four seeds of the release image were routing on the same machine.
+crossings, and checks that the image fits the device. `.ci/run` with an empty HOME
+passed on a clean clone of c4218b5 in 418 s (`make -j15 test`), while four seeds of
+the image were routing on the same machine.
 
 ## Layout
 
