@@ -6,6 +6,8 @@
 
     import "DPI-C" function void top_configure(input int m, input int n, input int r, input int t);
     import "DPI-C" function void top_reference_loaded(input int set);
+    import "DPI-C" function void top_reference_overwritten();
+    import "DPI-C" function void top_core_reset();
     import "DPI-C" function void top_expect_invalid(input int on);
     import "DPI-C" function int  reference_sample(input int set, input int j, input int k);
     import "DPI-C" function int  line_decode_any(input int symbol);

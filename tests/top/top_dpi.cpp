@@ -27,6 +27,19 @@ static std::set<int> loaded_sets;
 static std::map<std::pair<int, int>, Expected> solve_cache;
 static bool expect_invalid = false;
 
+// ---- reference copies ------------------------------------------------------------
+// Set held by each copy of the reference store. A copy never written holds
+// zeros, and one written only in part, or at another size, is unknown.
+static const int SET_ZERO = -1, SET_UNKNOWN = -2;
+static int copy_set[2] = {SET_ZERO, SET_ZERO};
+static int active_copy = 0;
+
+// A core reset makes copy 0 active, so frames captured before the next
+// commit are solved against whatever it holds. Zero references are tried
+// only until a frame matches the set committed after the reset.
+static bool zero_copy_active = false;
+static int set_after_reset = SET_UNKNOWN;
+
 // A new size starts with no reference set loaded, because the sets loaded
 // before hold fewer columns in the device than the model would use.
 extern "C" void top_configure(int m, int n, int r, int t) {
@@ -36,9 +49,20 @@ extern "C" void top_configure(int m, int n, int r, int t) {
     threshold = t;
     loaded_sets.clear();
     solve_cache.clear();
+    for (int &set : copy_set)
+        if (set != SET_ZERO)
+            set = SET_UNKNOWN;
 }
 
-extern "C" void top_reference_loaded(int set) { loaded_sets.insert(set); }
+extern "C" void top_reference_loaded(int set) {
+    loaded_sets.insert(set);
+    copy_set[1 - active_copy] = set;
+    active_copy = 1 - active_copy;
+    if (zero_copy_active && set_after_reset == SET_UNKNOWN)
+        set_after_reset = set;
+}
+
+extern "C" void top_reference_overwritten() { copy_set[1 - active_copy] = SET_UNKNOWN; }
 extern "C" void top_expect_invalid(int on) { expect_invalid = on != 0; }
 
 // ---- generated data ----------------------------------------------------------
@@ -99,6 +123,8 @@ extern "C" int link_sample(int frame, int index) {
 }
 
 extern "C" int reference_sample(int set, int j, int k) {
+    if (set == SET_ZERO)
+        return 0;
     if (case_loaded && set == case_set)
         return (int)case_matrix.sample[k][case_matrix.antennas + j];
     uint32_t random = mix(0xA5A5u + (uint32_t)set * 1000003u + (uint32_t)j * 257u + (uint32_t)k);
@@ -144,6 +170,12 @@ static std::vector<uint64_t> words;
 static int last_frame = -1;
 static int last_sequence = -1;
 static int frames_good = 0, frames_invalid = 0;
+
+extern "C" void top_core_reset() {
+    active_copy = 0;
+    zero_copy_active = copy_set[0] == SET_ZERO;
+    set_after_reset = SET_UNKNOWN;
+}
 
 // Replayed frames are expected in list order ahead of any link frame. Each
 // matched frame is kept by its sequence number for the trace record checks.
@@ -277,23 +309,38 @@ extern "C" int sink_frame_done(int now_us) {
         return 0;
     }
 
+    std::vector<int> sets(loaded_sets.begin(), loaded_sets.end());
+    if (zero_copy_active)
+        sets.push_back(SET_ZERO);
     for (int frame = last_frame + 1; frame < last_frame + 20000; frame++)
-        for (int set : loaded_sets) {
+        for (int set : sets) {
             const Expected &expected = expected_solve(frame, set);
             if ((uint32_t)status != expected.deficient || (uint32_t)trailer != expected.overflow)
                 continue;
             bool same = true;
             for (size_t i = 0; i < count && same; i++)
                 same = words[2 + i] == expected.weights[i];
-            if (same) {
+            if (!same)
+                continue;
+
+            // Zero weights tell the frames of one deficient mask apart no
+            // further, so a match against zero references leaves the order
+            // check where it was.
+            if (set != SET_ZERO)
                 last_frame = frame;
-                frames_good++;
-                matched[sequence] = Matched{frame, set, words};
-                std::printf("  weight frame at %d us: link frame %d, reference set %d, sequence %d, "
-                            "deficient %x, %llu cycles\n", now_us, frame, set, sequence, expected.deficient,
-                            (unsigned long long)(cycles & 0xFFFFFFFFu));
-                return 1;
-            }
+            if (set == set_after_reset)
+                zero_copy_active = false;
+            frames_good++;
+            matched[sequence] = Matched{frame, set, words};
+            char references_text[32];
+            if (set == SET_ZERO)
+                std::snprintf(references_text, sizeof references_text, "zero references");
+            else
+                std::snprintf(references_text, sizeof references_text, "reference set %d", set);
+            std::printf("  weight frame at %d us: link frame %d, %s, sequence %d, deficient %x, %llu cycles\n",
+                        now_us, frame, references_text, sequence, expected.deficient,
+                        (unsigned long long)(cycles & 0xFFFFFFFFu));
+            return 1;
         }
     std::printf("  weight frame at %d us: sequence %d matches no link frame after %d\n", now_us, sequence,
                 last_frame);

@@ -320,8 +320,10 @@ module top_tb;
     endtask
 
     always @(posedge dut.core_clock) begin
-        if (dut.core_reset_n === 1'b1 && core_was_reset)
+        if (dut.core_reset_n === 1'b1 && core_was_reset) begin
             note_reset_end(0, !chip_rxf_n);
+            top_core_reset();
+        end
         core_was_reset = dut.core_reset_n !== 1'b1;
         if (!dut.tx_reset_request && tx_was_reset)
             note_reset_end(2, dut.weight_valid);
@@ -1727,6 +1729,9 @@ module top_tb;
             while (from_device_count < expect_count && $realtime < deadline)
                 #(100000);
             #(20 * US);
+
+            // the reference WRITE has landed in the inactive copy
+            top_reference_overwritten();
             extra = from_device_count - expect_count;
             whole = extra == 0 && from_device[(expect_count - 2) % 4096] == dma_header &&
                     from_device[(expect_count - 1) % 4096] == write_header;
