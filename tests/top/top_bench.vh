@@ -7,12 +7,12 @@
     import "DPI-C" function void top_configure(input int m, input int n, input int r, input int t);
     import "DPI-C" function void top_reference_loaded(input int set);
     import "DPI-C" function void top_reference_overwritten();
-    import "DPI-C" function void top_core_reset();
+    import "DPI-C" function void top_core_reset(input int next_frame);
     import "DPI-C" function void top_expect_invalid(input int on);
     import "DPI-C" function int  reference_sample(input int set, input int j, input int k);
     import "DPI-C" function int  line_decode_any(input int symbol);
     import "DPI-C" function void sink_word(input int index, input int high, input int low);
-    import "DPI-C" function int  sink_frame_done(input int now_us);
+    import "DPI-C" function int  sink_frame_done(input int now_us, input int frames_sent);
     import "DPI-C" function int  sink_last_frame();
     import "DPI-C" function int  sink_frames_good();
     import "DPI-C" function int  sink_frames_invalid();
@@ -321,7 +321,7 @@
             if (sink_open && (idle || frame_code == 32'h13C)) begin
                 sink_open = 0;
                 matched_before = sink_last_frame();
-                if (!sink_frame_done($rtoi($realtime / US)))
+                if (!sink_frame_done($rtoi($realtime / US), source.next_frame))
                     sink_bad = sink_bad + 1;
                 else if (sink_last_frame() != matched_before)
                     weight_end_at[sink_last_frame() % 1024] = $realtime;

@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <algorithm>
 #include <cstring>
 #include <map>
 #include <set>
@@ -171,7 +172,16 @@ static int last_frame = -1;
 static int last_sequence = -1;
 static int frames_good = 0, frames_invalid = 0;
 
-extern "C" void top_core_reset() {
+// The capture writer numbers every start of frame that it sees, so from the
+// last match on a sequence number names a link frame. Frames that never
+// reach the writer make the frame later than named, and replayed starts
+// make it earlier. A core reset numbers from 0 again.
+static int base_frame = 0, base_sequence = 0, replays_since_base = 0;
+
+extern "C" void top_core_reset(int next_frame) {
+    base_frame = next_frame;
+    base_sequence = 0;
+    replays_since_base = 0;
     active_copy = 0;
     zero_copy_active = copy_set[0] == SET_ZERO;
     set_after_reset = SET_UNKNOWN;
@@ -247,8 +257,8 @@ extern "C" int sink_frames_invalid() { return frames_invalid; }
 
 // Returns 1 for a frame that matches the model bit for bit, 0 otherwise.
 // Frames are matched to the link frame they came from by their weights,
-// searching forward from the last match, so order is checked too.
-extern "C" int sink_frame_done(int now_us) {
+// among the frames after the last match, so order is checked too.
+extern "C" int sink_frame_done(int now_us, int frames_sent) {
     size_t count = (size_t)antennas * references;
     if (words.size() != count + 4) {
         std::printf("  weight frame at %d us: %zu words, expected %zu\n", now_us, words.size(), count + 4);
@@ -296,6 +306,7 @@ extern "C" int sink_frame_done(int now_us) {
                 same = words[2 + i] == expected.weights[i];
             if (same) {
                 replay_queue.erase(replay_queue.begin());
+                replays_since_base++;
                 frames_replayed++;
                 frames_good++;
                 matched[sequence] = Matched{frame, set, words};
@@ -309,10 +320,24 @@ extern "C" int sink_frame_done(int now_us) {
         return 0;
     }
 
+    // Only link frames sent since the last match are tried, outwards from the
+    // one that the sequence number names, so a frame that matches none of
+    // them costs one model solve per frame and set.
     std::vector<int> sets(loaded_sets.begin(), loaded_sets.end());
     if (zero_copy_active)
         sets.push_back(SET_ZERO);
-    for (int frame = last_frame + 1; frame < last_frame + 20000; frame++)
+    int first = last_frame + 1, last = frames_sent - 1;
+    int named = base_frame + ((sequence - base_sequence) & 0xFFFF) - replays_since_base;
+    int start = std::min(std::max(named, first), last);
+    std::vector<int> candidates;
+    for (int distance = 0; first <= last && (start + distance <= last || start - distance >= first); distance++) {
+        if (start + distance <= last)
+            candidates.push_back(start + distance);
+        if (distance > 0 && start - distance >= first)
+            candidates.push_back(start - distance);
+    }
+
+    for (int frame : candidates)
         for (int set : sets) {
             const Expected &expected = expected_solve(frame, set);
             if ((uint32_t)status != expected.deficient || (uint32_t)trailer != expected.overflow)
@@ -330,6 +355,9 @@ extern "C" int sink_frame_done(int now_us) {
                 last_frame = frame;
             if (set == set_after_reset)
                 zero_copy_active = false;
+            base_frame = frame;
+            base_sequence = sequence;
+            replays_since_base = 0;
             frames_good++;
             matched[sequence] = Matched{frame, set, words};
             char references_text[32];
@@ -342,8 +370,8 @@ extern "C" int sink_frame_done(int now_us) {
                         (unsigned long long)(cycles & 0xFFFFFFFFu));
             return 1;
         }
-    std::printf("  weight frame at %d us: sequence %d matches no link frame after %d\n", now_us, sequence,
-                last_frame);
+    std::printf("  weight frame at %d us: sequence %d names link frame %d and matches none of the %zu sent "
+                "since frame %d\n", now_us, sequence, named, candidates.size(), last_frame);
     return 0;
 }
 

@@ -322,7 +322,7 @@ module top_tb;
     always @(posedge dut.core_clock) begin
         if (dut.core_reset_n === 1'b1 && core_was_reset) begin
             note_reset_end(0, !chip_rxf_n);
-            top_core_reset();
+            top_core_reset(source.next_frame);
         end
         core_was_reset = dut.core_reset_n !== 1'b1;
         if (!dut.tx_reset_request && tx_was_reset)
