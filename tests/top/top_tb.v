@@ -2102,8 +2102,13 @@ module top_tb;
             for (attempt = 0; attempt < 4 && !good; attempt = attempt + 1) begin
                 bad_before = sink_bad;
                 deadline = $realtime + 4000 * US;
-                while (port_solve_open && $realtime < deadline)
-                    #(1 * US);
+
+                // Full-size solves follow one another within a few cycles,
+                // so the end of the solve in progress is taken at every core
+                // edge rather than polled.
+                index = port_solves;
+                while (port_solves == index && $realtime < deadline)
+                    @(posedge dut.core_clock);
                 while (!port_solve_open && $realtime < deadline)
                     @(posedge dut.core_clock);
                 index = port_solves;
