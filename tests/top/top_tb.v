@@ -1684,7 +1684,7 @@ module top_tb;
             good = good && ok;
             host_write(16'h0001, 32'd1, ok);
             good = good && ok;
-            wait_good_weights(2, 2000 * US, ok);
+            wait_good_weights(2, (full_size ? 4000 : 2000) * US, ok);
             good = good && ok;
         end
     endtask
