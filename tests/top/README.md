@@ -16,13 +16,29 @@ expectation that the testbench forms itself.
 | Matrices and model       | `top_dpi.cpp`            | the antenna samples of link frame f, the reference sets, and the bit-exact solve of `model/` |
 | PLL                      | `pll_model.v`            | stand-in for `EHXPLLL`, whose model in `rtl/sim/ecp5` gives no output clocks under Verilator |
 
-Every weight frame is matched against the solves of the link frames after the last
-matched one, for every reference set the host has loaded. A frame passes only when its
-header carries the programmed size, its sequence number is new, and its weights,
-deficient mask and overflow mask equal the model bit for bit, so the check also shows
-that matrices are solved in capture order. Frames differ in column scales from one to
-the next and every fourth frame has a duplicated column (DR-02). While an
-uncorrectable error is armed, a frame marked invalid is accepted without its weights.
+Every weight frame is matched against the solves of the link frames that the source
+has sent since the last matched one, for every reference set the host has loaded. A
+frame passes only when its header carries the programmed size, its sequence number is
+new, and its weights, deficient mask and overflow mask equal the model bit for bit, so
+the check also shows that matrices are solved in capture order. The capture writer
+numbers every start of frame that it sees, so the sequence number, counted on from the
+last match, names the link frame that is tried first. The others are tried outwards
+from it, because frames that never reach the writer make the frame later than named
+and replayed starts make it earlier. A frame that matches none of them therefore
+costs one model solve for each frame and set. At full size a model solve takes about
+0.1 s and the source sends about 25 frames during one solve of the engine. Frames
+differ in column scales from one to the next and every fourth frame has a duplicated
+column (DR-02). While an uncorrectable error is armed, a frame marked invalid is
+accepted without its weights.
+
+The sink keeps which set each copy of the reference store holds. A core reset makes
+copy 0 active (specification, section 10), so the frames captured before the next
+commit are solved against it. A copy that has never been written reads zero in the
+simulation, and when copy 0 holds no set, as in the full-size reset run, those frames
+carry zero weights. Zero references are then tried from the reset until a frame
+matches the set committed after it. Zero weights cannot tell apart the frames of one
+deficient mask, so such a match does not move the frame from which the order is
+checked.
 
 The sink also checks the line code of the weight link. The transmitter's clock stops
 while the tx domain is in reset, and the symbol framing starts afresh when the clock
@@ -261,7 +277,9 @@ burst of the step added for it.
 The DOMAIN_RESET for tx is written so that its reset ends about 300 cycles after the
 first weight word of a solve, because the weight stream offers words only during a
 weight frame. The write is placed from the last solve's first weight word and
-corrected from where each reset ended, in up to 4 attempts. At full size the SR-10
+corrected from where each reset ended, in up to 4 attempts. The end of the solve
+before each attempt is taken at every core edge, because full-size solves follow one
+another within a few cycles. At full size the SR-10
 step writes the hram DOMAIN_RESET a set time after the engine start of the replayed
 solve, corrected after each attempt, because the read of a full-size matrix varies
 with the random latency doubling by more than an R burst lasts. Before the SR-16 and
@@ -489,30 +507,83 @@ every solve, the one without a DMA_READ included, so it comes before the next co
 asks, and the weight words held are as many as in that solve. At r = 12 every
 recorded solve takes 59,274 cycles, as unrecorded, with 726 cycles of margin.
 
-The two reset runs of that target gave the same lines as those below up to the USB
-domain reset step, with the clock loss step passing at 50,807 and 59,274 cycles.
-Stack samples taken with gdb after 20 minutes showed both in the weight sink's
-search (`sink_frame_done`, in a model solve), and a flush of their output at that
-time added no line. They were stopped after 22 minutes, so the target gave
-`full-steps-top: 2 passed, 2 failed`, and the reset steps after the USB step still
-have no full-size result.
+The two reset runs of that target gave the same lines as those of the table below
+up to the USB domain reset step, and then spent hours in the weight sink's search.
+The sink tried up to 20,000 link frames after the last match, with every loaded
+reference set, and each try was a full-size model solve of about 0.1 s.
 
-The two reset runs of the target had not ended after 95 minutes, when this record
-was written. Their output reaches the log in blocks, and the lines written by then
-are given below. The other reset steps at full size have no result yet. Stack
-samples of both runs taken with gdb at that time showed them inside the weight
-sink's search (`sink_frame_done` in `top_dpi.cpp`). A weight frame that matches no
-link frame makes the sink try up to 20,000 link frames after the last match, with
-every loaded reference set, and each try is a full-size model solve. With short
-frames the search takes little time, but at full size it takes hours. Which weight
-frame set the search off cannot be read from the log yet.
+With the search cut to 40 frames, the frames that set it off were the first two
+weight frames of the core domain reset step, the first after the reset. They are
+listed below.
+
+| Size | H0 | H1 | Sequence | Weights |
+|---|---|---|---|---|
+| r = 8 | 0x0001002008000000 | 0x0000001800000000 | 0 | all zero |
+| r = 8 | 0x0001002008000001 | 0x0000003000000002 | 1 | all zero |
+| r = 12 | 0x000100200C000000 | 0x0000001C00000000 | 0 | all zero |
+| r = 12 | 0x000100200C000001 | 0x0000003800000000 | 1 | all zero |
+
+Both are legitimate frames. The core reset makes reference copy 0 active and keeps
+its contents (specification, section 10, and interface datasheet, section 2.1), and
+the run loads set 1 only, which the first commit put in copy 1. The CONTROL write
+queued during the reset enables capture before set 3 is loaded and committed, so the
+first frames after the reset are solved against a copy that was never written. With
+zero references every weight is zero and only the deficient mask depends on the
+frame. Their sequence numbers restart at 0, as section 10 states. The short run
+loads set 2 before this step, so there copy 0 holds a loaded set and the same frames
+match. The sink now keeps which set each copy holds and tries zero references after
+such a reset, and it searches only the frames sent since the last match, from the
+one that the sequence number names (section 1).
+
+The two reset runs then ran to their end and found two testbench faults that the
+short run cannot show. The tx reset step waited for the end of the solve in progress
+by polling every 1 us, which never saw the few cycles between two full-size solves.
+Every attempt ran into its 4 ms deadline and wrote DOMAIN_RESET at a fixed phase of
+the solve. The resets ended at cycles 49,171 to 49,195 of the solve in three
+attempts at r = 8 and at 24,028 to 24,075 in four at r = 12, against a first weight
+word at 50,023 and 58,087, so the step failed after 4 attempts. It now takes the end
+of the solve at every core edge. The restore after the two core resets waited 2 ms
+for two weight frames, and two full-size solves from a standing start take longer,
+so it now waits 4 ms at full size.
+
+`make full-steps-top PVERIFY_STEP_RUNS="reset:8 reset:12"` on 9f6f1c6 passed both
+runs with 22 of 22 steps (`full-steps-top: 2 passed, 0 failed`) in 15.4 minutes of
+wall time, while two other runs of the testbench and other work shared the machine.
+The runs are compared below.
+
+| Run | reset steps, r = 8 | reset steps, r = 12 |
+|---|---|---|
+| fcd653b, search of 20,000 frames | USB step passed, then in the search until stopped after 22 minutes | the same |
+| d43efe2, bounded search | 20 passed, 2 failed (tx reset, restore after the core resets), 22.3 minutes with the build | the same |
+| 9f6f1c6, with the two waits fixed | 22 passed, 0 failed | 22 passed, 0 failed |
+
+The steps of the run on 9f6f1c6 are given below.
 
 | Step | r = 8 | r = 12 |
 |---|---|---|
 | first weights | 5 of 5 | 5 of 5 |
-| link clock loss during a solve | pass: flagged 0.161 us after the last edge, the solve in progress ended in 50,807 cycles as before, TORN 0 to 1, relock 319.6 us and the next start word captured 328.0 us after the return | pass: 0.172 us, 59,274 cycles as before, TORN 0 to 1, relock 319.9 us, start word 328.3 us |
+| link clock loss during a solve | pass: flagged 0.161 us after the last edge, the solve in progress ended in 50,807 cycles as before, TORN 0 to 1, relock 319.6 us and the next start word captured 328.0 us after the return | pass: 0.172 us, 59,274 cycles as before, TORN 0 to 1, relock 319.9 us, start word 328.2 us |
 | frames accounted after the clock loss | 6 + 123 + 1 = 130 = 130 - 0 | 7 + 153 + 1 = 161 = 161 - 0 |
-| USB domain reset alone | pass, transfer waiting in the first cycle | pass, transfer waiting in the first cycle |
+| USB domain reset alone | pass, transfer waiting in the first cycle | pass, the same |
+| core domain reset alone | pass, SOLVED 2 after the reset, none cut, 2 frames against zero references | pass, the same |
+| tx domain reset alone | pass at the first attempt, reset ended 214 cycles after the first weight word with a word waiting | pass at the second attempt, 300 cycles after it |
+| hram domain reset alone | pass, DMA_READ cut with status 2 after 190 words, next DMA status 0, ID 0x0C810001 | pass, the same |
+| DMA burst waiting as the hram reset ends | pass at the second attempt | pass at the second attempt |
+| rx domain retrain alone | pass, RETRAINS 0 to 1 | pass, the same |
+| rx domain reset by DOMAIN_RESET | pass, relock 310.0 us after the retrain started, LOCK_TIME 15,482 cycles | pass, 310.1 us, 15,473 cycles |
+| frames accounted after the rx reset | 14 + 271 + 0 = 285 = 285 - 0 | 18 + 432 + 0 = 450 = 450 - 0 |
+| usb domain reset by DOMAIN_RESET | pass, CONTROL 1 to 1 | pass, the same |
+| requests right after a usb, a core, and a core and usb DOMAIN_RESET | 3 of 3, both status words exact, DMA data exact | 3 of 3, the same |
+| weights again after the core resets | pass, none cut | pass, none cut |
+| host transfers, weight link line code | 0 failed, no line error, 2 clock starts for 2 expected | 0 failed, no line error, 3 clock starts for 3 expected |
+
+A bad frame still fails the step that it comes in. In a copy of the testbench that
+flips the lowest bit of the first weight in chosen frames, the full-size reset run
+at r = 8 failed the USB step with one bad frame, found bad after 51 frames with one
+set in 3.1 s. It failed the core step when the two frames solved against zero
+references were made bad, found bad after 85 and 110 frames with three sets in 14.3
+s and 4.1 s. The short run of the same copy failed the USB step alone (59 passed, 1
+failed), with 46 frames and two sets.
 
 The steps that still run only with short frames are the early end of frame, the
 ECC steps, and the two holds with a start word in the bridge FIFO and in the
