@@ -557,6 +557,10 @@ The runs are compared below.
 | d43efe2, bounded search | 20 passed, 2 failed (tx reset, restore after the core resets), 22.3 minutes with the build | the same |
 | 9f6f1c6, with the two waits fixed | 22 passed, 0 failed | 22 passed, 0 failed |
 
+The two replay runs of the target, started on 9f6f1c6 once the reset runs had ended,
+passed 15 of 15 at both sizes in 15.3 minutes, with every recorded solve at 50,807
+and 59,274 cycles as before.
+
 The steps of the run on 9f6f1c6 are given below.
 
 | Step | r = 8 | r = 12 |
