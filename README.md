@@ -170,6 +170,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | HyperRAM PHY and controller on the bank 3 pins | places and routes alone, core 162.97 MHz, hram 166.03 MHz, no hold violation, bitstream packs; out of context at 67 MHz: core 137.3 and 158.1, hram 155.9 and 155.1 MHz | 329416c, runs/hram_io/record.md, runs/ooc/hyperram.md |
 | Subsystem trace port | 379 checks of every copied sample and streamed R word against the model, of replay reads and record bursts that fail (SR-8, SR-10, SR-11), and of a 64 x 16 solve whose next copy is held by a DMA request (6,515 cycles, as alone; 46,515 with trace_copy_allow tied high); a held trace port delays the next solve (86, 292 and 2,362 cycles) and never the current one; wrapped and unwrapped identical over 225,448 cycles with trace_copy_allow lowered in windows of 300 cycles | 37e7f18, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
 | Top level at full rate (`make full-top`) | 40 of 40 at r = 8 and at r = 12, with the HyperRAM steps; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES + replayed frames exactly at every check (10 + 156 + 9 = 175 at r = 8, 10 + 191 + 9 = 210 at r = 12 after the dropouts); nine DR-04 dropouts each torn, counted and relocked 309.5 to 320.0 us after the return | bb4ff87 (RTL of fb73447), tests/top/README.md section 4 |
+| Steps after the HyperRAM steps at full size (`make full-steps-top`) | 256 x 40 and 256 x 44: replay runs 15 of 15 (SR-16, SR-8, SR-10, replay list index, the cycle count step at 50,807 and 59,274 cycles); reset runs 22 of 22 (clock loss during a solve, each domain reset alone and by DOMAIN_RESET, requests answered whole after usb and core resets, frames accounted after the rx reset); 15.4 minutes for the reset runs | 9dc5553, tests/top/README.md section 4 |
 | Complete image routed by `make pnr-flow` (timing result, known issue 13) | four seeds, every clock met on each: core 58.30, 56.19, 60.75 and 57.37 MHz (50) on seeds 7, 11, 23 and 42, rx 142.98, 135.01, 131.82 and 136.05 (125), tx 171.32, 172.62, 188.96 and 175.72 (125), usb 131.68, 138.48, 122.99 and 140.90 (100), hram 165.56, 157.75, 151.31 and 161.03 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route | ae12b88, runs/full_image/record.md (tenth run) |
 | Image without the HyperRAM side, routed by `make pnr-flow` | seed 11: core 54.43 MHz (50), tx 130.12 (125), USB 130.72 (100), HyperRAM 212.09 (50), rx 110.71 (125, missed); hold bound 0.670 ns, no hold violation; bitstream packs | 776a735, runs/full_image/record.md (seventh run) |
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
@@ -252,12 +253,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    * A slot replayed under a SIZE with the same m x n but another shape is solved
      from the wrong elements; the specification (section 11.4) makes that the host's
      rule.
-   * At full size the top-level scenario returns after the line code check, so the
-     SR-16, SR-8 and SR-10 steps, the replay list index step and the resets of each
-     domain run only with short frames. The replay read of a full-size slot takes
-     346 to 376 us alone, and holds the slot for about 402 us at r = 8 and 412 us
-     at r = 12 while recorded solves run, because the arbiter serves the trace
-     writer's record bursts first (specification, section 11.4).
+   * The replay read of a full-size slot takes 346 to 376 us alone, and holds the
+     slot for about 402 us at r = 8 and 412 us at r = 12 while recorded solves run,
+     because the arbiter serves the trace writer's record bursts first
+     (specification, section 11.4).
    * The board needs a second pin on the RWDS net (hram_rwds_sense, M17), because
      nextpnr takes DQSBUFM's DQSI only from a pad input with no other user.
 8. The clock loss is flagged 170 ns after the last edge, inside the 10 us limit but
@@ -291,10 +290,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     The routed images of 776a735, e54b8cb and ae12b88 carry the fault and are timing
     results only.
 14. Weaknesses of the checks, found while they were written or run:
-    * The full-size reset runs of `make full-steps-top` spend hours in the weight
-      sink's search, which tries up to 20,000 full-size model solves for a weight
-      frame that matches no link frame, so the reset steps after the USB clock-stop
-      step have no full-size result (tests/top/README.md section 4).
+    * The top-level weight sink uses a frame's sequence number only to order its
+      search among the frames sent since the last match, so a frame whose weights
+      equal those of another recent frame passes. Frames solved against zero
+      references after a core reset (copy 0 never written) have zero weights and are
+      told apart only by their deficient mask, so they are not order-checked, and the
+      zero contents of a never-written block RAM rest on the simulator's start value.
     * The gate-level test of the whole image catches a planted rounding fault in the
       multiplier (halfway products rounded up) only in its case with twelve references,
       where one halfway product of the normalization reaches the weights. The 16 x 4
