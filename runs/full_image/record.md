@@ -957,3 +957,73 @@ meets every clock, and the make target's combined summary reads:
 The image of 42df890 therefore meets every clock, hold too, on the committed seed and
 on all three others. The placement of seed 7 is
 runs/full_image/placement_42df890.png.
+
+## Thirteenth run: the repaired image fb73447
+
+`make pnr-flow` on a clean clone of fb73447 (synthesis key 748c7aa909de) placed and
+routed the four seeds side by side, with no other nextpnr job on the machine but two
+single-seed placements of seed 7 (`--no-route`, one of this netlist and one of
+42df890's, for the estimates below). Full-size simulations, sign-off and CI shared the
+cores. The netlist carries the four repairs of runs/design_faults/record.md: the
+capture writer taking its start word at once, the bridge FIFO's room flag, the trace
+port's trace_copy_allow, and the reset bridges of the usb, tx and hram crossings. It
+packs 77,215 LUT4 (92.3 percent, 86 more than 42df890), 48,399 flip-flops, all 208
+block RAMs and 108 multipliers.
+
+Before routing, nextpnr's estimates of seed 7 were close to those of 42df890 on the
+same seed, and `flow/placed_timing.py` put the core clock at 19.52 ns on the new
+placement against 20.38 ns on the old one, both on the capture writer's length and
+ready cone into the receiver's read side.
+
+| Estimate, seed 7 placed | core | rx | tx | usb | hram |
+|---|---|---|---|---|---|
+| 42df890 | 43.90 | 89.66 | 171.97 | 102.88 | 122.56 |
+| fb73447 | 48.22 | 91.70 | 181.72 | 93.95 | 140.51 |
+
+Every seed closed, in well under the time of the twelfth run.
+
+| Seed | Pack and place | Route | core | rx | tx | usb | hram | Hold violations | I/O checks | Summary |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 23 | 950 s | 6,722 s | 57.72 | 140.71 | 189.54 | 128.95 | 128.45 | 0 | 176 of 176 | 33 passed, 0 failed |
+| 11 | 850 s | 7,762 s | 56.32 | 128.60 | 191.28 | 118.78 | 150.76 | 0 | 176 of 176 | 33 passed, 0 failed |
+| 7 | 930 s | 7,972 s | 57.88 | 142.63 | 189.65 | 132.33 | 142.86 | 0 | 176 of 176 | 33 passed, 0 failed |
+| 42 | 800 s | 8,682 s | 59.86 | 141.80 | 189.18 | 130.38 | 148.30 | 0 | 176 of 176 | 33 passed, 0 failed |
+
+Every crossing is inside its bound, the closest again core to rx, 6.95 to 7.52 ns
+against 8.00 ns (seed 42 closest). The new reset bridges and the far sides' Gray
+pointer stages appear among the crossings at 0.97 to 1.38 ns (usb to core), which is
+the skew bound on which `make reset-crossing` accepts the far side's stages (clock and
+reset plan, section 4). The smallest hold bound is 0.483 ns on the core clock, and
+every bitstream packed; `make bitstream` hands out seed 7's.
+
+The worst paths are those of the twelfth run. The core path runs from the capture
+writer's source register through its length and ready logic into the receiver's read
+side, 16.71 to 17.76 ns against 20 ns, the first-word multiplexer of the start-word
+repair included:
+
+    core_clock (seed 7): 17.28 ns, logic 4.16 ns in 20 cells, route 13.12 ns in 21 nets over 139 tiles
+      from subsystem.writer.source_TRELLIS_FF_Q
+      to   receiver.link_valid_TRELLIS_FF_Q
+
+On every seed the rx path is again the gearing reset, the inverter from the rx_reset_n
+register to the IDDRX2F resets, 7.01 to 7.78 ns over 137 to 148 tiles. Seed 11 has
+0.224 ns of rx slack on it (128.60 MHz):
+
+    receiver.rx_clock (seed 11): 7.78 ns, logic 0.68 ns in 1 cells, route 7.10 ns in 2 nets over 148 tiles
+      from receiver.rx_reset_n_TRELLIS_FF_Q
+      to   rx_data[15]$tr_io$IOL
+      longest net 4.99 ns over 110 tiles: receiver.io.gearing_reset
+
+The output enable of the USB data pins reaches the pads in 4.98 to 5.76 ns from its
+register (seeds 11 and 42), which sets the first write word's margin of the clock and
+reset plan (section 5.4). The make target's combined summary reads:
+
+    seed 7      closed   33 passed, 0 failed
+    seed 11     closed   33 passed, 0 failed
+    seed 23     closed   33 passed, 0 failed
+    seed 42     closed   33 passed, 0 failed
+    2 passed, 0 failed
+
+The repaired image of fb73447 therefore meets every clock, hold too, on the committed
+seed and on all three others. The placement of seed 7 is
+runs/full_image/placement_fb73447.png.
