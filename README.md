@@ -76,8 +76,12 @@ at full size too, and trace records read back by DMA equal the captured samples 
 the model's R, Q^H B and weights (`make test-top`, `make full-hram-top`,
 runs/hram/record.md). The whole image packs into 92 percent of the LUT sites, all 208
 block RAMs and 108 multipliers, and its synthesized netlist replays a 16 x 4 matrix and
-a 64 x 16 case with twelve references bit for bit in the gate-level test (e2fb80c,
-`make signoff-gate-top`).
+a 64 x 16 case with twelve references bit for bit in the gate-level test (ec95256,
+`make signoff-gate-top`). Four faults of the 42df890 image are mended in fb73447: a
+start word flushed before the capture writer took it, narrow frames tearing at full
+rate, a stopped host holding the solve in progress through the trace port, and the usb
+and core resets reaching the other domain's flip-flops between its edges
+(runs/design_faults/record.md).
 
 The complete image is placed with every block RAM and multiplier on a floorplan site
 (doc/floorplan.rst). The receiver and the transmitter, and inside the receiver its
@@ -86,41 +90,44 @@ their paths against their own deepest path and not against the image's 15-level 
 paths. No rx or tx path of the netlist is deeper than 6 LUT levels (`make
 link-depth`, in CI), where the netlist of 1a082c7 had 14 and 11 (runs/ooc/lvds_link.md).
 
-`make pnr-flow` on a clean clone of 42df890 closed all four seeds with every clock
+`make pnr-flow` on a clean clone of fb73447 closed all four seeds with every clock
 met (`make pnr-flow`: 2 passed, 0 failed). Seed 7, the committed seed, gives core
-54.53 MHz against 50, rx 142.09 against 125, tx 182.75 against 125, usb 138.83
-against 100 and hram 133.17 against 50; across the seeds core is 54.53 to 57.73, rx
-125.19 to 142.09, tx 182.75 to 187.44, usb 122.19 to 140.81 and hram 133.17 to
-165.15 MHz. No seed has a hold violation, every crossing is inside its bound, 176 of
+57.88 MHz against 50, rx 142.63 against 125, tx 189.65 against 125, usb 132.33
+against 100 and hram 142.86 against 50; across the seeds core is 56.32 to 59.86, rx
+128.60 to 142.63, tx 189.18 to 191.28, usb 118.78 to 132.33 and hram 128.45 to
+150.76 MHz. No seed has a hold violation, every crossing is inside its bound, 176 of
 176 I/O checks pass and the bitstream packs on each (runs/full_image/record.md,
-twelfth run). The routed images of ae12b88 and earlier are timing results only
-(known issue 13).
+thirteenth run). The image of 42df890 closed as well (twelfth run) and is the one the
+faults above were found in. The routed images of ae12b88 and earlier are timing
+results only (known issue 13).
 
-### Release 1.0
+### Release image
 
-Release 1.0 is the complete image of 42df890 (synthesis key 87009731ba1a). Later
-commits change tests, records and documents only, so they synthesize the same
-netlist. The image is sized for twelve reference columns, so both sizes are given.
-`make results` was not run from a clean clone of the release commit in one go; the
-figures below come from the targets named beside them, each run once on the commit
-named.
+The release image is the complete image of fb73447 (synthesis key 748c7aa909de),
+which holds the four repairs of runs/design_faults/record.md. Later commits change
+tests, records, documents and flow checks only, so they synthesize the same netlist.
+The image is sized for twelve reference columns, so both sizes are given. `make
+results` was not run from a clean clone in one go; the figures below come from the
+targets named beside them, each run once on the commit named, and the commits after
+fb73447 carry its RTL. The image of 42df890, the previous release candidate, closed
+every clock too (runs/full_image/record.md, twelfth run).
 
 | Requirement | r = 8 (256 x 40) | r = 12 (256 x 44) | Commit, run |
 |---|---|---|---|
-| Solver bit for bit against the model on random, rank-deficient and ill-conditioned matrices | every committed case on both cell views, the full-size random, rank-deficient and ill-conditioned (1e2, 1e4, 1e6) cases among them | random, rank-deficient and ill-conditioned (1e2, 4.6e3, 1.2e6) 256 x 44 cases on both cell views, R words included | 9c6f456, `make full-verify` 52 of 52 logs and `make engine-full-size` 100 of 100 on each view; df4ca43, `make full-verify full-engine`, every log passed |
+| Solver bit for bit against the model on random, rank-deficient and ill-conditioned matrices | every committed case on both cell views, the full-size random, rank-deficient and ill-conditioned (1e2, 1e4, 1e6) cases among them | random, rank-deficient and ill-conditioned (1e2, 4.6e3, 1.2e6) 256 x 44 cases on both cell views, R words included | efe534d, `make full-verify`, 55 of 55 logs; the engine's RTL is unchanged since 9c6f456 (`make engine-full-size` 100 of 100 on each view) and df4ca43 (`make full-engine`) |
 | Accuracy bar, model error at most twice the float32 reference's | 1,102 of 1,102 full-rank cases, r = 1 to 12; median model error at full size 2.2e-7 (random), 8.0e-7 (1e2), 1.3e-5 (1e4), 2.6e-2 (above 1e6) | same run; 2.2e-7, 7.4e-7, 1.2e-5, 2.9e-2 | 9c6f456, `make accuracy`, runs/accuracy/record.md |
-| Replayed weights bit for bit in full-image simulation | 3 of 3 replayed matrices, link frames dropped and counted; the looped two-slot list's record read whole | 3 of 3, and the same steps | dad6142, `make full-hram-top`, 28 of 28 at each size |
-| Clock-loss test | a 30 us loss flagged 0.16 us after the stop (limit 10 us), the frame torn and counted, good frames 343.7 us after the return (limit 1 ms) with no host action; in the image, TORN and CLOCK_LOSSES up by one and weights again 346.8 us after the return | at full size during a solve: flagged 0.172 us after the last edge, the solve in progress finished in 59,274 cycles, TORN up by one, relock 319.9 us and captures 328.3 us after the return (0.161 us, 50,807, 319.6 and 328.0 us at r = 8) | dad6142, `make test-link` and `make test-top` (58 of 58); 7a95f09, `make full-steps-top` |
-| Link at full rate, drops counted, no matrix torn | SOLVED 6 + DROPPED 108 + TORN 0 = FRAMES_SEEN 114 - LOST_FRAMES 0, and the rule exact at every later check; nine dropouts each torn and counted, relock 309.5 to 320.0 us | 6 + 135 + 0 = 141 - 0; the same dropouts | dad6142, `make full-top`, 40 of 40 at each size |
-| Full-size solve within 60,000 cycles | 50,807 cycles, recorded with host DMA running; 52,160 with the trace port held | 59,274 recorded with host DMA running; 60,588 with the trace port held (missed, known issue 10) | dad6142, `make full-hram-top`; 7a95f09, `make full-steps-top` |
-| Every clock met with hold, committed seed and one other | all four seeds closed; seed 7: core 54.53 (50), rx 142.09 (125), tx 182.75 (125), usb 138.83 (100), hram 133.17 (50) MHz, no hold violation, crossings inside their bounds (closest 7.27 ns against 8.00), 176 of 176 I/O checks | the same image | 42df890, `make pnr-flow` (2 passed, 0 failed), runs/full_image/record.md, twelfth run |
-| Packed for CABGA381 | bitstream of every seed; `make bitstream` hands out seed 7's | the same image | 42df890, `make pnr-flow` |
-| Resources | 77,129 LUT4 (92.2 percent), 48,369 flip-flops, 208 of 208 block RAMs and 108 of 156 multipliers packed; by unit in the table below | the same image | 42df890, `make pnr-flow`; 47e77cc, `make unit-area`, runs/area/image_units.md |
-| Sign-off | gate-level test of the routed netlist 12 of 12 with a 64 x 16 case at r = 12; four-state reset runs 8 of 8; line coverage 96.1 percent (3,834 of 3,990); constant compares 232 of 232; self-check 9 caught and the listed miss | | 42df890 and e2fb80c, runs/signoff/record.md sections 8.8 and 9 |
+| Replayed weights bit for bit in full-image simulation | 3 of 3 replayed matrices, link frames dropped and counted; the looped two-slot list's record read whole | 3 of 3, and the same steps | b61aab7, `make full-hram-top`, 28 of 28 at each size |
+| Clock-loss test | in the image, TORN and CLOCK_LOSSES up by one and weights again 346.8 us after the return (limit 1 ms) with no host action; at full size during a solve: flagged 0.161 us after the last edge (limit 10 us), the solve in progress finished in 50,807 cycles, TORN up by one, relock 319.6 us and captures 328.0 us after the return | flagged 0.172 us, 59,274 cycles, relock 319.9 us and captures 328.2 us after the return | ec95256, `make test-top` (60 of 60); 9dc5553, `make full-steps-top` |
+| Link at full rate, drops counted, no matrix torn | SOLVED 6 + DROPPED 108 + TORN 0 = FRAMES_SEEN 114 - LOST_FRAMES 0, and the rule exact at every later check; nine dropouts each torn and counted, relock 309.5 to 320.0 us; narrow frames (n = 1 to 7) back to back with none torn and no overflow | 6 + 135 + 0 = 141 - 0; the same dropouts and narrow frames | b61aab7, `make full-top`, 40 of 40 at each size; ec95256, `make full-narrow-top`, 42 of 42 sizes |
+| Full-size solve within 60,000 cycles | 50,807 cycles, recorded with host DMA running and with the next copy waiting for its slot | 59,274 in the same runs | bb4ff87, `make full-hram-top` and `make full-steps-top` |
+| Every clock met with hold, committed seed and one other | all four seeds closed; seed 7: core 57.88 (50), rx 142.63 (125), tx 189.65 (125), usb 132.33 (100), hram 142.86 (50) MHz, no hold violation, crossings inside their bounds (closest 7.52 ns against 8.00), 176 of 176 I/O checks | the same image | fb73447, `make pnr-flow` (2 passed, 0 failed), runs/full_image/record.md, thirteenth run |
+| Packed for CABGA381 | bitstream of every seed; `make bitstream` hands out seed 7's | the same image | fb73447, `make pnr-flow` and `make bitstream` |
+| Resources | 77,215 LUT4 (92.3 percent), 48,399 flip-flops, 208 of 208 block RAMs and 108 of 156 multipliers packed; by unit in the table below | the same image | fb73447, `make pnr-flow`; dec8fc0, `make unit-area` |
+| Sign-off | gate-level test of the routed netlist 12 of 12 with a 64 x 16 case at r = 12; four-state reset runs 9 of 9; line coverage 96.3 percent (3,867 of 4,017); constant compares 234 of 234; reset assertion crossings clean; self-check 9 caught and the listed miss | | ec95256 and 1f4afd0, runs/signoff/record.md section 11 |
 
 The resources of the image by requirement unit, from a synthesis with the flow's
 options that keeps each unit as a hierarchy level, are given below. LUT sites count a
-CCU2C as two; the kept totals are 1,850 LUT sites (2.6 percent) above the flattened
+CCU2C as two; the kept totals are 1,817 LUT sites (2.5 percent) above the flattened
 netlist's, so the rows of the flattened part are upper bounds.
 
 | Unit | LUT sites | Estimate | Block RAMs | Estimate | Multipliers | Estimate |
@@ -130,12 +137,12 @@ netlist's, so the rows of the flattened part are upper bounds.
 | Reciprocal square root and normalize | 1,147 | 1,800 | 2 | 2 | 8 | 8 |
 | Column SRAM banks with ECC (8) | 10,792 | 5,600 | 128 | 96 | 0 | 0 |
 | Sequencer, R store, back-substitution control | 2,102 | 3,000 | 10 | 8 | 0 | 0 |
-| LVDS sample receiver, deskew, speed bridge | 3,667 | 3,200 | 8 | 8 | 0 | 0 |
+| LVDS sample receiver, deskew, speed bridge | 3,693 | 3,200 | 8 | 8 | 0 | 0 |
 | LVDS weight transmitter | 1,092 | 900 | 2 | 2 | 0 | 0 |
-| HyperRAM controller, trace and replay | 3,783 | 3,300 | 5 | 12 | 3 | 0 |
-| USB FIFO bridge, register bus, host DMA | 920 | 2,600 | 1 | 6 | 1 | 0 |
-| Outside the requirements' units (capture writer, reference store, trace copier, engine control, registers, supervisor, clocks) | 8,538 | | 12 | | 0 | |
-| Total | 73,339 | 50,900 | 208 | 134 | 108 | 104 |
+| HyperRAM controller, trace and replay | 3,802 | 3,300 | 5 | 12 | 3 | 0 |
+| USB FIFO bridge, register bus, host DMA | 913 | 2,600 | 1 | 6 | 1 | 0 |
+| Outside the requirements' units (capture writer, reference store, trace copier, engine control, registers, supervisor, clocks) | 8,549 | | 12 | | 0 | |
+| Total | 73,388 | 50,900 | 208 | 134 | 108 | 104 |
 
 Every figure below names the commit and the record in runs/ that it comes from.
 
@@ -156,7 +163,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Lane and whole engine at 67 MHz | lane 83.6-85.9 MHz on four seeds; engine 69.3-72.2 MHz on four seeds | b717721, runs/area/engine.md |
 | Lane after the second area pass, at 67 MHz | 84.3 and 86.1 MHz on two seeds | 0fee698, runs/area/lane.md |
 | Receiver and transmitter logic at 167 MHz | receiver logic with the bridge FIFO as the image maps them 195.20-208.94 MHz, receiver logic alone 196.58-207.64, transmitter 170.21-182.02, four seeds each | 1bde56e, a66aca0 and c7af323, `make ooc-link`, runs/ooc/lvds_link.md |
-| Depth of the link clocks' paths in the image (`make link-depth`, in CI) | deepest rx path 5 LUT levels and tx 6, limit 6; the netlist of 1a082c7 fails with 59 endpoints deeper (rx 14, tx 11) | 42df890, runs/ooc/lvds_link.md |
+| Depth of the link clocks' paths in the image (`make link-depth`, in CI) | deepest rx path 5 LUT levels and tx 5 (6 on 42df890), limit 6; the netlist of 1a082c7 fails with 59 endpoints deeper (rx 14, tx 11) | fb73447 (key 748c7aa909de); 42df890, runs/ooc/lvds_link.md |
 | Receive I/O on the real pins | places and routes, edge clock across banks 7 and 6 on dedicated routing | 6b115c8, runs/rx_io/record.md |
 | Link training and clock loss | good frames 312.2 to 343.7 us after the clock returns; a 30 us loss flagged 0.16 us after the stop; a 48 ns stop retrains | dad6142, `make test-link` |
 | Top level, CI steps | 60 of 60: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, the HyperRAM steps below, a host stopped 400 us in a DMA_READ during a recorded solve (the solve in progress as fast as alone, 123.67 us) and 24 frames of 256 x 1 back to back (none torn, no overflow, 10 lost whole at the receiver) | ec95256, `make test-top`, runs/design_faults/record.md |
@@ -196,23 +203,24 @@ Every figure below names the commit and the record in runs/ that it comes from.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. The release image of 42df890 meets every clock on all four seeds, but the rx
-   clock is met with little margin on seed 23 (125.19 MHz against 125), on a path from the
-   receiver's rx_reset_n register through the inverter that makes the IDDRX2F
-   reset, two nets over 161 tiles. The placer puts that register among the
-   receiver's flip-flops, which it also resets, rather than beside the rx pins. A
-   gearing reset from a register of its own beside the pins is the fix, and it is
-   not made, because the image was routed from this RTL (runs/full_image/record.md,
-   twelfth run). The logic depth of the rx and tx paths no longer limits them (5 and
-   6 LUT levels, tx 182.75 to 187.44 MHz). A seed took 1,241 to 1,371 s to pack and
-   place and 11,894 to 15,305 s to route, side by side with full-size simulations.
+1. The image of fb73447 meets every clock on all four seeds, but the rx clock is met
+   with little margin on seed 11 (128.60 MHz against 125, 0.224 ns), as on seed 23
+   of 42df890 (125.19 MHz), on a path from the receiver's rx_reset_n register
+   through the inverter that makes the IDDRX2F reset, two nets over 137 to 161
+   tiles. The placer puts that register among the receiver's flip-flops, which it
+   also resets, rather than beside the rx pins. A gearing reset from a register of
+   its own beside the pins is the fix; it is not made, because no change outside
+   the four repairs went into the routed RTL (runs/full_image/record.md, twelfth and
+   thirteenth runs). The logic depth of the rx and tx paths no longer limits them (5
+   and 6 LUT levels, tx 189.18 to 191.28 MHz). A seed took 800 to 950 s to pack and
+   place and 6,722 to 8,682 s to route, side by side with full-size simulations.
 2. No region constraint is used: with nextpnr 0.11.1 the static placer's legaliser
    did not finish with regions, and the HeAP placer found no legal site for a carry
    chain. Every block RAM and multiplier has a fixed site instead (flow/anchors.py,
    doc/floorplan.rst), and the logic follows them. The worst core path of the
-   routed image (17.80 ns, 185 tiles) runs from the capture writer's compares
-   through a LUT that Yosys shares with the receiver's read side, placed beside the
-   receiver's block RAMs at the left pins, and back to the writer.
+   routed image (16.71 to 17.76 ns over 139 to 167 tiles, fb73447) runs from the
+   capture writer's source register through its length logic and ready into the
+   receiver's read side, placed beside the receiver's block RAMs at the left pins.
 3. The constant nets are routed from one driver each across the die. On 776a735
    `$PACKER_GND_NET` had 2,979 sinks (2,125 of them distributed RAM address bits)
    and `$PACKER_VCC_NET` 384. Local constant drivers (flow/constants.py) moved
@@ -229,7 +237,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    HyperRAM side raised the packed image from 68,290 to 76,923 LUT sites (81.6 to
    92.0 percent, 776a735 and 7391b38); 48e87d6 cut 944 of them, and later fixes
    and registers leave 76,940 (92.0 percent, 2d5101c); 1a082c7 packs 77,121
-   (92.2 percent), and 42df890 packs 77,129. With every hard block on a floorplan
+   (92.2 percent), 42df890 packs 77,129 and fb73447 77,215. With every hard block on a floorplan
    site the complete image routes in about the time of the 82 percent one (item 1).
 5. Block RAMs: all 208 against 142 planned (8cfc847). Each lane keeps its q cache
    and d store in five block RAMs (40 in all) instead of about 1,700 LUTs each, and
@@ -272,10 +280,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     has a budget in doc/clock_reset_plan.rst section 5, and every HyperRAM and USB
     bridge figure, the DELAYF step and the gearing handover windows in it are
     assumed. The USB PLL takes its feedback after a DCCA since 3b2864c, and
-    `flow/io_check.py` passes 176 of 176 checks on every seed of the release image,
-    the feedback among them. The USB margins of section 5.4 are recomputed from those
-    seeds' routed output-enable delays (4.19 to 5.14 ns); the first write word has
-    0.860 ns on seed 7.
+    `flow/io_check.py` passes 176 of 176 checks on every seed of the image of
+    fb73447, the feedback among them. The USB margins of section 5.4 are recomputed
+    from those seeds' routed output-enable delays (4.98 to 5.76 ns); the first write
+    word has 0.700 ns on seed 7 and 0.240 ns on seed 42.
 12. The EHXPLLL simulation model gives no clocks under Verilator 5.046, so the
     top-level testbench uses its own PLL model.
 13. The `-cmp2softlogic` map of Yosys 0.69, which flow/synth.sh uses, inverts the
