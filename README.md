@@ -178,6 +178,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Subsystem trace port | 379 checks of every copied sample and streamed R word against the model, of replay reads and record bursts that fail (SR-8, SR-10, SR-11), and of a 64 x 16 solve whose next copy is held by a DMA request (6,515 cycles, as alone; 46,515 with trace_copy_allow tied high); a held trace port delays the next solve (86, 292 and 2,362 cycles) and never the current one; wrapped and unwrapped identical over 225,448 cycles with trace_copy_allow lowered in windows of 300 cycles | 37e7f18, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
 | Top level at full rate (`make full-top`) | 40 of 40 at r = 8 and at r = 12, with the HyperRAM steps; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES + replayed frames exactly at every check (10 + 156 + 9 = 175 at r = 8, 10 + 191 + 9 = 210 at r = 12 after the dropouts); nine DR-04 dropouts each torn, counted and relocked 309.5 to 320.0 us after the return | bb4ff87 (RTL of fb73447), tests/top/README.md section 4 |
 | Steps after the HyperRAM steps at full size (`make full-steps-top`) | 256 x 40 and 256 x 44: replay runs 15 of 15 (SR-16, SR-8, SR-10, replay list index, the cycle count step at 50,807 and 59,274 cycles); reset runs 22 of 22 (clock loss during a solve, each domain reset alone and by DOMAIN_RESET, requests answered whole after usb and core resets, frames accounted after the rx reset); 15.4 minutes for the reset runs | 9dc5553, tests/top/README.md section 4 |
+| Repaired image routed by `make pnr-flow` | four seeds, every clock met on each: core 57.88, 56.32, 57.72 and 59.86 MHz (50) on seeds 7, 11, 23 and 42, rx 142.63, 128.60, 140.71 and 141.80 (125), tx 189.65, 191.28, 189.54 and 189.18 (125), usb 132.33, 118.78, 128.95 and 130.38 (100), hram 142.86, 150.76, 128.45 and 148.30 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 800 to 950 s to pack and place and 6,722 to 8,682 s to route | fb73447, runs/full_image/record.md (thirteenth run) |
 | Complete image routed by `make pnr-flow` (timing result, known issue 13) | four seeds, every clock met on each: core 58.30, 56.19, 60.75 and 57.37 MHz (50) on seeds 7, 11, 23 and 42, rx 142.98, 135.01, 131.82 and 136.05 (125), tx 171.32, 172.62, 188.96 and 175.72 (125), usb 131.68, 138.48, 122.99 and 140.90 (100), hram 165.56, 157.75, 151.31 and 161.03 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route | ae12b88, runs/full_image/record.md (tenth run) |
 | Image without the HyperRAM side, routed by `make pnr-flow` | seed 11: core 54.43 MHz (50), tx 130.12 (125), USB 130.72 (100), HyperRAM 212.09 (50), rx 110.71 (125, missed); hold bound 0.670 ns, no hold violation; bitstream packs | 776a735, runs/full_image/record.md (seventh run) |
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
