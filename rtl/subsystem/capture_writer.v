@@ -456,11 +456,11 @@ module capture_writer (
     // before the rotation and the compare, which is one cycle behind the
     // bank writes, because the magnitudes already take most of the segment
     // cycle. Each slot compares against the one column of its own residue
-    // that it updates. A segment reaches the scales two edges after its
-    // issue, and a capture start may come in the cycle after a torn frame's
-    // last segment. The start therefore clears the scales and drops the
-    // slots of a segment one stage in, and it wins over an update in its own
-    // cycle, so no segment issued before a start updates that capture.
+    // that it updates. The scales land one edge after the bank writes, and
+    // a capture start may come in the cycle after a torn frame's last
+    // segment. The start therefore clears the scales, drops the slots of the
+    // segment in the segment stage and wins over an update in its own cycle,
+    // so no segment issued before a start updates that capture.
     reg [135:0] lane_scale;
     reg [2:0]   scale_rotation;
     reg [1:0]   slot_group  [0:7];
