@@ -134,11 +134,11 @@ VERIFY_CI_ENGINE_CASES := $(addprefix tests/cases/,random_m256_n32_r8.case rando
         verify-limits verify-back-to-back verify-reference-swap verify-ecc verify-reset verify-wrapped \
         verify-torn verify-replay verify-cases-trace verify-saturation verify-stray \
         verify-cases-full verify-cases-full-silicon verify-limits-full verify-back-to-back-full \
-        verify-wrapped-full verify-limits-silicon verify-flush
+        verify-wrapped-full verify-limits-silicon verify-flush verify-torn-scales
 verify-subsystem: verify-engine verify-engine-wrapped verify-cases verify-cases-silicon verify-zero-columns verify-small-dependent \
                   verify-limits verify-back-to-back verify-reference-swap verify-ecc verify-reset \
                   verify-torn verify-replay verify-cases-trace verify-saturation \
-                  verify-stray verify-flush verify-wrapped
+                  verify-stray verify-flush verify-torn-scales verify-wrapped
 verify-subsystem-full: verify-subsystem verify-engine-full verify-cases-full verify-cases-full-silicon \
                        verify-limits-full verify-limits-silicon verify-back-to-back-full \
                        verify-wrapped-full
@@ -212,6 +212,15 @@ verify-flush: $(VERIFY_FPGA) $(VERIFY_SILICON)
 	@status=0; \
 	$(call verify_run,$(VERIFY_FPGA) --scenario flush --seed 24,flush_fpga) || status=1; \
 	$(call verify_run,$(VERIFY_SILICON) --scenario flush --seed 24,flush_silicon) || status=1; \
+	exit $$status
+
+# A frame torn on its last segment is followed by a start of frame in the
+# next cycle, and the new capture must not take the torn segment's column
+# scales. Both views run even when the first fails.
+verify-torn-scales: $(VERIFY_FPGA) $(VERIFY_SILICON)
+	@status=0; \
+	$(call verify_run,$(VERIFY_FPGA) --scenario torn-scales --seed 25,torn_scales_fpga) || status=1; \
+	$(call verify_run,$(VERIFY_SILICON) --scenario torn-scales --seed 25,torn_scales_silicon) || status=1; \
 	exit $$status
 
 verify-reset: $(VERIFY_FPGA)

@@ -1457,6 +1457,272 @@ static void scenario_flush(Harness &harness, Random &rng) {
     }
 }
 
+// ---- scenario: column scales after a torn frame ----------------------------
+// A frame torn on its last segment leaves the writer idle in the next cycle,
+// and a start of frame taken there opens a capture while the column scales of
+// the torn segment are still in the scale pipeline (specification, sections
+// 2.4 and 6). The torn frame's last word holds full-scale samples and the next
+// frame small ones, at a threshold low enough that any scale carried over
+// flags a pivot of the next matrix that its own scales accept.
+struct TornPair {
+    std::string name;
+    int m, n, r, threshold;
+    bool replay;
+    std::vector<uint32_t> torn_samples;
+    std::vector<int> torn_counts;   // samples of each word, eof on the last
+};
+
+struct TornTally {
+    uint32_t frames = 0, tears = 0, solved = 0;
+    long on_time = 0;
+};
+
+const int small_amplitude = 100;
+
+// A pivot of m rows of small samples has s <= 2m x 100^2. The threshold must
+// put 2^-T x 32767^2 above twice that, so that a carried-over scale of full
+// scale flags it.
+static int highest_threshold(int m) {
+    int threshold = 0;
+    while (threshold < 63 && std::ldexp(4.0 * m * small_amplitude * small_amplitude, threshold + 1) <=
+                                 32767.0 * 32767.0)
+        threshold++;
+    return threshold;
+}
+
+static uint32_t full_scale_sample(Random &rng) {
+    static const uint32_t parts[] = {0x7FFF, 0x8000, 0x8001};
+    return parts[rng.below(3)] | parts[rng.below(3)] << 16;
+}
+
+static std::vector<Harness::LinkWord> counted_words(const std::vector<uint32_t> &samples,
+                                                    const std::vector<int> &counts) {
+    std::vector<Harness::LinkWord> words;
+    size_t first = 0;
+    for (size_t w = 0; w < counts.size(); w++) {
+        Harness::LinkWord word = {};
+        for (int i = 0; i < counts[w]; i++)
+            word.bits[i] = samples[first + i];
+        word.bits[8] = (uint32_t)(counts[w] - 1) | (w == 0 ? 1u << 4 : 0) |
+                       (w + 1 == counts.size() ? 1u << 5 : 0);
+        words.push_back(word);
+        first += counts[w];
+    }
+    return words;
+}
+
+// First column of the torn frame's last segment, the one issued in the cycle
+// of the tear. A long frame's last segment ends on sample m x n - 1.
+static int last_segment_column(const TornPair &pair) {
+    int total = (int)pair.torn_samples.size();
+    int last_word = total - pair.torn_counts.back();
+    int row_first = (std::min(total, pair.m * pair.n) - 1) / pair.n * pair.n;
+    return std::max(last_word, row_first) - row_first;
+}
+
+static uint32_t low_mask(int bits) {
+    return bits >= 32 ? ~0u : (1u << bits) - 1;
+}
+
+static bool run_torn_pair(Harness &harness, Random &rng, const TornPair &pair, TornTally &count) {
+    const char *name = pair.name.c_str();
+
+    // ---- next matrix, accepted by its own scales ---------------------------
+    // Pivots from m on are deficient by the rank count whatever the scales.
+    uint32_t rank_mask = low_mask(pair.n) & ~low_mask(pair.m);
+    Matrix next;
+    Expected expected;
+    for (int attempt = 0; attempt < 20; attempt++) {
+        next = random_matrix(rng, pair.m, pair.n, pair.r, small_amplitude, pair.threshold);
+        expected = expected_solve(next);
+        if (expected.deficient == rank_mask)
+            break;
+    }
+    tally.check(expected.deficient == rank_mask, "%s: model deficient mask %08x, expected %08x",
+                name, expected.deficient, rank_mask);
+    tally.check(expected.model_agrees, "%s: model and independent solve differ", name);
+    int column = last_segment_column(pair);
+    tally.check(column < std::min(pair.m, pair.n), "%s: last segment from column %d reaches no "
+                "accepted pivot", name, column);
+    tally.check(pair.threshold <= highest_threshold(pair.m), "%s: threshold %d above %d, at which a "
+                "full-scale column scale need not flag a pivot", name, pair.threshold,
+                highest_threshold(pair.m));
+
+    // ---- settings, both buffers FREE ---------------------------------------
+    if (!wait_status_clear(harness, 0x7Fu, 40000, (pair.name + " buffers FREE").c_str()) ||
+        !load_references(harness, next))
+        return false;
+    uint32_t control_before = control_value;
+    control_value = pair.replay ? 3 : 1;
+    configure(harness, next);
+    control_value = control_before;
+    harness.top->eval();
+    tally.check(harness.top->capture_free, "%s: capture_free low before the torn frame", name);
+
+    // ---- torn frame, next start word right behind it -----------------------
+    std::vector<Harness::LinkWord> torn_words = counted_words(pair.torn_samples, pair.torn_counts);
+    std::vector<Harness::LinkWord> next_words = Harness::frame_words(next);
+    struct Take {
+        long cycle;
+        bool capture_free;
+    };
+    std::vector<Take> takes;
+    harness.on_cycle = [&] {
+        Device &top = *harness.top;
+        bool taken = pair.replay ? top.replay_valid && top.replay_ready
+                                 : top.link_valid && top.link_ready;
+        if (taken)
+            takes.push_back({harness.cycle, (bool)top.capture_free});
+    };
+    const double link_stall = harness.link_stall;
+    harness.link_stall = 0.0;
+    auto &queue = pair.replay ? harness.replay_queue : harness.link_queue;
+    queue.insert(queue.end(), torn_words.begin(), torn_words.end());
+    queue.insert(queue.end(), next_words.begin(), next_words.end());
+    bool weights = harness.run_until([&] { return !harness.weight_frames.empty(); }, 200000,
+                                     (pair.name + " weights of the next frame").c_str());
+    harness.on_cycle = nullptr;
+    harness.link_stall = link_stall;
+    count.frames += 2;
+    count.tears++;
+
+    // ---- cycle relation at the ports ---------------------------------------
+    size_t last = torn_words.size() - 1, first = torn_words.size();
+    long tear_cycle = takes.size() > last ? takes[last].cycle : -1;
+    long start_cycle = takes.size() > first ? takes[first].cycle : -1;
+    bool on_time = tear_cycle >= 0 && start_cycle == tear_cycle + 1;
+    count.on_time += on_time;
+    tally.check(takes.size() == torn_words.size() + next_words.size(), "%s: %zu words taken, %zu "
+                "offered", name, takes.size(), torn_words.size() + next_words.size());
+    tally.check(on_time, "%s: torn frame's last word taken in cycle %ld, next start word in cycle "
+                "%ld, expected the cycle after", name, tear_cycle, start_cycle);
+    tally.check(takes.size() > first && !takes[last].capture_free && takes[first].capture_free,
+                "%s: capture_free %d in the tear cycle and %d in the start cycle, expected 0 and 1",
+                name, takes.size() > last && takes[last].capture_free,
+                takes.size() > first && takes[first].capture_free);
+
+    // ---- next frame's weights ----------------------------------------------
+    bool next_ok = false;
+    if (weights) {
+        WeightFrame frame = harness.weight_frames.front();
+        harness.weight_frames.pop_front();
+        FrameCheck rules;
+        rules.sequence = count.frames - 1;
+        rules.source = pair.replay ? 1 : 0;
+        FrameFigures figures = check_frame(frame, next, expected, rules, name);
+        tally.check(figures.drops == 0 && figures.tears == count.tears, "%s: H1 drop count %u and "
+                    "tear count %u, expected 0 and %u", name, figures.drops, figures.tears,
+                    count.tears);
+        next_ok = figures.ok;
+        count.solved++;
+    }
+
+    // ---- counts once the solve is over -------------------------------------
+    wait_status_clear(harness, 0x7Fu, 40000, (pair.name + " buffers FREE after the solve").c_str());
+    uint32_t solved = harness.read_register(REG_SOLVED);
+    uint32_t dropped = harness.read_register(REG_DROPPED);
+    uint32_t torn = harness.read_register(REG_TORN);
+    uint32_t deficient = harness.read_register(REG_LAST_DEFICIENT);
+    tally.check(solved == count.solved && dropped == 0 && torn == count.tears, "%s: SOLVED %u "
+                "DROPPED %u TORN %u, expected %u, 0 and %u", name, solved, dropped, torn,
+                count.solved, count.tears);
+    tally.check(deficient == rank_mask, "%s: LAST_DEFICIENT %08x, expected %08x", name, deficient,
+                rank_mask);
+    tally.check(harness.weight_frames.empty() && queue.empty(), "%s: %zu more weight frames, %zu "
+                "words not taken", name, harness.weight_frames.size(), queue.size());
+    harness.trace_words.clear();
+    std::printf("%-47s T %2d  %3zu torn words  last segment from column %2d  start %s  weights %s\n",
+                name, pair.threshold, torn_words.size(), column,
+                on_time ? "t + 1" : "LATE ", next_ok ? "pass" : "FAIL");
+    return weights;
+}
+
+// Link frames tear only short, replay frames short or long. Every torn frame
+// has two words at least, so its last word is taken in the tear cycle.
+static TornPair sweep_pair(Random &rng, int index) {
+    TornPair pair;
+    if (index < 2) {
+        pair.m = 6;
+        pair.n = 9;
+        pair.r = 8;
+    } else {
+        pair.n = 1 + (int)rng.below(rng.chance(0.3) ? 32 : 10);
+        pair.m = std::max(3, pair.n + (int)rng.below(17));
+        pair.r = 1 + (int)rng.below(12);
+    }
+    pair.replay = index == 1 || (index > 1 && rng.chance(0.5));
+    bool long_frame = index == 1 || (pair.replay && index > 1 && rng.chance(0.5));
+    pair.threshold = 4 + (int)rng.below(highest_threshold(pair.m) - 3);
+
+    int size = pair.m * pair.n, head = 0, last = 0;
+    for (int attempt = 0; attempt < 100; attempt++) {
+        if (long_frame) {
+            head = std::max(1, size - 7) + (int)rng.below(std::min(7, size - 1));
+            last = size - head + 1 + (int)rng.below(8 - (size - head));
+        } else {
+            int total = 2 + (int)rng.below(size - 2);
+            last = 1 + (int)rng.below(std::min(8, total - 1));
+            head = total - last;
+        }
+        pair.torn_samples.assign(head + last, 0);
+        pair.torn_counts = {last};
+        if (last_segment_column(pair) < std::min(pair.m, pair.n))
+            break;
+    }
+
+    pair.torn_counts.clear();
+    for (int placed = 0; placed < head;) {
+        int count = std::min(head - placed, 1 + (int)rng.below(8));
+        pair.torn_counts.push_back(count);
+        placed += count;
+    }
+    pair.torn_counts.push_back(last);
+    for (int i = 0; i < head; i++)
+        pair.torn_samples[i] = sample_word(random_level(rng, 30000), random_level(rng, 30000));
+    for (int i = head; i < head + last; i++)
+        pair.torn_samples[i] = full_scale_sample(rng);
+    pair.name = "torn-scales: sweep " + std::to_string(index) + (pair.replay ? " replay " : " link ") +
+                (long_frame ? "long " : "short ") + std::to_string(pair.m) + " x " +
+                std::to_string(pair.n) + " r " + std::to_string(pair.r);
+    return pair;
+}
+
+static void scenario_torn_scales(Harness &harness, Random &rng, int sweep) {
+    start(harness);
+    TornTally count;
+    std::vector<TornPair> pairs;
+
+    // ---- link frame torn by an early end of frame --------------------------
+    // 28 of 32 samples, its last word row 6 at full scale.
+    TornPair link{"torn-scales: link short 8 x 4 r 2", 8, 4, 2, 8, false, {}, {8, 8, 8, 4}};
+    for (int i = 0; i < 24; i++)
+        link.torn_samples.push_back(sample_word(random_level(rng, small_amplitude),
+                                                random_level(rng, small_amplitude)));
+    link.torn_samples.insert(link.torn_samples.end(), 4, 0x7FFF7FFFu);
+    pairs.push_back(link);
+
+    // ---- replay frame whose last word runs past m x n ----------------------
+    // 32 samples of a 6 x 5 matrix, its last word samples 24 to 31.
+    TornPair replay{"torn-scales: replay long 6 x 5 r 2", 6, 5, 2, 8, true, {}, {8, 8, 8, 8}};
+    for (int i = 0; i < 24; i++)
+        replay.torn_samples.push_back(sample_word(random_level(rng, small_amplitude),
+                                                  random_level(rng, small_amplitude)));
+    replay.torn_samples.insert(replay.torn_samples.end(), 8, 0x7FFF7FFFu);
+    pairs.push_back(replay);
+
+    // ---- seeded sweep ------------------------------------------------------
+    for (int index = 0; index < sweep; index++)
+        pairs.push_back(sweep_pair(rng, index));
+
+    for (const TornPair &pair : pairs)
+        if (!run_torn_pair(harness, rng, pair, count))
+            return;
+    tally.check(count.on_time == (long)pairs.size(), "torn-scales: next start in the cycle after "
+                "the tear in %ld of %zu pairs", count.on_time, pairs.size());
+    std::printf("torn-scales: %zu pairs, next start in the cycle after the tear in %ld, SOLVED %u "
+                "TORN %u\n", pairs.size(), count.on_time, count.solved, count.tears);
+}
+
 // ---- scenario: capture write steering --------------------------------------
 // A frame in buffer 1 ends early while the engine releases buffer 0, and the
 // next start of frame follows in the cycle after the tear, so the new frame
@@ -1891,6 +2157,8 @@ int main(int argc, char **argv) {
         scenario_ecc(harness, rng);
     } else if (scenario == "flush") {
         scenario_flush(harness, rng);
+    } else if (scenario == "torn-scales") {
+        scenario_torn_scales(harness, rng, (int)option_value(argc, argv, "--sweep", 24));
     } else if (scenario == "stray") {
         scenario_stray(harness, rng);
     } else {
