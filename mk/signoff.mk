@@ -279,11 +279,21 @@ $(SIGNOFF_GATE)/Vqrd_subsystem: $(SIGNOFF_NETLIST) $(SIGNOFF_MODEL_LIB)
 	    $(CURDIR)/tests/subsystem/subsystem_tb.cpp $(CURDIR)/tests/signoff/gate_fault.cpp \
 	    $(CURDIR)/$(SIGNOFF_MODEL_LIB) > $(@D).log 2>&1 || { grep -m 10 '%Error' $(@D).log; exit 1; }
 
+# A second run takes the torn-frame column scale pairs, the two directed ones
+# and the first four of the sweep (about 16,500 cycles). Both runs are made
+# even when the first fails.
+SIGNOFF_TORN_SCALES := --scenario torn-scales --seed 25 --sweep 4
+
 signoff-gate: $(SIGNOFF_GATE)/Vqrd_subsystem
 	@mkdir -p $(SIGNOFF_BUILD)/logs
-	@$< --scenario cases --seed 1 $(SIGNOFF_CASE) > $(SIGNOFF_BUILD)/logs/gate.log 2>&1 || true; \
+	@status=0; \
+	$< --scenario cases --seed 1 $(SIGNOFF_CASE) > $(SIGNOFF_BUILD)/logs/gate.log 2>&1 || true; \
 	    { grep '^FAIL' $(SIGNOFF_BUILD)/logs/gate.log | head -12 || true; }; \
-	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate.log,gate-level $(notdir $(SIGNOFF_CASE)))
+	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate.log,gate-level $(notdir $(SIGNOFF_CASE))) || status=1; \
+	$< $(SIGNOFF_TORN_SCALES) > $(SIGNOFF_BUILD)/logs/gate_torn_scales.log 2>&1 || true; \
+	    { grep '^FAIL' $(SIGNOFF_BUILD)/logs/gate_torn_scales.log | head -12 || true; }; \
+	    $(call signoff_closing,$(SIGNOFF_BUILD)/logs/gate_torn_scales.log,gate-level torn-scales) || status=1; \
+	exit $$status
 
 # ---- gate-level smoke test of the whole image -------------------------------
 # The netlist is the image flow's own (flow/synth.sh, the JSON that nextpnr
