@@ -99,7 +99,9 @@ $(SIGNOFF_MODEL_LIB):
 # ---- line coverage ---------------------------------------------------------
 # The subsystem testbench is built again with line coverage, and a final
 # block bound into the top writes the counts when the model finishes.
-# Every scenario of the CI subsystem run is repeated and the counts merged.
+# Every scenario that the CI subsystem run gives qrd_subsystem is repeated
+# and the counts merged. The stray scenario needs the probe top, so it is
+# left out.
 SIGNOFF_TB_SOURCES := $(sort $(wildcard tests/subsystem/*.cpp tests/subsystem/*.h tests/unit/*.h))
 SIGNOFF_COVERAGE   := $(SIGNOFF_BUILD)/coverage-$(call signoff_hash,$(SIGNOFF_SUBSYSTEM) $(SIGNOFF_FPGA) \
                         $(SIGNOFF_SILICON) $(SIGNOFF_TB_SOURCES) $(SIGNOFF_MODEL_SOURCES) \
@@ -137,6 +139,8 @@ SIGNOFF_COVERAGE_RUNS := \
     torn:fpga:--scenario=torn=--seed=19 \
     replay:fpga:--scenario=replay=--seed=20 \
     saturation:fpga:--scenario=saturation=--seed=22 \
+    flush:fpga:--scenario=flush=--seed=24 \
+    torn_scales:fpga:--scenario=torn-scales=--seed=25 \
     reset:fpga:--scenario=reset=--seed=10
 
 signoff_run_name = $(word 1,$(subst :, ,$(1)))
