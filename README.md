@@ -80,8 +80,9 @@ a 64 x 16 case with twelve references bit for bit in the gate-level test (ec9525
 `make signoff-gate-top`). Four faults of the 42df890 image are mended in fb73447: a
 start word flushed before the capture writer took it, narrow frames tearing at full
 rate, a stopped host holding the solve in progress through the trace port, and the usb
-and core resets reaching the other domain's flip-flops between its edges
-(runs/design_faults/record.md).
+and core resets reaching the other domain's flip-flops between its edges. A fifth, the
+column scales of a frame torn on its last segment landing in the next capture, is
+mended in 67d439f (runs/design_faults/record.md).
 
 The complete image is placed with every block RAM and multiplier on a floorplan site
 (doc/floorplan.rst). The receiver and the transmitter, and inside the receiver its
@@ -114,12 +115,12 @@ every clock too (runs/full_image/record.md, twelfth run).
 
 | Requirement | r = 8 (256 x 40) | r = 12 (256 x 44) | Commit, run |
 |---|---|---|---|
-| Solver bit for bit against the model on random, rank-deficient and ill-conditioned matrices | every committed case on both cell views, the full-size random, rank-deficient and ill-conditioned (1e2, 1e4, 1e6) cases among them | random, rank-deficient and ill-conditioned (1e2, 4.6e3, 1.2e6) 256 x 44 cases on both cell views, R words included | efe534d, `make full-verify`, 55 of 55 logs; the engine's RTL is unchanged since 9c6f456 (`make engine-full-size` 100 of 100 on each view) and df4ca43 (`make full-engine`) |
+| Solver bit for bit against the model on random, rank-deficient and ill-conditioned matrices | every committed case on both cell views, the full-size random, rank-deficient and ill-conditioned (1e2, 1e4, 1e6) cases among them | random, rank-deficient and ill-conditioned (1e2, 4.6e3, 1.2e6) 256 x 44 cases on both cell views, R words included | d6f5585, `make full-verify`, 56 of 56 logs; the engine's RTL is unchanged since 9c6f456 (`make engine-full-size` 100 of 100 on each view) and df4ca43 (`make full-engine`) |
 | Accuracy bar, model error at most twice the float32 reference's | 1,102 of 1,102 full-rank cases, r = 1 to 12; median model error at full size 2.2e-7 (random), 8.0e-7 (1e2), 1.3e-5 (1e4), 2.6e-2 (above 1e6) | same run; 2.2e-7, 7.4e-7, 1.2e-5, 2.9e-2 | 9c6f456, `make accuracy`, runs/accuracy/record.md |
-| Replayed weights bit for bit in full-image simulation | 3 of 3 replayed matrices, link frames dropped and counted; the looped two-slot list's record read whole | 3 of 3, and the same steps | b61aab7, `make full-hram-top`, 28 of 28 at each size |
-| Clock-loss test | in the image, TORN and CLOCK_LOSSES up by one and weights again 346.8 us after the return (limit 1 ms) with no host action; at full size during a solve: flagged 0.161 us after the last edge (limit 10 us), the solve in progress finished in 50,807 cycles, TORN up by one, relock 319.6 us and captures 328.0 us after the return | flagged 0.172 us, 59,274 cycles, relock 319.9 us and captures 328.2 us after the return | ec95256, `make test-top` (60 of 60); 9dc5553, `make full-steps-top` |
-| Link at full rate, drops counted, no matrix torn | SOLVED 6 + DROPPED 108 + TORN 0 = FRAMES_SEEN 114 - LOST_FRAMES 0, and the rule exact at every later check; nine dropouts each torn and counted, relock 309.5 to 320.0 us; narrow frames (n = 1 to 7) back to back with none torn and no overflow | 6 + 135 + 0 = 141 - 0; the same dropouts and narrow frames | b61aab7, `make full-top`, 40 of 40 at each size; ec95256, `make full-narrow-top`, 42 of 42 sizes |
-| Full-size solve within 60,000 cycles | 50,807 cycles, recorded with host DMA running and with the next copy waiting for its slot | 59,274 in the same runs | bb4ff87, `make full-hram-top` and `make full-steps-top` |
+| Replayed weights bit for bit in full-image simulation | 3 of 3 replayed matrices, link frames dropped and counted; the looped two-slot list's record read whole | 3 of 3, and the same steps | 67d439f, `make full-hram-top`, 28 of 28 at each size |
+| Clock-loss test | in the image, TORN and CLOCK_LOSSES up by one and weights again 346.8 us after the return (limit 1 ms) with no host action; at full size during a solve: flagged 0.161 us after the last edge (limit 10 us), the solve in progress finished in 50,807 cycles, TORN up by one, relock 319.6 us and captures 328.0 us after the return | flagged 0.172 us, 59,274 cycles, relock 319.9 us and captures 328.2 us after the return | 67d439f, `make test-top` (60 of 60) and `make full-steps-top` |
+| Link at full rate, drops counted, no matrix torn | SOLVED 6 + DROPPED 108 + TORN 0 = FRAMES_SEEN 114 - LOST_FRAMES 0, and the rule exact at every later check; nine dropouts each torn and counted, relock 309.5 to 320.0 us; narrow frames (n = 1 to 7) back to back with none torn and no overflow | 6 + 135 + 0 = 141 - 0; the same dropouts and narrow frames | 67d439f, `make full-top`, 40 of 40 at each size, and `make full-narrow-top`, 42 of 42 sizes |
+| Full-size solve within 60,000 cycles | 50,807 cycles, recorded with host DMA running and with the next copy waiting for its slot | 59,274 in the same runs | 67d439f, `make full-hram-top` and `make full-steps-top` |
 | Every clock met with hold, committed seed and one other | all four seeds closed; seed 7: core 57.88 (50), rx 142.63 (125), tx 189.65 (125), usb 132.33 (100), hram 142.86 (50) MHz, no hold violation, crossings inside their bounds (closest 7.52 ns against 8.00), 176 of 176 I/O checks | the same image | fb73447, `make pnr-flow` (2 passed, 0 failed), runs/full_image/record.md, thirteenth run |
 | Packed for CABGA381 | bitstream of every seed; `make bitstream` hands out seed 7's | the same image | fb73447, `make pnr-flow` and `make bitstream` |
 | Resources | 77,215 LUT4 (92.3 percent), 48,399 flip-flops, 208 of 208 block RAMs and 108 of 156 multipliers packed; by unit in the table below | the same image | fb73447, `make pnr-flow`; dec8fc0, `make unit-area` |
@@ -158,7 +159,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Subsystem against the model | 50 of 50 test logs, every committed case on both cell views, limits m = 1, m < n, n = 1, r = 1, r = 12, full size | 8a818b2 and 6172359, runs/subsystem_tests/record.md |
 | Twelve reference columns at full size | random, rank-deficient and ill-conditioned (1e2, 4.6e3, 1.2e6) 256 x 44 cases bit for bit on both cell views, R words included; 52 of 52 logs of `make full-verify` | 9c6f456, runs/subsystem_tests/record.md section 6 |
 | Wrapped against unwrapped (DR-06) | identical every cycle over 99,364, 108,308 and 455,820 cycles | 8a818b2, runs/subsystem_tests/record.md |
-| Full-size solve, engine start to last trailer word | 50,807 cycles (r = 8), 59,274 (r = 12), limit 60,000; the same with recording, host DMA and the next copy waiting over the last R rows for a 1,024-word DMA_READ of its slot (15 of 15 replay steps at each size) | 6172359, doc/specification.rst 3.6; bb4ff87, `make full-steps-top PVERIFY_STEP_RUNS="replay:8 replay:12"` |
+| Full-size solve, engine start to last trailer word | 50,807 cycles (r = 8), 59,274 (r = 12), limit 60,000; the same with recording, host DMA and the next copy waiting over the last R rows for a 1,024-word DMA_READ of its slot (15 of 15 replay steps at each size) | 6172359, doc/specification.rst 3.6; 67d439f, `make full-steps-top` |
 | Out of context at 67 MHz | adder 88.8-95.3, multiplier 106.8-114.9, pivot unit 117.3-136.7 MHz | 83ff50a, runs/ooc/ |
 | Lane and whole engine at 67 MHz | lane 83.6-85.9 MHz on four seeds; engine 69.3-72.2 MHz on four seeds | b717721, runs/area/engine.md |
 | Lane after the second area pass, at 67 MHz | 84.3 and 86.1 MHz on two seeds | 0fee698, runs/area/lane.md |
@@ -166,30 +167,31 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Depth of the link clocks' paths in the image (`make link-depth`, in CI) | deepest rx path 5 LUT levels and tx 5 (6 on 42df890), limit 6; the netlist of 1a082c7 fails with 59 endpoints deeper (rx 14, tx 11) | fb73447 (key 748c7aa909de); 42df890, runs/ooc/lvds_link.md |
 | Receive I/O on the real pins | places and routes, edge clock across banks 7 and 6 on dedicated routing | 6b115c8, runs/rx_io/record.md |
 | Link training and clock loss | good frames 312.2 to 343.7 us after the clock returns; a 30 us loss flagged 0.16 us after the stop; a 48 ns stop retrains | dad6142, `make test-link` |
-| Top level, CI steps | 60 of 60: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, the HyperRAM steps below, a host stopped 400 us in a DMA_READ during a recorded solve (the solve in progress as fast as alone, 123.67 us) and 24 frames of 256 x 1 back to back (none torn, no overflow, 10 lost whole at the receiver) | ec95256, `make test-top`, runs/design_faults/record.md |
+| Top level, CI steps | 60 of 60: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, the HyperRAM steps below, a host stopped 400 us in a DMA_READ during a recorded solve (the solve in progress as fast as alone, 123.67 us) and 24 frames of 256 x 1 back to back (none torn, no overflow, 10 lost whole at the receiver) | 67d439f, `make test-top`, runs/design_faults/record.md |
 | Start word flushed before the capture writer takes it (`make verify-flush`, in CI) | 142 of 142 on each cell view: after a flush capture_free is high and both buffers FREE, the next replay frame and the next 16 x 8 link frame are solved as sent; 34 failures on each view on 4abb217; the receiver counts a start word offered and not taken once in LOST_FRAMES | 1ff5482, runs/design_faults/record.md section 1 |
-| Narrow frames at full rate (`make full-narrow-top`) | n = 1 to 7 at m = 256, 64 and 9, r = 1 and 12, 42 of 42 sizes with no tear and no overflow, every weight frame bit exact, the accounting rule exact; 38 of 42 on 4abb217 | ec95256, runs/design_faults/record.md section 2 |
+| Column scales after a frame torn on its last segment (`make verify-torn-scales`, in CI) | 630 of 630 on each cell view: 26 pairs of a torn frame with a full-scale last word and a frame of small samples whose start word is taken in the next cycle (the 8 x 4 link case, the 6 x 5 replay case and a sweep of 24), each next matrix with its own deficient mask and weights bit for bit; 78 failures on each view on 7db4379; 150 of 150 on the sign-off netlist | 67d439f and d6f5585, runs/design_faults/record.md section 5, runs/signoff/record.md section 12 |
+| Narrow frames at full rate (`make full-narrow-top`) | n = 1 to 7 at m = 256, 64 and 9, r = 1 and 12, 42 of 42 sizes with no tear and no overflow, every weight frame bit exact, the accounting rule exact; 38 of 42 on 4abb217 | 67d439f, runs/design_faults/record.md section 2 |
 | Reset assertion crossings (`make reset-crossing`, in CI) | no register reads another register across a reset assertion that does not clear it, except the first stage of a synchronizer and loads cleared through a reset synchronizer of the same assertion; 207 loads of 28 registers on 4abb217; self-test 11 of 11 | 1ca124f, runs/design_faults/record.md section 4 |
-| Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 28 of 28 steps at each size; 3 of 3 replayed matrices bit for bit, trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, the looped two-slot list's record read whole (SR-12); trace with host DMA at 93.6 and 91.7 MB/s of the device's 200 MB/s; recorded solves with DMA_WRITEs running at 50,807 and 59,274 cycles, as unrecorded; 0 protocol errors in 29,422 transactions at r = 12 | bb4ff87 (RTL of fb73447), `make full-hram-top`, runs/hram/record.md |
+| Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 28 of 28 steps at each size; 3 of 3 replayed matrices bit for bit, trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, the looped two-slot list's record read whole (SR-12); trace with host DMA at 93.6 and 91.7 MB/s of the device's 200 MB/s; recorded solves with DMA_WRITEs running at 50,807 and 59,274 cycles, as unrecorded; 0 protocol errors in 29,422 transactions at r = 12 | 67d439f, `make full-hram-top`, runs/hram/record.md |
 | Replay and trace in the whole image (short frames) | matrices loaded by DMA and replayed give weights bit for bit, link frames dropped and counted; trace records read back by DMA equal the samples and the model's R, Q^H B and weights, also past three wraps of the ring with host DMA running (79.6 MB/s of data); slot 190, a range past the slot end, a write into the ring and a write to a slot held by replay rejected; no HyperRAM protocol error in 208 transactions | 7391b38, `make test-top` |
 | HyperRAM controller against the device model | 8 of 8 runs, a slow DDRDLLA lock with no transaction before it among them: bursts of 1 to 256 words at latency 6 and 4, read segments of 16 and write segments of 32 words (CS# low at most 0.880 us against the 1 us tCSM), latency doubled by RWDS, identification and CR0, an hram reset in mid-burst with an access right after it, on Verilator and Icarus; four planted device faults caught | 886b622 and 1a082c7, `make test-hram` on clean clones |
 | I/O cell use and clock routing (`flow/io_check.py`) | rx trial 42 of 42 and HyperRAM trial 34 of 34 checks; on the routed complete image every port's gearing or I/O register sits in its pad's I/O logic, every edge clock is on dedicated wires and the USB PLL feedback comes from the pin registers' primary clock (176 of 176) | 189931b and ae12b88 seed 11, runs/io_budget/record.md, runs/full_image/record.md (tenth run) |
 | HyperRAM PHY and controller on the bank 3 pins | places and routes alone, core 162.97 MHz, hram 166.03 MHz, no hold violation, bitstream packs; out of context at 67 MHz: core 137.3 and 158.1, hram 155.9 and 155.1 MHz | 329416c, runs/hram_io/record.md, runs/ooc/hyperram.md |
 | Subsystem trace port | 379 checks of every copied sample and streamed R word against the model, of replay reads and record bursts that fail (SR-8, SR-10, SR-11), and of a 64 x 16 solve whose next copy is held by a DMA request (6,515 cycles, as alone; 46,515 with trace_copy_allow tied high); a held trace port delays the next solve (86, 292 and 2,362 cycles) and never the current one; wrapped and unwrapped identical over 225,448 cycles with trace_copy_allow lowered in windows of 300 cycles | 37e7f18, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
-| Top level at full rate (`make full-top`) | 40 of 40 at r = 8 and at r = 12, with the HyperRAM steps; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES + replayed frames exactly at every check (10 + 156 + 9 = 175 at r = 8, 10 + 191 + 9 = 210 at r = 12 after the dropouts); nine DR-04 dropouts each torn, counted and relocked 309.5 to 320.0 us after the return | bb4ff87 (RTL of fb73447), tests/top/README.md section 4 |
-| Steps after the HyperRAM steps at full size (`make full-steps-top`) | 256 x 40 and 256 x 44: replay runs 15 of 15 (SR-16, SR-8, SR-10, replay list index, the cycle count step at 50,807 and 59,274 cycles); reset runs 22 of 22 (clock loss during a solve, each domain reset alone and by DOMAIN_RESET, requests answered whole after usb and core resets, frames accounted after the rx reset); 15.4 minutes for the reset runs | 9dc5553, tests/top/README.md section 4 |
+| Top level at full rate (`make full-top`) | 40 of 40 at r = 8 and at r = 12, with the HyperRAM steps; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES + replayed frames exactly at every check (10 + 156 + 9 = 175 at r = 8, 10 + 191 + 9 = 210 at r = 12 after the dropouts); nine DR-04 dropouts each torn, counted and relocked 309.5 to 320.0 us after the return | 67d439f, `make full-top` (49 minutes for both sizes beside `make full-hram-top`), tests/top/README.md section 4 |
+| Steps after the HyperRAM steps at full size (`make full-steps-top`) | 256 x 40 and 256 x 44: replay runs 15 of 15 (SR-16, SR-8, SR-10, replay list index, the cycle count step at 50,807 and 59,274 cycles); reset runs 22 of 22 (clock loss during a solve, each domain reset alone and by DOMAIN_RESET, requests answered whole after usb and core resets, frames accounted after the rx reset); 18.4 minutes for the four runs beside `make full-looped-top` | 67d439f, tests/top/README.md section 4 |
 | Repaired image routed by `make pnr-flow` | four seeds, every clock met on each: core 57.88, 56.32, 57.72 and 59.86 MHz (50) on seeds 7, 11, 23 and 42, rx 142.63, 128.60, 140.71 and 141.80 (125), tx 189.65, 191.28, 189.54 and 189.18 (125), usb 132.33, 118.78, 128.95 and 130.38 (100), hram 142.86, 150.76, 128.45 and 148.30 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 800 to 950 s to pack and place and 6,722 to 8,682 s to route | fb73447, runs/full_image/record.md (thirteenth run) |
 | Complete image routed by `make pnr-flow` (timing result, known issue 13) | four seeds, every clock met on each: core 58.30, 56.19, 60.75 and 57.37 MHz (50) on seeds 7, 11, 23 and 42, rx 142.98, 135.01, 131.82 and 136.05 (125), tx 171.32, 172.62, 188.96 and 175.72 (125), usb 131.68, 138.48, 122.99 and 140.90 (100), hram 165.56, 157.75, 151.31 and 161.03 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route | ae12b88, runs/full_image/record.md (tenth run) |
 | Image without the HyperRAM side, routed by `make pnr-flow` | seed 11: core 54.43 MHz (50), tx 130.12 (125), USB 130.72 (100), HyperRAM 212.09 (50), rx 110.71 (125, missed); hold bound 0.670 ns, no hold violation; bitstream packs | 776a735, runs/full_image/record.md (seventh run) |
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
 | Routing demand after the bank slices and anchors | peak tile demand 442 to 219, default router 134,879 to 75,502 arcs left at about the same time | 776a735 and c1dee36, runs/full_image/record.md |
 | Platform without the subsystem | every clock met after routing (core 112.6, rx 158.8, tx 242.5, USB 146.6, hram 274 MHz) | c61c73f, runs/full_image/record.md |
-| Line coverage, 90 percent target | top-level testbench 96.3 percent of the image's RTL lines (3,867 of 4,017, 60 of 60 steps); subsystem testbench 98.9 percent (1,600 of 1,617); the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | ec95256, `make signoff-coverage-top signoff-coverage`, runs/signoff/record.md section 11 |
-| Four-state reset runs | no unknown control output: subsystem on both cell views, link units and whole image, 9 of 9; the subsystem's run connects every port (a pin check fails on any port left out, as it did without trace_copy_allow), holds trace_ready and trace_copy_allow low for 200 cycles and then releases them, and checks trace_valid, capture_free, replay_selected and weight_traced in every cycle; it offers no trace word, so trace_tag and trace_data are checked in no cycle; the whole image's run is in CI | ec95256, `make signoff-reset`, runs/signoff/record.md sections 10 and 11 |
-| Gate-level smoke test of the whole image | the netlist of the routed image (synthesis key 748c7aa909de) replays the 16 x 4 matrix and the case random_m64_n16_r12 (64 x 16, 12 references) bit for bit (12 of 12); a planted rounding fault passes the 16 x 4 matrix and fails the case; 7 of 9 on b5f9d3c, whose netlist had the inverted compares of known issue 13 | ec95256, `make signoff-gate-top`, runs/signoff/record.md sections 8.8 and 11 |
-| Constant compares in the netlist (`make signoff-compares`, in CI) | 234 of 234 compares with no constant left operand; 24 failures on 374b0c8 and 7 of 7 found in tests/cases/constant_compares.v | ec95256, runs/signoff/record.md section 11 |
-| Gate-level smoke test of the subsystem | netlist solves a 13 x 5 case bit for bit (24 of 24) | ec95256, `make signoff-gate`, runs/signoff/record.md section 11 |
-| Planted faults of the sign-off checks (`make signoff-selfcheck`) | 9 caught, among them a link-units reset fault (`link_enable` without its reset), the subsystem's and the whole image's multiplier faults and the whole image's rounding fault; the transmitter shift-register fault is the listed miss of known issue 14; a check that cannot build counts as a miss | 1f4afd0, runs/signoff/record.md sections 8.7, 8.8 and 11 |
+| Line coverage, 90 percent target | top-level testbench 96.3 percent of the image's RTL lines (3,867 of 4,017, 60 of 60 steps); subsystem testbench 98.9 percent (1,600 of 1,617); the generated seed table is left out of coverage (5b3e886) because its entries are constants that the exhaustive reciprocal square root run reads | d6f5585, `make signoff-coverage-top signoff-coverage`, runs/signoff/record.md section 12 |
+| Four-state reset runs | no unknown control output: subsystem on both cell views, link units and whole image, 9 of 9; the subsystem's run connects every port (a pin check fails on any port left out, as it did without trace_copy_allow), holds trace_ready and trace_copy_allow low for 200 cycles and then releases them, and checks trace_valid, capture_free, replay_selected and weight_traced in every cycle; it offers no trace word, so trace_tag and trace_data are checked in no cycle; the whole image's run is in CI | d6f5585, `make signoff-reset`, runs/signoff/record.md sections 10 and 12 |
+| Gate-level smoke test of the whole image | the netlist of the routed image (the JSON of synthesis key 91137036c2d4) replays the 16 x 4 matrix and the case random_m64_n16_r12 (64 x 16, 12 references) bit for bit (12 of 12); a planted rounding fault passes the 16 x 4 matrix and fails the case; 7 of 9 on b5f9d3c, whose netlist had the inverted compares of known issue 13 | d6f5585, `make signoff-gate-top`, runs/signoff/record.md sections 8.8 and 12 |
+| Constant compares in the netlist (`make signoff-compares`, in CI) | 234 of 234 compares with no constant left operand; 24 failures on 374b0c8 and 7 of 7 found in tests/cases/constant_compares.v | d6f5585, runs/signoff/record.md section 12 |
+| Gate-level smoke test of the subsystem | netlist solves a 13 x 5 case bit for bit (24 of 24) and the torn-scales pairs (150 of 150) | d6f5585, `make signoff-gate`, runs/signoff/record.md section 12 |
+| Planted faults of the sign-off checks (`make signoff-selfcheck`) | 9 caught, among them a link-units reset fault (`link_enable` without its reset), the subsystem's and the whole image's multiplier faults and the whole image's rounding fault; the transmitter shift-register fault is the listed miss of known issue 14; a check that cannot build counts as a miss | 1f4afd0 and d6f5585, runs/signoff/record.md sections 8.7, 8.8, 11 and 12 |
 | Four-state run of the engine (`make engine-xcheck`, in `make full`) | no unknown control output over 620 cycles of a plain and a recorded solve on both cell views, with a pin check that fails on any engine input left out; it had failed from 329416c on because the testbench left four new engine inputs floating | df4ca43, `make full-engine` |
 | Deletion guard | every rule deletes through mk/build_guard.sh; a rule pointed at /bin stops before rm; 24 of 24 checks, 16 fail with a guard that accepts everything | 6606f63, `make test-build-guard`, runs/signoff/record.md section 8.2 |
 | Planted faults | 3 of 3 caught | d62b5bd, runs/faults/record.md |

@@ -1,9 +1,11 @@
-# Four design faults: causes, mends and the tests that show them
+# Design faults: causes, mends and the tests that show them
 
-Commits: tests on 4abb217 (before) and on ec95256 to 1ca124f (after, the RTL of
-fb73447, synthesis key 748c7aa909de). Each fault has a test in the project's own
-testbench that fails on 4abb217 and passes on the mended RTL. The laid-out image of
-the mended RTL is in runs/full_image/record.md (thirteenth run).
+Sections 1 to 4: tests on 4abb217 (before) and on ec95256 to 1ca124f (after, the RTL
+of fb73447, synthesis key 748c7aa909de). Section 5: tests on 7db4379 (before) and on
+67d439f (after). Each fault has a test in the project's own testbench that fails
+before and passes on the mended RTL. The laid-out images of the mended RTL are in
+runs/full_image/record.md (thirteenth run for sections 1 to 4, fourteenth for
+section 5).
 
 ## 1 Flushed start word
 
@@ -114,6 +116,55 @@ The check at first also listed the 18 Gray pointer stages of the far FIFO sides,
 which the mend clears two edges after the near side. A load cleared by a reset
 bridged from the assertion it reads now counts as cleared, with the skew bound of
 the clock and reset plan (section 4), and the report lists those loads.
+
+## 5 Column scales of a frame torn on its last segment
+
+A segment's column scales reach descriptor_scales one edge after its bank writes,
+three edges after the segment is issued. A capture start clears the scales at its own
+edge, and the clear won only over an update in the same cycle. A short frame (end of
+frame before m x n samples) and a long replay frame tear in the cycle of their last
+segment, so the writer is idle in the next cycle. A start of frame taken there
+cleared the scales one edge before the torn segment's update landed, and the torn
+frame's samples counted in the new matrix's scales and so in its deficiency tests
+(specification, sections 2.4 and 6). The bank writes were not affected, because they
+carry the buffer number of their issue cycle.
+
+In 67d439f slot_valid loads zero in a start cycle. The segment in the segment stage at
+a start is dropped, the one a stage further on is overwritten by the clear, and no
+segment is issued during a start, which needs the idle state. The other values that
+the segment pipeline carries were read for the same fault: the bank writes keep their
+issue cycle's buffer, the start word's samples are overwritten only at the end of the
+start cycle, and an armed ECC inject taken by a torn frame's write is the case that
+the interface datasheet states (section 2.1). A read of the per-frame, per-solve and
+per-burst registers of the rest of the subsystem and platform found no other update
+that can land after its unit's start.
+
+The test is the new scenario torn-scales of the subsystem testbench, `make
+verify-torn-scales`, in CI. It sends a torn frame whose last word holds full-scale
+samples and the next frame, of samples no larger than 100, right behind it on the same
+source, and checks at the ports that the last word is taken in cycle t and the next
+start word in t + 1. The pairs are the link case of 8 x 4 with r = 2 (28 samples,
+the last word samples 24 to 27 at 0x7FFF7FFF), the replay case of 6 x 5 with r = 2
+(32 samples), and a seeded sweep of 24 short and long frames, the first two 6 x 9
+with r = 8. Each next frame's weight frame is compared with the model.
+
+| Test | 7db4379 | 67d439f |
+|---|---|---|
+| `make verify-torn-scales`, FPGA view | 552 passed, 78 failed: all 26 pairs, for example the 8 x 4 link case with mask 0000000f (model 0), 8 of 8 weights differing and LAST_DEFICIENT 0000000f, the 6 x 5 replay case with mask 0000001f, and 6 x 9 with 000001fc against 000001c0 | 630 passed, 0 failed |
+| `make verify-torn-scales`, silicon view | 552 passed, 78 failed, with the same first lines | 630 passed, 0 failed |
+
+Two planted faults were caught. Raising the stall of the source to 30 percent made
+the timing check fail (599 passed, 5 failed), and letting an update in the start's
+own cycle win over the clear gave 582 passed, 48 failed on both views.
+
+The test sees a carried-over scale only through the deficiency test, because
+descriptor_scales is not at the subsystem ports. Each pair therefore checks its own
+premises (the next matrix accepted by its own scales in the model, the torn segment
+reaching a pivot below min(m, n), and T low enough that a full-scale scale flags a
+pivot of m rows of samples no larger than 100). A torn frame of one word, thresholds
+above 11 and matrices of more than about 48 rows are not in the scenario. Tears by an
+abort word or a start of frame are not in it either; they take no segment in the
+cycle of the tear, so their last segment is two stages on at the next start.
 
 ## Not checked
 

@@ -743,3 +743,31 @@ file list the new rule gives both link faults as `MISSED ... the check did not r
 (FAIL iverilog)`. With the new list the transmitter fault is the listed miss again
 and `reset_link_enable` is caught (`FAIL 410000 core-side output unknown`), so
 `make signoff-selfcheck` on 1f4afd0 gives 9 passed, 1 failed in 751 s.
+
+## 12 Sign-off of the image with the column scale mend
+
+`make -j4 SIGNOFF_GATE_JOBS=6 signoff` ran on a clean clone of d6f5585, whose RTL is
+that of 67d439f apart from one comment of the same line count in capture_writer.v
+(59e6811). The flow netlist of d6f5585 (synthesis key 79f07564df0e) is byte for byte
+the JSON that the fourteenth run of runs/full_image/record.md routed (key
+91137036c2d4), so the gate-level test of the whole image ran on the routed netlist.
+The run shared the machine with that route and with full-size simulations, and took
+1,764 s.
+
+| Target | Result |
+|---|---|
+| `make signoff-reset` | pins 1 of 1, subsystem 2 of 2 on each cell view, link units 2 of 2, whole image 2 of 2 (9 of 9) |
+| `make signoff-compares` | constant comparisons: 234 passed, 0 failed |
+| `make signoff-coverage-top` | 96.3 percent of the image's RTL lines (3,867 of 4,017), 60 of 60 steps |
+| `make signoff-coverage` | subsystem testbench 98.9 percent (1,600 of 1,617), 16 runs merged, none failing; capture_writer.v 211 of 211 |
+| `make signoff-gate` | gate-level random_m13_n5_r3.case: 24 passed, 0 failed; gate-level torn-scales: 150 passed, 0 failed |
+| `make signoff-gate-top` | gate-level qrd_top: 12 passed, 0 failed, the 16 x 4 matrix and random_m64_n16_r12 replayed bit for bit |
+| `make signoff-selfcheck` | 9 passed, 1 failed, the failure being the listed miss `reset_link_units` |
+
+The gate-level torn-scales run takes the two directed pairs and the first four pairs
+of the sweep (`--seed 25 --sweep 4`) on the subsystem netlist, and every pair's next
+matrix came out with its own deficient mask and weights. The run was not made on a
+netlist of the capture writer before the mend. The coverage runs now include the
+flush and torn-scales scenarios, and the totals are those of section 11, since those
+lines were already reached. `make signoff` exits with an error because of the
+self-check's listed miss, as on 1f4afd0.

@@ -592,3 +592,22 @@ failed), with 46 frames and two sets.
 The steps that still run only with short frames are the early end of frame, the
 ECC steps, and the two holds with a start word in the bridge FIFO and in the
 packer, which follow the change of size to 12 references.
+
+The full-size targets ran again on a clean clone of 67d439f, the RTL of the image
+with the column scale mend, two at a time (`make -j2`) beside the route of that image
+and the sign-off. `make full-top` and `make full-hram-top` took 49 minutes together,
+`make full-steps-top` and `make full-looped-top` 18.4 minutes, and `make
+full-narrow-top` and `make test-top` 3.2 minutes.
+
+| Target | Result on 67d439f |
+|---|---|
+| `make full-top` | 40 of 40 at r = 8 and at r = 12; 6 + 108 + 0 = 114 and 6 + 135 + 0 = 141 at full rate, 10 + 156 + 9 = 175 and 10 + 191 + 9 = 210 after the dropouts, relock 309.5 to 320.0 us |
+| `make full-hram-top` | 28 of 28 at each size; trace with host DMA at 93.6 and 91.7 MB/s; 0 protocol errors in 29,422 transactions at r = 12 |
+| `make full-steps-top` | replay runs 15 of 15 and reset runs 22 of 22 at each size; cycle count step 50,807 and 59,274 cycles (margin 726 at r = 12); clock loss flagged 0.161 and 0.172 us, relock 319.6 and 319.9 us |
+| `make full-looped-top` | 8 of 8 at each size |
+| `make full-narrow-top` | 14 sizes and 21 of 21 steps for each of m = 256, 64 and 9 |
+| `make test-top` | 60 of 60 |
+
+The figures compared with the earlier runs of this section (frame accounting, relock
+times, DMA rates, transaction count, cycle counts and clock-loss figures) came out
+the same.
