@@ -150,9 +150,9 @@ receiver, supervisor and transmitter after them. ``make pnr`` reports the larges
 routed delay between each pair of clocks and checks it against the period of the
 faster clock of the pair, which is the skew bound of the Gray-coded pointers and
 counters and covers every bound of the tables below. A path between two pins with
-no clock is listed without a bound. On the image of fb73447 every crossing is
+no clock is listed without a bound. On the image of 67d439f every crossing is
 inside its bound on all four seeds, the closest being core_clock to rx_clock at
-6.95 to 7.52 ns against 8.00 ns (runs/full_image/record.md, thirteenth run).
+6.39 to 6.99 ns against 8.00 ns (runs/full_image/record.md, fourteenth run).
 
 .. table:: Crossings
 
@@ -627,12 +627,12 @@ a LUT to each pad.
 The budget depends on where the USB PLL takes its feedback. When CLKFB comes from
 the primary clock net that clocks the pin registers, the PLL cancels that tree's
 insertion and the registers see the pin clock within the PLL's phase error. The
-image of fb73447 does so on all four seeds (``flow/io_check.py``, section
+image of 67d439f does so on all four seeds (``flow/io_check.py``, section
 5.5). The routed images of e54b8cb took CLKFB from CLKOP before its primary clock
 buffer, through two general routing wires (runs/io_budget/record.md), so the
 insertion was not cancelled. Both cases are budgeted below, and the routed delays
-are those of the image of fb73447 (runs/full_image/record.md, thirteenth run). Times are from the clock edge at the bridge's CLK
-pin.
+are those of the image of 67d439f (runs/full_image/record.md, fourteenth run).
+Times are from the clock edge at the bridge's CLK pin.
 
 .. table:: USB bridge figures
 
@@ -647,10 +647,10 @@ pin.
    I/O register setup and hold (A)                                   0.100, 0.100
    Output register clock to pad, minimum and maximum (A)             3.000, 4.000
    Output enable, pad turn-on (A)                                    1.500
-   Register clock to the data pins' T inputs, fb73447 seed 7         5.300
-   Register clock to the data pins' T inputs, fb73447 seed 11        4.980
-   Register clock to the data pins' T inputs, fb73447 seed 23        5.060
-   Register clock to the data pins' T inputs, fb73447 seed 42        5.760
+   Register clock to the data pins' T inputs, 67d439f seed 7         5.230
+   Register clock to the data pins' T inputs, 67d439f seed 11        5.490
+   Register clock to the data pins' T inputs, 67d439f seed 23        5.090
+   Register clock to the data pins' T inputs, 67d439f seed 42        4.690
    PLL phase error at the registers (A)                              -0.500 to 0.500
    Clock tree insertion not cancelled by the PLL feedback (A)        2.000 to 3.500
    ================================================================  ===============
@@ -672,15 +672,15 @@ it is not. The margins follow.
    Input hold                 (1.000 + 0.500 + 0.800) - latest clock - 0.100         1.200     -2.300
    Output setup               10 - 1.000 - (latest clock + 4.000 + 0.500)            3.500     0.000
    Output hold                earliest clock + 3.000 + 0.500 - 0.000                 3.500     5.500
-   First write word, seed 7   10 - 1.000 - (latest clock + 5.300 + 1.500 + 0.500)    0.700     -2.800
-   First write word, seed 11  10 - 1.000 - (latest clock + 4.980 + 1.500 + 0.500)    1.020     -2.480
-   First write word, seed 23  10 - 1.000 - (latest clock + 5.060 + 1.500 + 0.500)    0.940     -2.560
-   First write word, seed 42  10 - 1.000 - (latest clock + 5.760 + 1.500 + 0.500)    0.240     -3.260
+   First write word, seed 7   10 - 1.000 - (latest clock + 5.230 + 1.500 + 0.500)    0.770     -2.730
+   First write word, seed 11  10 - 1.000 - (latest clock + 5.490 + 1.500 + 0.500)    0.510     -2.990
+   First write word, seed 23  10 - 1.000 - (latest clock + 5.090 + 1.500 + 0.500)    0.910     -2.590
+   First write word, seed 42  10 - 1.000 - (latest clock + 4.690 + 1.500 + 0.500)    1.310     -2.190
    =========================  =====================================================  ========  =========
 
 The image takes its feedback from the register clock net, so the first column
-applies to it. Every path then has a positive margin, the smallest 0.240 ns on the
-first write word of seed 42 and 0.700 ns on seed 7, the committed seed, set by the
+applies to it. Every path then has a positive margin, the smallest 0.510 ns on the
+first write word of seed 11 and 0.770 ns on seed 7, the committed seed, set by the
 routed delay of the output enable. The second column is that of a feedback taken before the buffer, as
 on e54b8cb, where the input hold is -2.300 ns, the output setup has no margin and
 the first write word is late.
@@ -688,8 +688,8 @@ the first write word is late.
 At the turnaround from a write to a read, OE_N leaves its pin register one cycle
 after the register that releases the data drivers. OE_N reaches the chip at least
 10 + 0.000 + 3.000 + 0.500 = 13.500 ns after the releasing edge, and the drivers
-are off by 1.000 + 5.760 + 1.500 = 8.260 ns (turn-off taken as the turn-on time,
-seed 42), a margin of 5.240 ns.
+are off by 1.000 + 5.490 + 1.500 = 7.990 ns (turn-off taken as the turn-on time,
+seed 11), a margin of 5.510 ns.
 
 5.5 Checks on the routed image
 ------------------------------
@@ -748,7 +748,7 @@ into the fabric, gearing in another I/O cell, an edge clock on a general wire an
 a USB PLL fed back before its buffer.
 
 The results on the routed images are given below (runs/io_budget/record.md and
-runs/full_image/record.md, tenth, twelfth and thirteenth runs).
+runs/full_image/record.md, tenth, twelfth, thirteenth and fourteenth runs).
 
 .. table:: Check results on routed images
 
@@ -766,6 +766,10 @@ runs/full_image/record.md, tenth, twelfth and thirteenth runs).
    fb73447   11    176 of 176  none
    fb73447   23    176 of 176  none
    fb73447   42    176 of 176  none
+   67d439f   7     176 of 176  none
+   67d439f   11    176 of 176  none
+   67d439f   23    176 of 176  none
+   67d439f   42    176 of 176  none
    ========  ====  ==========  ======================================================
 
 5.6 Known issues
@@ -775,12 +779,12 @@ The issues below stand until the fix or the figure named is in place.
 
 1. On the routed images of e54b8cb the USB PLL took its feedback from CLKOP
    before the primary clock buffer. Since 3b2864c ``clocks.v`` puts a DCCA after
-   CLKOP and takes CLKFB from its output, and the images of 42df890 and fb73447 have
-   the feedback on the primary clock network on all four seeds, so the first
-   column of the USB margins applies.
-2. The first write word has only 0.240 ns on seed 42 and 0.700 ns on seed 7 of the
-   image of fb73447, because the output enable of the data pins comes from a
-   fabric register over up to 5.760 ns of routed delay. Driving the data pins one cycle before WR_N falls,
+   CLKOP and takes CLKFB from its output, and the images of 42df890, fb73447 and
+   67d439f have the feedback on the primary clock network on all four seeds, so
+   the first column of the USB margins applies.
+2. The first write word has only 0.510 ns on seed 11 and 0.770 ns on seed 7 of the
+   image of 67d439f, because the output enable of the data pins comes from a
+   fabric register over up to 5.490 ns of routed delay. Driving the data pins one cycle before WR_N falls,
    or registering the enable in the I/O logic, would remove it.
 3. Every HyperRAM and USB bridge figure and the DELAYF step are assumed. The
    edge clock skew between banks 7 and 6, the handover windows of the gearing

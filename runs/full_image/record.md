@@ -1027,3 +1027,60 @@ reset plan (section 5.4). The make target's combined summary reads:
 The repaired image of fb73447 therefore meets every clock, hold too, on the committed
 seed and on all three others. The placement of seed 7 is
 runs/full_image/placement_fb73447.png.
+
+## Fourteenth run: the image with the column scale mend, 67d439f
+
+`make pnr-flow` on a clean clone of 67d439f (synthesis key 91137036c2d4) placed and
+routed the four seeds side by side, while the full-size top-level simulations, the
+sign-off and the subsystem runs shared the machine. The netlist differs from that of
+fb73447 by the capture writer's mend (runs/design_faults/record.md section 5), a start
+term on the eight slot_valid flip-flops. It packs 77,239 LUT4 (92.3 percent, 24 more
+than fb73447), 48,399 flip-flops, all 208 block RAMs and 108 multipliers. The flow
+netlist of 59e6811, which changes a comment of the same line count in
+capture_writer.v, is byte for byte the same JSON (key 79f07564df0e). Out of context
+at its 67 MHz target the capture writer gives 85.29 to 92.45 MHz on four seeds
+(`make ooc-capture_writer` on 67d439f).
+
+| Seed | Pack and place | Route | core | rx | tx | usb | hram | Hold violations | I/O checks | Summary |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 42 | 920 s | 7,622 s | 59.06 | 142.33 | 189.90 | 135.06 | 155.35 | 0 | 176 of 176 | 33 passed, 0 failed |
+| 11 | 860 s | 7,912 s | 55.02 | 149.05 | 184.98 | 140.65 | 157.04 | 0 | 176 of 176 | 33 passed, 0 failed |
+| 7 | 950 s | 8,182 s | 54.68 | 137.85 | 187.90 | 140.47 | 139.94 | 0 | 176 of 176 | 33 passed, 0 failed |
+| 23 | 950 s | 9,022 s | 57.84 | 151.42 | 184.84 | 138.99 | 151.72 | 0 | 176 of 176 | 33 passed, 0 failed |
+
+Every crossing is inside its bound, the closest again core to rx, 6.39 to 6.99 ns
+against 8.00 ns. The smallest hold bound is 0.483 ns on the core clock, and every
+bitstream packed; `make bitstream` hands out seed 7's.
+
+The worst paths are those of the thirteenth run. The core path runs from the capture
+writer's source register into the receiver's read side, 16.93 to 18.29 ns against
+20 ns. Seed 7 has the least core slack, 1.712 ns:
+
+    core_clock (seed 7): 18.29 ns, logic 4.12 ns in 19 cells, route 14.16 ns in 20 nets over 171 tiles
+      from subsystem.writer.source_TRELLIS_FF_Q
+      to   receiver.link_valid_TRELLIS_FF_Q
+
+The rx path is again the gearing reset, 6.60 to 7.25 ns over 133 to 139 tiles, and
+the least rx slack is 0.746 ns on seed 7 (137.85 MHz):
+
+    receiver.rx_clock (seed 7): 7.25 ns, logic 0.68 ns in 1 cells, route 6.58 ns in 2 nets over 139 tiles
+      from receiver.rx_reset_n_TRELLIS_FF_Q
+      to   rx_data[15]$tr_io$IOL
+      longest net 4.68 ns over 103 tiles: receiver.io.gearing_reset
+
+The output enable of the USB data pins reaches the pads in 4.69 to 5.49 ns from its
+register (usb_core_clock to the pads, seeds 42 and 11), which gives the first write
+word 0.510 to 1.310 ns in the clock and reset plan (section 5.4). The make target's
+combined summary reads:
+
+    seed 7      closed   33 passed, 0 failed
+    seed 11     closed   33 passed, 0 failed
+    seed 23     closed   33 passed, 0 failed
+    seed 42     closed   33 passed, 0 failed
+    2 passed, 0 failed
+
+The image of 67d439f therefore meets every clock, hold too, on the committed seed and
+on all three others. The core clock of seed 7 came out 3.2 MHz below that of
+fb73447 on the same seed; the path is the same, placed over 171 tiles against 139,
+and it does not pass through slot_valid. The placement of seed 7 is
+runs/full_image/placement_67d439f.png.
