@@ -91,27 +91,29 @@ their paths against their own deepest path and not against the image's 15-level 
 paths. No rx or tx path of the netlist is deeper than 6 LUT levels (`make
 link-depth`, in CI), where the netlist of 1a082c7 had 14 and 11 (runs/ooc/lvds_link.md).
 
-`make pnr-flow` on a clean clone of fb73447 closed all four seeds with every clock
+`make pnr-flow` on a clean clone of 67d439f closed all four seeds with every clock
 met (`make pnr-flow`: 2 passed, 0 failed). Seed 7, the committed seed, gives core
-57.88 MHz against 50, rx 142.63 against 125, tx 189.65 against 125, usb 132.33
-against 100 and hram 142.86 against 50; across the seeds core is 56.32 to 59.86, rx
-128.60 to 142.63, tx 189.18 to 191.28, usb 118.78 to 132.33 and hram 128.45 to
-150.76 MHz. No seed has a hold violation, every crossing is inside its bound, 176 of
+54.68 MHz against 50, rx 137.85 against 125, tx 187.90 against 125, usb 140.47
+against 100 and hram 139.94 against 50; across the seeds core is 54.68 to 59.06, rx
+137.85 to 151.42, tx 184.84 to 189.90, usb 135.06 to 140.65 and hram 139.94 to
+157.04 MHz. No seed has a hold violation, every crossing is inside its bound, 176 of
 176 I/O checks pass and the bitstream packs on each (runs/full_image/record.md,
-thirteenth run). The image of 42df890 closed as well (twelfth run) and is the one the
-faults above were found in. The routed images of ae12b88 and earlier are timing
+fourteenth run). The images of fb73447 and 42df890 closed as well (thirteenth and
+twelfth runs), and 42df890 is the one the first four faults were found in. The routed images of ae12b88 and earlier are timing
 results only (known issue 13).
 
 ### Release image
 
-The release image is the complete image of fb73447 (synthesis key 748c7aa909de),
-which holds the four repairs of runs/design_faults/record.md. Later commits change
-tests, records, documents and flow checks only, so they synthesize the same netlist.
-The image is sized for twelve reference columns, so both sizes are given. `make
-results` was not run from a clean clone in one go; the figures below come from the
-targets named beside them, each run once on the commit named, and the commits after
-fb73447 carry its RTL. The image of 42df890, the previous release candidate, closed
-every clock too (runs/full_image/record.md, twelfth run).
+The release image is the complete image of 67d439f (synthesis key 91137036c2d4),
+which holds the five repairs of runs/design_faults/record.md. 59e6811 changes one
+comment of capture_writer.v, keeping its line count, and its flow netlist (key
+79f07564df0e) is byte for byte the same JSON. Later commits change tests, records,
+documents and flow checks only, so they synthesize that netlist too. The image is
+sized for twelve reference columns, so both sizes are given. `make results` was not
+run from a clean clone in one go; the figures below come from the targets named
+beside them, each run once on the commit named, and the commits after 67d439f carry
+its RTL. The image of fb73447, the previous release, closed every clock too
+(runs/full_image/record.md, thirteenth run).
 
 | Requirement | r = 8 (256 x 40) | r = 12 (256 x 44) | Commit, run |
 |---|---|---|---|
@@ -121,10 +123,10 @@ every clock too (runs/full_image/record.md, twelfth run).
 | Clock-loss test | in the image, TORN and CLOCK_LOSSES up by one and weights again 346.8 us after the return (limit 1 ms) with no host action; at full size during a solve: flagged 0.161 us after the last edge (limit 10 us), the solve in progress finished in 50,807 cycles, TORN up by one, relock 319.6 us and captures 328.0 us after the return | flagged 0.172 us, 59,274 cycles, relock 319.9 us and captures 328.2 us after the return | 67d439f, `make test-top` (60 of 60) and `make full-steps-top` |
 | Link at full rate, drops counted, no matrix torn | SOLVED 6 + DROPPED 108 + TORN 0 = FRAMES_SEEN 114 - LOST_FRAMES 0, and the rule exact at every later check; nine dropouts each torn and counted, relock 309.5 to 320.0 us; narrow frames (n = 1 to 7) back to back with none torn and no overflow | 6 + 135 + 0 = 141 - 0; the same dropouts and narrow frames | 67d439f, `make full-top`, 40 of 40 at each size, and `make full-narrow-top`, 42 of 42 sizes |
 | Full-size solve within 60,000 cycles | 50,807 cycles, recorded with host DMA running and with the next copy waiting for its slot | 59,274 in the same runs | 67d439f, `make full-hram-top` and `make full-steps-top` |
-| Every clock met with hold, committed seed and one other | all four seeds closed; seed 7: core 57.88 (50), rx 142.63 (125), tx 189.65 (125), usb 132.33 (100), hram 142.86 (50) MHz, no hold violation, crossings inside their bounds (closest 7.52 ns against 8.00), 176 of 176 I/O checks | the same image | fb73447, `make pnr-flow` (2 passed, 0 failed), runs/full_image/record.md, thirteenth run |
-| Packed for CABGA381 | bitstream of every seed; `make bitstream` hands out seed 7's | the same image | fb73447, `make pnr-flow` and `make bitstream` |
-| Resources | 77,215 LUT4 (92.3 percent), 48,399 flip-flops, 208 of 208 block RAMs and 108 of 156 multipliers packed; by unit in the table below | the same image | fb73447, `make pnr-flow`; dec8fc0, `make unit-area` |
-| Sign-off | gate-level test of the routed netlist 12 of 12 with a 64 x 16 case at r = 12; four-state reset runs 9 of 9; line coverage 96.3 percent (3,867 of 4,017); constant compares 234 of 234; reset assertion crossings clean; self-check 9 caught and the listed miss | | ec95256 and 1f4afd0, runs/signoff/record.md section 11 |
+| Every clock met with hold, committed seed and one other | all four seeds closed; seed 7: core 54.68 (50), rx 137.85 (125), tx 187.90 (125), usb 140.47 (100), hram 139.94 (50) MHz, no hold violation, crossings inside their bounds (closest 6.99 ns against 8.00), 176 of 176 I/O checks | the same image | 67d439f, `make pnr-flow` (2 passed, 0 failed), runs/full_image/record.md, fourteenth run |
+| Packed for CABGA381 | bitstream of every seed; `make bitstream` hands out seed 7's | the same image | 67d439f, `make pnr-flow` and `make bitstream` |
+| Resources | 77,239 LUT4 (92.3 percent), 48,399 flip-flops, 208 of 208 block RAMs and 108 of 156 multipliers packed; by unit in the table below | the same image | 67d439f, `make pnr-flow`; dec8fc0, `make unit-area` |
+| Sign-off | gate-level test of the routed netlist 12 of 12 with a 64 x 16 case at r = 12; subsystem netlist 24 of 24 and the torn-scales pairs 150 of 150; four-state reset runs 9 of 9; line coverage 96.3 percent (3,867 of 4,017); constant compares 234 of 234; reset assertion crossings clean; self-check 9 caught and the listed miss | | d6f5585, runs/signoff/record.md section 12 |
 
 The resources of the image by requirement unit, from a synthesis with the flow's
 options that keeps each unit as a hierarchy level, are given below. LUT sites count a
@@ -164,7 +166,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Lane and whole engine at 67 MHz | lane 83.6-85.9 MHz on four seeds; engine 69.3-72.2 MHz on four seeds | b717721, runs/area/engine.md |
 | Lane after the second area pass, at 67 MHz | 84.3 and 86.1 MHz on two seeds | 0fee698, runs/area/lane.md |
 | Receiver and transmitter logic at 167 MHz | receiver logic with the bridge FIFO as the image maps them 195.20-208.94 MHz, receiver logic alone 196.58-207.64, transmitter 170.21-182.02, four seeds each | 1bde56e, a66aca0 and c7af323, `make ooc-link`, runs/ooc/lvds_link.md |
-| Depth of the link clocks' paths in the image (`make link-depth`, in CI) | deepest rx path 5 LUT levels and tx 5 (6 on 42df890), limit 6; the netlist of 1a082c7 fails with 59 endpoints deeper (rx 14, tx 11) | fb73447 (key 748c7aa909de); 42df890, runs/ooc/lvds_link.md |
+| Depth of the link clocks' paths in the image (`make link-depth`, in CI) | deepest rx path 5 LUT levels and tx 5 (6 on 42df890), limit 6; the netlist of 1a082c7 fails with 59 endpoints deeper (rx 14, tx 11) | 59e6811 (key 79f07564df0e, the netlist of 67d439f); 42df890, runs/ooc/lvds_link.md |
 | Receive I/O on the real pins | places and routes, edge clock across banks 7 and 6 on dedicated routing | 6b115c8, runs/rx_io/record.md |
 | Link training and clock loss | good frames 312.2 to 343.7 us after the clock returns; a 30 us loss flagged 0.16 us after the stop; a 48 ns stop retrains | dad6142, `make test-link` |
 | Top level, CI steps | 60 of 60: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, the HyperRAM steps below, a host stopped 400 us in a DMA_READ during a recorded solve (the solve in progress as fast as alone, 123.67 us) and 24 frames of 256 x 1 back to back (none torn, no overflow, 10 lost whole at the receiver) | 67d439f, `make test-top`, runs/design_faults/record.md |
@@ -180,7 +182,8 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Subsystem trace port | 379 checks of every copied sample and streamed R word against the model, of replay reads and record bursts that fail (SR-8, SR-10, SR-11), and of a 64 x 16 solve whose next copy is held by a DMA request (6,515 cycles, as alone; 46,515 with trace_copy_allow tied high); a held trace port delays the next solve (86, 292 and 2,362 cycles) and never the current one; wrapped and unwrapped identical over 225,448 cycles with trace_copy_allow lowered in windows of 300 cycles | 37e7f18, `make test-trace`, `test-trace-hold`, `test-trace-wrapped` |
 | Top level at full rate (`make full-top`) | 40 of 40 at r = 8 and at r = 12, with the HyperRAM steps; SOLVED + DROPPED + TORN = FRAMES_SEEN - LOST_FRAMES + replayed frames exactly at every check (10 + 156 + 9 = 175 at r = 8, 10 + 191 + 9 = 210 at r = 12 after the dropouts); nine DR-04 dropouts each torn, counted and relocked 309.5 to 320.0 us after the return | 67d439f, `make full-top` (49 minutes for both sizes beside `make full-hram-top`), tests/top/README.md section 4 |
 | Steps after the HyperRAM steps at full size (`make full-steps-top`) | 256 x 40 and 256 x 44: replay runs 15 of 15 (SR-16, SR-8, SR-10, replay list index, the cycle count step at 50,807 and 59,274 cycles); reset runs 22 of 22 (clock loss during a solve, each domain reset alone and by DOMAIN_RESET, requests answered whole after usb and core resets, frames accounted after the rx reset); 18.4 minutes for the four runs beside `make full-looped-top` | 67d439f, tests/top/README.md section 4 |
-| Repaired image routed by `make pnr-flow` | four seeds, every clock met on each: core 57.88, 56.32, 57.72 and 59.86 MHz (50) on seeds 7, 11, 23 and 42, rx 142.63, 128.60, 140.71 and 141.80 (125), tx 189.65, 191.28, 189.54 and 189.18 (125), usb 132.33, 118.78, 128.95 and 130.38 (100), hram 142.86, 150.76, 128.45 and 148.30 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 800 to 950 s to pack and place and 6,722 to 8,682 s to route | fb73447, runs/full_image/record.md (thirteenth run) |
+| Release image routed by `make pnr-flow` | four seeds, every clock met on each: core 54.68, 55.02, 57.84 and 59.06 MHz (50) on seeds 7, 11, 23 and 42, rx 137.85, 149.05, 151.42 and 142.33 (125), tx 187.90, 184.98, 184.84 and 189.90 (125), usb 140.47, 140.65, 138.99 and 135.06 (100), hram 139.94, 157.04, 151.72 and 155.35 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 860 to 950 s to pack and place and 7,622 to 9,022 s to route | 67d439f, runs/full_image/record.md (fourteenth run) |
+| Previous release image routed by `make pnr-flow` | four seeds, every clock met on each: core 57.88, 56.32, 57.72 and 59.86 MHz (50) on seeds 7, 11, 23 and 42, rx 142.63, 128.60, 140.71 and 141.80 (125), tx 189.65, 191.28, 189.54 and 189.18 (125), usb 132.33, 118.78, 128.95 and 130.38 (100), hram 142.86, 150.76, 128.45 and 148.30 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack | fb73447, runs/full_image/record.md (thirteenth run) |
 | Complete image routed by `make pnr-flow` (timing result, known issue 13) | four seeds, every clock met on each: core 58.30, 56.19, 60.75 and 57.37 MHz (50) on seeds 7, 11, 23 and 42, rx 142.98, 135.01, 131.82 and 136.05 (125), tx 171.32, 172.62, 188.96 and 175.72 (125), usb 131.68, 138.48, 122.99 and 140.90 (100), hram 165.56, 157.75, 151.31 and 161.03 (50); no hold violation; every crossing inside its bound; 176 of 176 I/O checks; bitstreams pack; 1,321 to 1,471 s to pack and place and 12,094 to 13,674 s to route | ae12b88, runs/full_image/record.md (tenth run) |
 | Image without the HyperRAM side, routed by `make pnr-flow` | seed 11: core 54.43 MHz (50), tx 130.12 (125), USB 130.72 (100), HyperRAM 212.09 (50), rx 110.71 (125, missed); hold bound 0.670 ns, no hold violation; bitstream packs | 776a735, runs/full_image/record.md (seventh run) |
 | Image without the HyperRAM side, anchored, routed by `make pnr-flow` | seeds 42 and 11: core 58.45 and 56.87 MHz (50), rx 137.55 and 132.84 (125), USB 142.09 and 149.03 (100), HyperRAM 172.18 and 192.20 (50), tx 102.50 and 106.93 (125, missed); no hold violation; bitstreams pack; routed in 10,604 and 12,757 s | e54b8cb, runs/full_image/record.md (eighth run) |
@@ -206,22 +209,23 @@ Every figure below names the commit and the record in runs/ that it comes from.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. The image of fb73447 meets every clock on all four seeds, but the rx clock is met
-   with little margin on seed 11 (128.60 MHz against 125, 0.224 ns), as on seed 23
-   of 42df890 (125.19 MHz), on a path from the receiver's rx_reset_n register
-   through the inverter that makes the IDDRX2F reset, two nets over 137 to 161
-   tiles. The placer puts that register among the receiver's flip-flops, which it
-   also resets, rather than beside the rx pins. A gearing reset from a register of
-   its own beside the pins is the fix; it is not made, because no change outside
-   the four repairs went into the routed RTL (runs/full_image/record.md, twelfth and
-   thirteenth runs). The logic depth of the rx and tx paths no longer limits them (5
-   and 6 LUT levels, tx 189.18 to 191.28 MHz). A seed took 800 to 950 s to pack and
-   place and 6,722 to 8,682 s to route, side by side with full-size simulations.
+1. The image of 67d439f meets every clock on all four seeds, and the rx clock's
+   worst path on every seed runs from the receiver's rx_reset_n register through
+   the inverter that makes the IDDRX2F reset, two nets over 133 to 139 tiles. Its
+   least slack is 0.746 ns on seed 7 (137.85 MHz against 125); fb73447 had 0.224 ns
+   on seed 11 and 42df890 125.19 MHz on seed 23 on the same path. The placer puts
+   that register among the receiver's flip-flops, which it also resets, rather than
+   beside the rx pins. A gearing reset from a register of its own beside the pins is
+   the fix; it is not made, because no change outside the repairs went into the
+   routed RTL (runs/full_image/record.md, twelfth to fourteenth runs). The logic
+   depth of the rx and tx paths no longer limits them (5 LUT levels each, tx 184.84
+   to 189.90 MHz). A seed took 860 to 950 s to pack and place and 7,622 to 9,022 s
+   to route, side by side with full-size simulations and the sign-off.
 2. No region constraint is used: with nextpnr 0.11.1 the static placer's legaliser
    did not finish with regions, and the HeAP placer found no legal site for a carry
    chain. Every block RAM and multiplier has a fixed site instead (flow/anchors.py,
    doc/floorplan.rst), and the logic follows them. The worst core path of the
-   routed image (16.71 to 17.76 ns over 139 to 167 tiles, fb73447) runs from the
+   routed image (16.93 to 18.29 ns over 160 to 171 tiles, 67d439f) runs from the
    capture writer's source register through its length logic and ready into the
    receiver's read side, placed beside the receiver's block RAMs at the left pins.
 3. The constant nets are routed from one driver each across the die. On 776a735
@@ -240,8 +244,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    HyperRAM side raised the packed image from 68,290 to 76,923 LUT sites (81.6 to
    92.0 percent, 776a735 and 7391b38); 48e87d6 cut 944 of them, and later fixes
    and registers leave 76,940 (92.0 percent, 2d5101c); 1a082c7 packs 77,121
-   (92.2 percent), 42df890 packs 77,129 and fb73447 77,215. With every hard block on a floorplan
-   site the complete image routes in about the time of the 82 percent one (item 1).
+   (92.2 percent), 42df890 packs 77,129, fb73447 77,215 and 67d439f 77,239. With
+   every hard block on a floorplan site the complete image routes in about the time
+   of the 82 percent one (item 1).
 5. Block RAMs: all 208 against 142 planned (8cfc847). Each lane keeps its q cache
    and d store in five block RAMs (40 in all) instead of about 1,700 LUTs each, and
    each column bank buffer and the R store take one 2,048 x 9 block per 9 bits
@@ -284,9 +289,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     bridge figure, the DELAYF step and the gearing handover windows in it are
     assumed. The USB PLL takes its feedback after a DCCA since 3b2864c, and
     `flow/io_check.py` passes 176 of 176 checks on every seed of the image of
-    fb73447, the feedback among them. The USB margins of section 5.4 are recomputed
-    from those seeds' routed output-enable delays (4.98 to 5.76 ns); the first write
-    word has 0.700 ns on seed 7 and 0.240 ns on seed 42.
+    67d439f, the feedback among them. The USB margins of section 5.4 are recomputed
+    from those seeds' routed output-enable delays (4.69 to 5.49 ns); the first write
+    word has 0.770 ns on seed 7 and 0.510 ns on seed 11.
 12. The EHXPLLL simulation model gives no clocks under Verilator 5.046, so the
     top-level testbench uses its own PLL model.
 13. The `-cmp2softlogic` map of Yosys 0.69, which flow/synth.sh uses, inverts the
@@ -336,3 +341,19 @@ Missed targets, failing tests and parts not yet built, each with its reason.
       output. A second fault in the link units' reset run (`link_enable` without its
       reset) is caught, and the self-check gives 9 passed, 1 failed (1f4afd0,
       runs/signoff/record.md sections 8.7, 8.8 and 11).
+    * The torn-scales test (`make verify-torn-scales`) sees a column scale carried
+      into the next capture only through the deficiency test, because the scales
+      are not at the subsystem ports. Each pair checks the premises under which a
+      carried full-scale value must flag a pivot, so a small carried value would
+      pass. A torn frame of one word, thresholds above 11 and matrices of more than
+      about 48 rows are not in it (runs/design_faults/record.md section 5).
+15. Found by reading the RTL and not mended. The USB bridge's receive buffer
+    (rtl/platform/usb_bridge.v, up to seven words between the pins and the command
+    FIFO) is cleared only by the usb reset, while the command FIFO and the bus
+    master are also cleared by a core reset. A main PLL unlock resets the core and
+    drives the USB chip's RESET_N low. If the chip keeps its clock running in reset,
+    the usb domain stays out of reset, and the buffered words of a request cut by
+    the unlock are decoded as headers once the lock returns, the effect of SR-9 from
+    another reset source. If the clock stops, the USB PLL unlocks and the buffer is
+    cleared. The project's figures of the bridge part do not say which, so the case
+    is open.
