@@ -174,3 +174,7 @@ cycle of the tear, so their last segment is two stages on at the next start.
   crossing figures of `make pnr-flow`.
 - The full-size reset runs of `make full-steps-top` were not run on the mended RTL
   before the layout.
+- The Murphi model of the capture pipeline (formal/capture_pipeline.m) follows the
+  bank writes and the buffer hand-off but not the column scales, so it neither shows
+  the fault of section 5 nor checks its mend.
+- The gate-level torn-scales run was made only on the netlist of the mended RTL.
