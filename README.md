@@ -125,12 +125,12 @@ its RTL. The image of fb73447, the previous release, closed every clock too
 | Full-size solve within 60,000 cycles | 50,807 cycles, recorded with host DMA running and with the next copy waiting for its slot | 59,274 in the same runs | 67d439f, `make full-hram-top` and `make full-steps-top` |
 | Every clock met with hold, committed seed and one other | all four seeds closed; seed 7: core 54.68 (50), rx 137.85 (125), tx 187.90 (125), usb 140.47 (100), hram 139.94 (50) MHz, no hold violation, crossings inside their bounds (closest 6.99 ns against 8.00), 176 of 176 I/O checks | the same image | 67d439f, `make pnr-flow` (2 passed, 0 failed), runs/full_image/record.md, fourteenth run |
 | Packed for CABGA381 | bitstream of every seed; `make bitstream` hands out seed 7's | the same image | 67d439f, `make pnr-flow` and `make bitstream` |
-| Resources | 77,239 LUT4 (92.3 percent), 48,399 flip-flops, 208 of 208 block RAMs and 108 of 156 multipliers packed; by unit in the table below | the same image | 67d439f, `make pnr-flow`; dec8fc0, `make unit-area` |
+| Resources | 77,239 LUT4 (92.3 percent), 48,399 flip-flops, 208 of 208 block RAMs and 108 of 156 multipliers packed; by unit in the table below | the same image | 67d439f, `make pnr-flow`; c2c17ba (the netlist of 67d439f), `make unit-area` |
 | Sign-off | gate-level test of the routed netlist 12 of 12 with a 64 x 16 case at r = 12; subsystem netlist 24 of 24 and the torn-scales pairs 150 of 150; four-state reset runs 9 of 9; line coverage 96.3 percent (3,867 of 4,017); constant compares 234 of 234; reset assertion crossings clean; self-check 9 caught and the listed miss | | d6f5585, runs/signoff/record.md section 12 |
 
 The resources of the image by requirement unit, from a synthesis with the flow's
 options that keeps each unit as a hierarchy level, are given below. LUT sites count a
-CCU2C as two; the kept totals are 1,817 LUT sites (2.5 percent) above the flattened
+CCU2C as two; the kept totals are 1,789 LUT sites (2.5 percent) above the flattened
 netlist's, so the rows of the flattened part are upper bounds.
 
 | Unit | LUT sites | Estimate | Block RAMs | Estimate | Multipliers | Estimate |
@@ -144,8 +144,8 @@ netlist's, so the rows of the flattened part are upper bounds.
 | LVDS weight transmitter | 1,092 | 900 | 2 | 2 | 0 | 0 |
 | HyperRAM controller, trace and replay | 3,802 | 3,300 | 5 | 12 | 3 | 0 |
 | USB FIFO bridge, register bus, host DMA | 913 | 2,600 | 1 | 6 | 1 | 0 |
-| Outside the requirements' units (capture writer, reference store, trace copier, engine control, registers, supervisor, clocks) | 8,549 | | 12 | | 0 | |
-| Total | 73,388 | 50,900 | 208 | 134 | 108 | 104 |
+| Outside the requirements' units (capture writer, reference store, trace copier, engine control, registers, supervisor, clocks) | 8,545 | | 12 | | 0 | |
+| Total | 73,384 | 50,900 | 208 | 134 | 108 | 104 |
 
 Every figure below names the commit and the record in runs/ that it comes from.
 
