@@ -18,7 +18,7 @@ testbench on the RTL, the deletion guard check and the scan for compares that th
 synthesis maps wrongly, synthesizes the whole image, checks that no rx or tx clock
 path of the netlist is deeper than 6 LUT levels, checks the image's reset assertion
 crossings, and checks that the image fits the device. `.ci/run` with an empty HOME
-passed on a clean clone of 969f163 in 517 s (`make -j15 test`), and on c4218b5 in
+passed on a clean clone of 8896e51 in 384 s (`make -j15 test`), and on c4218b5 in
 418 s while four seeds of the image were routing on the same machine.
 
 ## Layout
