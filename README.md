@@ -171,7 +171,7 @@ Every figure below names the commit and the record in runs/ that it comes from.
 | Link training and clock loss | good frames 312.2 to 343.7 us after the clock returns; a 30 us loss flagged 0.16 us after the stop; a 48 ns stop retrains | dad6142, `make test-link` |
 | Top level, CI steps | 60 of 60: weights bit-exact, reference swap, ECC, clock loss, each domain's reset alone through DOMAIN_RESET in mid-traffic (core, rx, tx, usb, hram), requests sent right after a DOMAIN_RESET answered whole, holds that flush a start word with the frame accounting exact, weight link line code, a replay read time-out (SR-8) and an hram reset in a record burst (SR-10), the replay list index after a stop and a region move, the HyperRAM steps below, a host stopped 400 us in a DMA_READ during a recorded solve (the solve in progress as fast as alone, 123.67 us) and 24 frames of 256 x 1 back to back (none torn, no overflow, 10 lost whole at the receiver) | 67d439f, `make test-top`, runs/design_faults/record.md |
 | Start word flushed before the capture writer takes it (`make verify-flush`, in CI) | 142 of 142 on each cell view: after a flush capture_free is high and both buffers FREE, the next replay frame and the next 16 x 8 link frame are solved as sent; 34 failures on each view on 4abb217; the receiver counts a start word offered and not taken once in LOST_FRAMES | 1ff5482, runs/design_faults/record.md section 1 |
-| Column scales after a frame torn on its last segment (`make verify-torn-scales`, in CI) | 630 of 630 on each cell view: 26 pairs of a torn frame with a full-scale last word and a frame of small samples whose start word is taken in the next cycle (the 8 x 4 link case, the 6 x 5 replay case and a sweep of 24), each next matrix with its own deficient mask and weights bit for bit; 78 failures on each view on 7db4379; 150 of 150 on the sign-off netlist | 67d439f and d6f5585, runs/design_faults/record.md section 5, runs/signoff/record.md section 12 |
+| Column scales after a frame torn on its last segment (`make verify-torn-scales`, in CI) | 630 of 630 on each cell view: 26 pairs of a torn frame with a full-scale last word and a frame of small samples whose start word is taken in the next cycle (the 8 x 4 link case, the 6 x 5 replay case and a sweep of 24), each next matrix with its own deficient mask and weights bit for bit; 78 failures on each view on 7db4379; 150 of 150 on the sign-off netlist, 18 failures on that of 7db4379 | 67d439f and d6f5585, runs/design_faults/record.md section 5, runs/signoff/record.md section 12 |
 | Narrow frames at full rate (`make full-narrow-top`) | n = 1 to 7 at m = 256, 64 and 9, r = 1 and 12, 42 of 42 sizes with no tear and no overflow, every weight frame bit exact, the accounting rule exact; 38 of 42 on 4abb217 | 67d439f, runs/design_faults/record.md section 2 |
 | Reset assertion crossings (`make reset-crossing`, in CI) | no register reads another register across a reset assertion that does not clear it, except the first stage of a synchronizer and loads cleared through a reset synchronizer of the same assertion; 207 loads of 28 registers on 4abb217; self-test 11 of 11 | 1ca124f, runs/design_faults/record.md section 4 |
 | Replay and trace in the whole image at full size | 256 x 40 and 256 x 44: 28 of 28 steps at each size; 3 of 3 replayed matrices bit for bit, trace records and the records after a ring wrap equal to the samples, R, Q^H B and weights, the looped two-slot list's record read whole (SR-12); trace with host DMA at 93.6 and 91.7 MB/s of the device's 200 MB/s; recorded solves with DMA_WRITEs running at 50,807 and 59,274 cycles, as unrecorded; 0 protocol errors in 29,422 transactions at r = 12 | 67d439f, `make full-hram-top`, runs/hram/record.md |

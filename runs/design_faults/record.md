@@ -152,6 +152,7 @@ with r = 8. Each next frame's weight frame is compared with the model.
 |---|---|---|
 | `make verify-torn-scales`, FPGA view | 552 passed, 78 failed: all 26 pairs, for example the 8 x 4 link case with mask 0000000f (model 0), 8 of 8 weights differing and LAST_DEFICIENT 0000000f, the 6 x 5 replay case with mask 0000001f, and 6 x 9 with 000001fc against 000001c0 | 630 passed, 0 failed |
 | `make verify-torn-scales`, silicon view | 552 passed, 78 failed, with the same first lines | 630 passed, 0 failed |
+| `make signoff-gate`, torn-scales on the subsystem netlist (six pairs) | 132 passed, 18 failed | 150 passed, 0 failed |
 
 Two planted faults were caught. Raising the stall of the source to 30 percent made
 the timing check fail (599 passed, 5 failed), and letting an update in the start's
@@ -177,4 +178,3 @@ cycle of the tear, so their last segment is two stages on at the next start.
 - The Murphi model of the capture pipeline (formal/capture_pipeline.m) follows the
   bank writes and the buffer hand-off but not the column scales, so it neither shows
   the fault of section 5 nor checks its mend.
-- The gate-level torn-scales run was made only on the netlist of the mended RTL.

@@ -766,8 +766,11 @@ The run shared the machine with that route and with full-size simulations, and t
 
 The gate-level torn-scales run takes the two directed pairs and the first four pairs
 of the sweep (`--seed 25 --sweep 4`) on the subsystem netlist, and every pair's next
-matrix came out with its own deficient mask and weights. The run was not made on a
-netlist of the capture writer before the mend. The coverage runs now include the
+matrix came out with its own deficient mask and weights. On a clean clone of the same
+commit with the capture writer of 7db4379 put back (uncommitted), `make signoff-gate`
+synthesized that netlist and failed in 330 s: the case run passed 24 of 24, and
+`gate-level torn-scales: 132 passed, 18 failed`, three failures in each of the six
+pairs, the first `link short 8 x 4 r 2: H1 deficient mask 0000000f, model 00000000`. The coverage runs now include the
 flush and torn-scales scenarios, and the totals are those of section 11, since those
 lines were already reached. `make signoff` exits with an error because of the
 self-check's listed miss, as on 1f4afd0.
