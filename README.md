@@ -76,7 +76,7 @@ at full size too, and trace records read back by DMA equal the captured samples 
 the model's R, Q^H B and weights (`make test-top`, `make full-hram-top`,
 runs/hram/record.md). The whole image packs into 92 percent of the LUT sites, all 208
 block RAMs and 108 multipliers, and its synthesized netlist replays a 16 x 4 matrix and
-a 64 x 16 case with twelve references bit for bit in the gate-level test (ec95256,
+a 64 x 16 case with twelve references bit for bit in the gate-level test (d6f5585,
 `make signoff-gate-top`). Four faults of the 42df890 image are mended in fb73447: a
 start word flushed before the capture writer took it, narrow frames tearing at full
 rate, a stopped host holding the solve in progress through the trace port, and the usb
@@ -281,7 +281,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     both gave identical bits on every case, since no subnormal appeared.
 10. The release-2 cycle margin is 726 cycles (1.2 percent); lanes 4 to 7 are idle in
     the second back-substitution cycle at r = 12. Recorded solves keep it with host
-    DMA running and with the next copy waiting for its slot (59,274 cycles, bb4ff87,
+    DMA running and with the next copy waiting for its slot (59,274 cycles, 67d439f,
     `make full-steps-top`), so nothing on the trace side may add a cycle to a solve.
 11. nextpnr does not time the IDDRX2F capture, the handover inside the gearing cells,
     the HyperRAM DQS path or the board side of the USB bridge. Each external interface
